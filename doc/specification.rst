@@ -1,0 +1,328 @@
+jd_solver specification
+=======================
+
+jd_solver is the joint-detection MMSE solver of our TD-SCDMA HSUPA base-station
+receiver. For each uplink timeslot it takes the combined channel-code responses
+of up to 16 codes, the noise variances of up to 8 users and the matched-filter
+outputs of both half-bursts. It forms the block-Toeplitz Gram matrix, adds the
+noise variances, factors the result as L D L^H and solves it for both
+half-bursts, returning soft symbols. The block is hardened flat in IHP SG13G2
+at 100 MHz with about 33,000 cells and eight SRAM macros. The receiver chip
+carries three instances, one per carrier.
+
+The ports, the packet format and the registers are specified in the interface
+document (doc/interface.rst). This document gives the function, the formats,
+the memory layouts, the schedule, and the floorplan and clocking.
+
+Names
+-----
+
+============================  ===============================================
+item                          name
+============================  ===============================================
+top module and level          ``jd_solver``
+compute clock                 ``clk``, 100 MHz
+configuration clock           ``clk_cfg``, 50 MHz, asynchronous to ``clk``
+resets, asserted low          ``rst_n`` (``clk``), ``rst_cfg_n`` (``clk_cfg``)
+modes                         ``func``, ``shift`` (scan shift, 25 MHz)
+port prefixes                 ``s_axis_``, ``m_axis_``, ``cfg_``, ``scan_``
+sizing parameter              ``LANES``, 3 to 5
+============================  ===============================================
+
+Function
+--------
+
+With K codes (1 to 16), spreading factor 16 and 22 symbols per half-burst, the
+system has N = 22K unknowns per half-burst. Unknown ``i`` is symbol
+``s = i div K`` of code ``a = i mod K``.
+
+Code ``a`` has a combined response ``h_a[t]``, ``t = 0..30``, of 12-bit complex
+taps. Column ``i`` of the system matrix is ``h_a`` delayed by ``16 s`` chips,
+so the Gram matrix ``R = A^H A + diag(sigma^2)`` is block-Toeplitz and
+block-tridiagonal with K x K blocks. Only two blocks are distinct:
+
+* ``T0[a][b] = sum_{t=0..30} conj(h_a[t]) h_b[t]``, the diagonal block
+  (Hermitian), with the variance of the user of code ``a`` added to
+  ``T0[a][a]``;
+* ``T1[a][b] = sum_{u=0..14} conj(h_a[u]) h_b[u+16]``, the block below the
+  diagonal. The block above the diagonal is ``T1^H``.
+
+Only the lower triangle of R is used. For ``i = (s, a)`` and ``j = (s', b)``
+with ``j <= i``, ``R(i,j)`` is ``T0[a][b]`` when ``s = s'``, ``T1[a][b]`` when
+``s = s' + 1``, and zero otherwise.
+
+Row ``i`` of L has nonzero entries from column ``colstart(i) = max(0, (s-1) K)``
+up to the diagonal, so a row holds ``len(i) = i - colstart(i)`` entries below
+the diagonal, and a column at most ``2K - 1``. For K = 16, L holds 8,016
+entries below the diagonal.
+
+The block solves ``R x = e`` for both half-burst vectors ``e1`` and ``e2`` by
+``z = L^-1 e``, ``y = D^-1 z`` and ``x = L^-H y``.
+
+Arithmetic
+----------
+
+All arithmetic is on integers. The reference model (model/jd_model.py) is the
+definition, and the RTL is bit-exact to it. The rules below are the ones the
+model implements.
+
+Operators
+~~~~~~~~~
+
+* ``sat(v, w)`` clamps ``v`` to ``[-2^(w-1), 2^(w-1) - 1]``.
+* ``rnd(v, s)`` is ``v`` for ``s = 0``, and otherwise
+  ``sign(v) * ((|v| + 2^(s-1)) >> s)``: rounding to nearest with ties away
+  from zero.
+* ``shift(v, a)`` is ``v * 2^a`` for ``a >= 0`` and ``rnd(v, -a)`` for
+  ``a < 0``.
+* Complex values are pairs (re, im), and every operator above acts on each
+  part on its own.
+* Products: ``p = a * b`` has ``re = ar br - ai bi``, ``im = ar bi + ai br``.
+  ``p = conj(a) * b`` has ``re = ar br + ai bi``, ``im = ar bi - ai br``.
+  Each part of a product is exact (at most 33 bits for 16-bit operands).
+* Accumulation is in a 40-bit register for each part, saturated after every
+  term: ``acc = sat(acc ± p, 40)``.
+
+Formats
+~~~~~~~
+
+=====================  ===========================================================
+quantity               format
+=====================  ===========================================================
+responses ``h``        12-bit signed I and Q
+variances              30-bit unsigned, in the units of ``|h|^2``
+Gram entries T0, T1    16-bit signed I and Q, scaled by ``2^-E``
+exponent ``E``         0 to 18, one per timeslot
+U, D                   16-bit signed, in the units of the Gram entries
+L                      Q3.13, 16-bit signed I and Q
+reciprocal ``r``       15-bit mantissa ``y1`` (Q1.15, at most 32,767) and shift
+matched filter ``e``   16-bit signed I and Q
+z                      16-bit signed I and Q, in the units of ``e``
+y, x                   Q3.13 (the integer ``Y``, ``X`` is ``2^13`` times the value)
+soft symbols           16-bit signed I and Q
+accumulators           40-bit signed I and Q
+=====================  ===========================================================
+
+Gram formation
+~~~~~~~~~~~~~~
+
+1. For each code ``a``, ``G[a][a] = var[user(a)] + sum_{t=0..30} conj(h_a[t]) h_a[t]``,
+   accumulated in ascending ``t`` from the variance as the initial value.
+2. ``M`` is the largest real part of the ``G[a][a]``. The exponent is
+   ``E = max(0, bitlen(M) - 14)``, where ``bitlen(0) = 0``, so an all-zero
+   diagonal gives ``E = 0``. Then ``M >> E`` is below ``2^14`` and, because
+   every entry of T0 and T1 is bounded by the largest diagonal entry, no
+   rounded entry can saturate.
+3. For ``a >= b``: ``T0[a][b] = sat(rnd(G0, E), 16)`` with
+   ``G0 = [var[user(a)] if a = b] + sum_{t=0..30} conj(h_a[t]) h_b[t]``,
+   accumulated in ascending ``t``.
+4. For all ``a``, ``b``: ``T1[a][b] = sat(rnd(G1, E), 16)`` with
+   ``G1 = sum_{u=0..14} conj(h_a[u]) h_b[u+16]``, ascending ``u``.
+
+The diagonal is accumulated twice, once to find ``E`` and once with the other
+entries. Entries with ``a < b`` of T0 are never formed.
+
+Factorization
+~~~~~~~~~~~~~
+
+For each column ``j = 0..N-1`` in order, and each row ``i`` from ``j`` to the
+last row whose band reaches column ``j`` (``colstart(i) <= j``):
+
+1. ``acc = R(i,j) * 2^13``.
+2. For ``k = colstart(i) .. j-1`` in ascending order:
+   ``acc = sat(acc - L(i,k) * conj(U(j,k)), 40)``.
+3. ``U(i,j) = sat(rnd(acc, 13), 16)``.
+
+Then ``D(j)`` is the real part of ``U(j,j)``. A ``D(j)`` of zero or below is
+raised to 1 and counted as a raised pivot. The reciprocal of ``D(j)`` gives
+``y1(j)`` and ``sh(j)`` (below), and for every ``i > j`` in the band:
+``L(i,j) = sat(rnd(U(i,j) * y1(j), sh(j)), 16)``, with ``y1`` taken as a real
+value.
+
+``U(i,j)`` for ``i > j`` is kept until column ``i`` is factored, where row
+``i`` is the pivot row and supplies ``conj(U(i,k))``.
+
+Pivot reciprocal
+~~~~~~~~~~~~~~~~
+
+For ``D`` in ``1 .. 32767``:
+
+1. ``n`` is the left shift that brings bit 14 of ``Dn = D << n`` to one
+   (``n = 0..14``).
+2. ``idx = Dn[13:8]``, and ``y0 = SEED[idx]`` with
+   ``SEED[idx] = min(32767, (2^30 div (16384 + 256 idx + 128) + 1) div 2)``.
+3. ``t = Dn * y0``, ``err = 2^30 - t``, ``errs = err >> 14`` (truncated).
+4. ``y1 = min(32767, (y0 * errs + 2^14) >> 15)``.
+5. ``sh = 16 - n`` (2 to 16).
+
+So ``L = U / D`` in Q3.13 is ``rnd(U * y1, sh)``. No division and no square
+root are taken in hardware. The seed table has 64 entries of 15 bits.
+
+Forward, diagonal and backward solves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half-burst vector is solved on its own, with the same operations.
+
+* Forward, ``i = 0..N-1``: ``acc = e(i) * 2^13``; for ``k = colstart(i) .. i-1``
+  ascending, ``acc = sat(acc - L(i,k) * z(k), 40)``;
+  ``z(i) = sat(rnd(acc, 13), 16)``.
+* Diagonal: ``Y(i) = sat(rnd(z(i) * y1(i), sh(i)), 16)``.
+* Backward, ``i = N-1 .. 0``: ``acc = Y(i) * 2^13``; for ``k`` from the last
+  row with ``colstart(k) <= i`` down to ``i+1`` (descending),
+  ``acc = sat(acc - conj(L(k,i)) * X(k), 40)``;
+  ``X(i) = sat(rnd(acc, 13), 16)``.
+
+Output formatting
+~~~~~~~~~~~~~~~~~
+
+Each soft symbol is ``sat(shift(X(n), OUT_SHIFT - E), 16)``, where
+``OUT_SHIFT`` (0 to 31) is a configuration field. The formatter undoes the
+Gram exponent this way, so that the outputs of two timeslots with different
+exponents have one scale. Half-burst 1 is sent for ``n = 0..N-1``, then
+half-burst 2.
+
+Status figures
+~~~~~~~~~~~~~~
+
+* Raised pivots: the number of ``D(j)`` raised to 1 in the timeslot.
+* Saturations: the number of 16-bit result parts (each I or Q of a T0, T1,
+  U, L, z, Y, X or soft-symbol value) that ``sat(., 16)`` clamped in the
+  timeslot, held at 65,535.
+* Exponent ``E``.
+* Cycles: from the transfer of the last input word to the transfer of the last
+  output word, held at 65,535.
+
+Memories
+--------
+
+Every memory is a single-port IHP SRAM macro with a bit-write mask, behind a
+``jd_sram_*`` wrapper. Each read is captured in a register at the macro's
+pins, with no logic between. ``A_DLY`` is tied high and the BIST inputs are
+tied inactive.
+
+======================  =================================  ===========================================
+instance                macro                              holds
+======================  =================================  ===========================================
+``u_factor_bank_0..4``  RM_IHPSG13_1P_1024x64_c2_bm_bist   L, U of the live pivot rows, r
+``u_vector_ram``        RM_IHPSG13_1P_512x64_c2_bm_bist    e1 and e2, overwritten by z, Y and X
+``u_response_ram``      RM_IHPSG13_1P_256x64_c2_bm_bist    responses, 16 codes x 31 taps
+``u_gram_ram``          RM_IHPSG13_1P_256x64_c2_bm_bist    T0 (lower triangle) and T1
+======================  =================================  ===========================================
+
+A complex entry takes 32 bits, real part in bits 15:0 and imaginary part in
+bits 31:16. Two entries share a 64-bit word: the even entry in bits 31:0 and
+the odd one in bits 63:32.
+
+Response RAM
+  Tap ``t`` of code ``c`` is at word ``16 c + t div 2``, half ``t mod 2``,
+  sign-extended from 12 bits. Half 1 of word ``16 c + 15`` is unused.
+
+Gram RAM
+  ``T0[a][b]`` is at word ``8 a + b div 2``, half ``b mod 2`` (words 0 to 127).
+  ``T1[a][b]`` is at word ``128 + 8 a + b div 2``, half ``b mod 2``.
+
+Vector RAM
+  Word ``n`` holds half-burst 1's entry ``n`` in bits 31:0 and half-burst 2's
+  in bits 63:32: first ``e``, then ``z`` after the forward pass, ``Y`` once the
+  row's diagonal step is done, and ``X`` after the backward pass.
+
+Factor banks
+  Row ``i`` lives in bank ``i mod 5``, as row ``q = i div 5`` of that bank.
+
+  * Words 0 to 111 are the U ring: 7 slots of 16 words. Row ``i`` uses slot
+    ``q mod 7`` while it is live (from column ``colstart(i)`` to column
+    ``i``), and ``U(i, colstart(i) + m)`` is at word ``16 (q mod 7) + m div 2``,
+    half ``m mod 2``. Row ``i + 35`` takes over the slot only after column
+    ``i``, so the ring never overwrites a live row.
+  * Words 112 to 182 hold r: word ``112 + q`` has ``y1`` in bits 14:0 and
+    ``sh`` in bits 20:16.
+  * From word 183, the rows of L are packed in order of ``q``, each taking
+    ``ceil(len(i) / 2)`` words. ``L(i, colstart(i) + m)`` is at word
+    ``base(i) + m div 2``, half ``m mod 2``, where ``base(i)`` is 183 plus
+    the words of the earlier rows of the bank.
+
+  For K = 16 the highest word written is 1,008 in bank 1 (1,009 words used),
+  1,005, 994, 997 and 1,000 in banks 0, 2, 3 and 4. Each bank wrapper
+  carries an assertion that no write goes beyond the layout's last word for
+  that bank.
+
+Datapath units
+--------------
+
+==========================  ===================================================================
+unit                        work
+==========================  ===================================================================
+``jd_input_stream``         parses a packet, writes responses and matched-filter words, holds variances
+``jd_register_port``        ``clk_cfg`` registers, apply and status crossings to ``clk``
+``jd_gram_former``          response operands to the lanes, exponent, variance add, writes T0 and T1
+``jd_mac_lane`` x LANES     complex multiply in two stages, 40-bit accumulate, rounding, scaling
+``jd_operand_network``      bank read registers, bank-to-lane selection, write-back
+``jd_pivot_buffer``         current and next pivot row, response cache, last 32 solution words
+``jd_pivot_reciprocal``     seed table and one Newton step
+``jd_sequencer``            orders the phases and addresses every memory
+``jd_output_formatter``     undoes the exponent, saturates, streams soft symbols
+==========================  ===================================================================
+
+MAC lane
+~~~~~~~~
+
+A lane takes one operation a cycle. The operands ``a`` and ``b`` are 16-bit
+complex values, registered at the lane's input. The multiply takes two stages
+(partial products, then the final add and the I/Q combine), and the
+accumulate one. The accumulate loop (40-bit add, saturation and the
+clear-or-load select) is one cycle and is never split.
+
+* An accumulate operation forms ``p = a * b`` or ``conj(a) * b`` and adds or
+  subtracts it. On the first term of a sum the accumulator starts from an
+  initial value (``R * 2^13``, ``e * 2^13``, ``Y * 2^13``, a variance, or
+  zero) instead of its old contents. On the last term the lane rounds by the
+  operation's shift (13, or ``E`` for the Gram) and emits
+  ``sat(rnd(acc, shift), 16)``. A sum with no terms is one operation with a
+  zero operand.
+* A scale operation forms ``a * y1`` with ``y1`` as a real operand and emits
+  ``sat(rnd(p, sh), 16)`` without touching the accumulator.
+
+Each result carries the count of parts that were clamped, for the status.
+
+Pivot reciprocal
+~~~~~~~~~~~~~~~~
+
+The reciprocal unit takes the finished ``D(j)`` (real part of ``U(j,j)``),
+raises it to 1 if it is zero or below, and returns ``y1(j)``, ``sh(j)`` and a
+raised flag. From the cycle the diagonal accumulation finishes, through the
+reciprocal, to the first scale operation that uses ``r(j)`` takes at most 10
+cycles. The unit sits beside the lanes for this reason.
+
+Clocks and resets
+-----------------
+
+========  ========  ================  ===============  ==============
+clock     period    setup uncertainty hold uncertainty  mode
+========  ========  ================  ===============  ==============
+clk       10 ns     0.3 ns            0.05 ns          func
+clk_cfg   20 ns     0.6 ns            0.05 ns          func
+both      40 ns     0.6 ns            0.05 ns          shift
+========  ========  ================  ===============  ==============
+
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the
+slow and fast corners for hold, with 5% on-chip variation. The insertion delay
+of ``clk`` is at most 2.7 ns at the slow corner.
+
+Each reset is asserted asynchronously and released synchronously, through a
+``jd_reset_sync`` in every domain that it reaches. ``scan_mode`` bypasses the
+reset synchronizers. What a reset of one domain alone does, and each reset's
+minimum length, is in the interface document.
+
+Every crossing between ``clk`` and ``clk_cfg`` is a two-flop ``jd_sync`` on a
+request or acknowledge bit, with the data held stable in the sending domain
+until the acknowledge returns.
+
+Test
+----
+
+Full scan with eight chains balanced within 10% by flop count, stitched by
+placement from west to east. Clock gates are ``sg13g2_slgcp_1`` with the test
+enable on ``scan_en``. The SRAMs are not in the chains. A chain that passes
+from ``clk_cfg`` flops to ``clk`` flops gets a lockup latch. In ``shift`` mode
+``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz; in
+``func`` both are 0.
