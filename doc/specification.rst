@@ -92,7 +92,7 @@ quantity               format
 responses ``h``        12-bit signed I and Q
 variances              30-bit unsigned, in the units of ``|h|^2``
 Gram entries T0, T1    16-bit signed I and Q, scaled by ``2^-E``
-exponent ``E``         0 to 18, one per timeslot
+exponent ``E``         0 to 17, one per timeslot
 U, D                   16-bit signed, in the units of the Gram entries
 L                      Q3.13, 16-bit signed I and Q
 reciprocal ``r``       15-bit mantissa ``y1`` (Q1.15, at most 32,767) and shift
@@ -242,7 +242,7 @@ Factor banks
     the words of the earlier rows of the bank.
 
   For K = 16 the highest word written is 1,008 in bank 1 (1,009 words used),
-  1,005, 994, 997 and 1,000 in banks 0, 2, 3 and 4. Each bank wrapper
+  and 1,004, 995, 998 and 1,001 in banks 0, 2, 3 and 4. Each bank wrapper
   carries an assertion that no write goes beyond the layout's last word for
   that bank.
 
