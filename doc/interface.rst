@@ -104,6 +104,10 @@ The register port runs on ``clk_cfg``.
 * While ``rst_cfg_n`` is asserted, or until its synchronised release, no
   request is acknowledged. A request held through a reset is acknowledged
   after it.
+* A write to ``APPLY`` is not acknowledged while the ``clk_cfg`` end of the
+  apply handshake is in reset, that is while ``rst_n`` is asserted and for two
+  ``clk_cfg`` edges after its release. It is acknowledged, and taken, once
+  that end has left reset, so an apply is never acknowledged and then lost.
 
 Addresses are byte addresses of 32-bit registers. An unmapped address reads
 as zero; a write to it, or to a read-only register, is acknowledged and
@@ -172,7 +176,9 @@ running. The outcome of each reset alone:
   so ``s_axis_tready`` stays low after the release until an apply completes.
   The packet error count, the status values and the timeslot count return to
   zero. On the ``clk_cfg`` side the apply in flight is dropped and
-  ``STATUS`` bit 2 falls, while the shadow registers keep their values.
+  ``STATUS`` bit 2 falls, while the shadow registers keep their values. A new
+  ``APPLY`` waits for its acknowledge until two ``clk_cfg`` edges after the
+  release.
 
 ``rst_cfg_n`` alone
   The register port returns to its reset state: shadows to their reset

@@ -122,7 +122,12 @@ module jd_register_port #(
   logic [31:0] read_data;
   logic        config_valid_seen;
 
-  assign request_accept = cfg_req & ~request_seen;
+  // An APPLY waits while the clk_cfg end of the apply handshake is still in reset, so that an
+  // APPLY in the first cycles after rst_n is released is taken and not acknowledged and lost.
+  logic        apply_blocked;
+
+  assign apply_blocked = cfg_write & (cfg_addr == ADDRESS_APPLY) & ~rst_both_cfg_n;
+  assign request_accept = cfg_req & ~request_seen & ~apply_blocked;
   assign write_accept = request_accept & cfg_write;
   assign read_accept = request_accept & ~cfg_write;
 
@@ -142,7 +147,7 @@ module jd_register_port #(
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      request_seen <= cfg_req;
+      request_seen <= cfg_req & (request_seen | request_accept);
       cfg_ack <= request_accept;
       cfg_rdata <= read_accept ? read_data : '0;
     end

@@ -22,7 +22,7 @@ module core_top_tb;
   logic        s_axis_tlast = 1'b0;
   logic [31:0] m_axis_tdata;
   logic        m_axis_tvalid;
-  logic        m_axis_tready = 1'b1;
+  logic        m_axis_tready;
   logic        m_axis_tlast;
   logic        cfg_req = 1'b0;
   logic        cfg_write = 1'b0;
@@ -105,13 +105,20 @@ module core_top_tb;
       end
     end
     if (trace) begin
+      for (int memory = 0; memory < 8; memory++) begin
+        if (dut.memory_enable[memory] && dut.u_sequencer.phase >= 3'd2) begin
+          $display("TRACE M %0d %0d %0d %0d %016x %016x", cycle - last_input_view(), memory, dut.memory_write[memory],
+                   dut.memory_address[memory], dut.memory_write[memory] ? dut.memory_write_data[memory] : 64'd0,
+                   dut.memory_write[memory] ? dut.memory_write_mask[memory] : 64'd0);
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (dut.result_valid[lane]) begin
-          $display("TRACE R %0d %0d %06x %08x %0d", cycle - last_input_view(), lane, dut.result_tag[lane], dut.result[lane],
+          $display("TRACE R %0d %0d %07x %08x %0d", cycle - last_input_view(), lane, dut.result_tag[lane], dut.result[lane],
                    dut.result_saturated[lane]);
         end
         if (dut.stage_op[lane].valid) begin
-          $display("TRACE %0d %0d %06x %0d%0d%0d", cycle - last_input_view(), lane, dut.stage_op[lane].tag,
+          $display("TRACE %0d %0d %07x %0d%0d%0d", cycle - last_input_view(), lane, dut.stage_op[lane].tag,
                    dut.stage_op[lane].scale, dut.stage_op[lane].first, dut.stage_op[lane].last);
         end
       end
@@ -120,7 +127,7 @@ module core_top_tb;
 
   // traces before the last word are numbered from the expected last word
   function automatic longint last_input_view();
-    if (last_input >= 0) begin
+    if (first_word_cycle < 0) begin
       return last_input;
     end
     return longint'(first_word_cycle) + longint'(meta[4]) - 1;
@@ -128,8 +135,19 @@ module core_top_tb;
 
   longint first_word_cycle = -1;
 
+  // +debug prints the factorization dispatch in its first cycles
   always @(posedge clk) begin
-    if (m_axis_tvalid && m_axis_tready) begin
+    if ($test$plusargs("debug") && dut.u_factor_control.running && cycle - last_input_view() < 90) begin
+      $display("DEBUG %0d low %0d free %b staged %b next %b current %b dispatch %b %b %0d busy %b cand %h",
+               cycle - last_input_view(), dut.u_factor_control.low, dut.u_factor_control.free_view,
+               dut.u_factor_control.staged_valid, dut.u_factor_control.next_valid, dut.u_factor_control.current_valid,
+               dut.u_factor_control.dispatch_valid, dut.u_factor_control.dispatch_lane, dut.u_factor_control.dispatch_offset,
+               dut.u_factor_control.busy_banks, dut.u_factor_control.candidate);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (m_axis_tvalid && m_axis_tready && rst_n) begin
       if (outputs >= int'(meta[5])) begin
         $display("ERROR output %0d beyond the %0d expected", outputs, meta[5]);
         errors++;
@@ -163,43 +181,42 @@ module core_top_tb;
     end
   end
 
-  // STIMULUS
-  initial begin
-    logic [31:0] value;
-    int          words;
-    longint      timeout;
+  // BACKPRESSURE
+  // +stall holds m_axis_tready low in about one cycle of three.
+  bit stall = 1'b0;
 
-    if (!$value$plusargs("case=%s", name)) begin
-      name = "k16_a";
+  always @(negedge clk) begin
+    if (stall) begin
+      m_axis_tready <= ($urandom_range(0, 2) != 0);
+    end else begin
+      m_axis_tready <= 1'b1;
     end
-    trace = $test$plusargs("trace");
-    $readmemh({"tests/cases/", name, ".meta.hex"}, meta);
-    $readmemh({"tests/cases/", name, ".in.hex"}, packet);
-    $readmemh({"tests/cases/", name, ".out.hex"}, expected);
-    words = int'(meta[4]);
+  end
 
-    repeat (4) @(posedge clk_cfg);
-    rst_n = 1'b1;
-    rst_cfg_n = 1'b1;
-    repeat (4) @(posedge clk_cfg);
+  // STIMULUS
+  int words;
 
+  task automatic configure();
+    logic [31:0] value;
     access(1'b1, 8'h00, {19'd0, meta[1][4:0], 3'd0, meta[0][4:0]}, value);
     access(1'b1, 8'h04, meta[2], value);
     access(1'b1, 8'h08, meta[3], value);
     access(1'b1, 8'h0C, 32'd1, value);
+  endtask
 
-    // packet, one word a cycle, driven at the falling edge
+  // one packet, one word a cycle, driven at the falling edge; length words
+  task automatic send(input int length);
     @(negedge clk);
     while (!s_axis_tready) begin
       @(negedge clk);
     end
     first_word_cycle = cycle;
-    for (int word = 0; word < words; word++) begin
+    for (int word = 0; word < length; word++) begin
       s_axis_tdata <= packet[word];
       s_axis_tvalid <= 1'b1;
-      s_axis_tlast <= (word == words - 1);
+      s_axis_tlast <= (word == length - 1);
       @(negedge clk);
-      if (!s_axis_tready && word != words - 1) begin
+      if (!s_axis_tready && word != length - 1) begin
         $display("ERROR s_axis_tready fell inside the packet");
         errors++;
         break;
@@ -207,8 +224,11 @@ module core_top_tb;
     end
     s_axis_tvalid <= 1'b0;
     s_axis_tlast <= 1'b0;
+  endtask
 
-    timeout = 120000;
+  task automatic receive();
+    longint timeout;
+    timeout = 400000;
     while (outputs < int'(meta[5]) && timeout > 0) begin
       @(posedge clk);
       timeout--;
@@ -217,10 +237,14 @@ module core_top_tb;
       $display("ERROR timeout with %0d of %0d outputs", outputs, meta[5]);
       errors++;
     end
+    @(posedge clk);
+    outputs <= 0;
     $display("FIGURE timeslot_cycles %0d", last_output - last_input);
     $display("PHASES %0d %0d %0d %0d %0d", phase_start[2], phase_start[3], phase_start[4], phase_start[5], last_output - last_input);
+  endtask
 
-    // status registers
+  task automatic check_status();
+    logic [31:0] value;
     repeat (40) @(posedge clk_cfg);
     access(1'b0, 8'h1C, 32'd0, value);
     if (value[4:0] !== meta[6][4:0]) begin
@@ -241,6 +265,78 @@ module core_top_tb;
     if (value[15:0] !== 16'(last_output - last_input)) begin
       $display("ERROR CYCLES register %0d, counted %0d", value[15:0], last_output - last_input);
       errors++;
+    end
+  endtask
+
+  // +repeat=N sends the timeslot N times, +short first sends a packet one
+  // word short, which is dropped, and +reset pulses rst_n during the first
+  // timeslot's factorization and then starts again.
+  initial begin
+    int times;
+
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "k16_a";
+    end
+    if (!$value$plusargs("repeat=%d", times)) begin
+      times = 1;
+    end
+    trace = $test$plusargs("trace");
+    stall = $test$plusargs("stall");
+    $readmemh({"tests/cases/", name, ".meta.hex"}, meta);
+    $readmemh({"tests/cases/", name, ".in.hex"}, packet);
+    $readmemh({"tests/cases/", name, ".out.hex"}, expected);
+    words = int'(meta[4]);
+
+    repeat (4) @(posedge clk_cfg);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (4) @(posedge clk_cfg);
+    configure();
+
+    if ($test$plusargs("short")) begin
+      send(words - 1);
+      repeat (20) @(posedge clk);
+      if (dut.u_sequencer.phase != 3'd0) begin
+        $display("ERROR the short packet left the sequencer busy");
+        errors++;
+      end
+    end
+
+    if ($test$plusargs("reset")) begin
+      send(words);
+      while (dut.u_sequencer.phase != 3'd2) begin
+        @(posedge clk);
+      end
+      repeat (5000) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (4) @(posedge clk_cfg);
+      rst_n = 1'b1;
+      repeat (4) @(posedge clk_cfg);
+      if (m_axis_tvalid !== 1'b0 || s_axis_tready !== 1'b0) begin
+        $display("ERROR the streams are not idle after rst_n");
+        errors++;
+      end
+      configure();
+    end
+
+    for (int time_index = 0; time_index < times; time_index++) begin
+      send(words);
+      receive();
+      check_status();
+    end
+
+    // +then=NAME runs a second case after the first, under its own configuration
+    if ($value$plusargs("then=%s", name)) begin
+      $readmemh({"tests/cases/", name, ".meta.hex"}, meta);
+      $readmemh({"tests/cases/", name, ".in.hex"}, packet);
+      $readmemh({"tests/cases/", name, ".out.hex"}, expected);
+      words = int'(meta[4]);
+      highest = '{-1, -1, -1, -1, -1};
+      configure();
+      send(words);
+      receive();
+      check_status();
     end
 
     for (int bank = 0; bank < 5; bank++) begin

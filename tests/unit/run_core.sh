@@ -14,6 +14,12 @@ if [ ${#cases[@]} -eq 0 ]; then
   cases=($(sed 's/ .*//' "$root/tests/cases/index.txt"))
 fi
 
+extra_runs=()
+if [ $# -eq 0 ]; then
+  extra_runs=("+case=k16_a +repeat=2 +stall" "+case=k16_b +reset +repeat=2" "+case=k13 +short +repeat=2"
+    "+case=k5 +then=k16_c" "+case=k16_sat +then=k2 +stall")
+fi
+
 sources=("$root/rtl/jd_core_pkg.sv")
 for file in "$root"/rtl/*.sv; do
   [ "$file" = "$root/rtl/jd_core_pkg.sv" ] || sources+=("$file")
@@ -21,6 +27,25 @@ done
 
 passed=0
 failed=0
+
+# The synthesis front end must elaborate the top as well.
+libs=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$build"
+{
+  echo "read_liberty -lib $libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+  for macro in 1024x64 512x64 256x64; do
+    echo "read_liberty -lib $libs/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib"
+  done
+  echo "read_slang --top jd_solver ${sources[*]}"
+  echo "hierarchy -top jd_solver"
+} > "$build/elaborate.ys"
+if TMPDIR=/tmp yosys -q -l "$build/elaborate.log" -s "$build/elaborate.ys" > /dev/null 2>&1; then
+  echo "pass read_slang elaboration"
+  passed=$((passed + 1))
+else
+  echo "FAIL read_slang elaboration (see $build/elaborate.log)"
+  failed=$((failed + 1))
+fi
 
 # BUILD AND RUN
 for lanes in $lanes_list; do
@@ -35,6 +60,22 @@ for lanes in $lanes_list; do
     failed=$((failed + 1))
     continue
   fi
+  # several timeslots, backpressure, a dropped packet, rst_n in a timeslot, a change of K
+  if [ ${#extra_runs[@]} -gt 0 ]; then
+    for run in "${extra_runs[@]}"; do
+      label=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+      log=$dir/$label.log
+      (cd "$root" && timeout 900 "$dir/obj/Vcore_top_tb" $run) > "$log" 2>&1
+      if grep -q "^CORE PASS" "$log" && ! grep -qE "^ERROR|Assertion failed|%Error" "$log"; then
+        echo "pass $run LANES $lanes"
+        passed=$((passed + 1))
+      else
+        echo "FAIL $run LANES $lanes (see $log)"
+        failed=$((failed + 1))
+      fi
+    done
+  fi
+
   for name in "${cases[@]}"; do
     log=$dir/$name.log
     (cd "$root" && timeout 600 "$dir/obj/Vcore_top_tb" +case="$name") > "$log" 2>&1

@@ -1,0 +1,1060 @@
+// Factorization schedule: row tasks under a bank-busy mask, scaling, pivot prefetch and bank writes.
+module jd_factor_control
+  import jd_core_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            start,          // first decision in the next cycle
+  input  logic                            abort,
+  input  logic [4:0]                      k,
+  input  logic [LANES-1:0]                result_valid,
+  input  logic [LANES-1:0][31:0]          result,
+  input  logic [LANES-1:0][TAG_WIDTH-1:0] result_tag,
+  output logic                            pivot_valid,    // to the reciprocal
+  output logic signed [15:0]              pivot,
+  input  logic                            reciprocal_valid,
+  input  logic [14:0]                     reciprocal_y1,
+  input  logic [4:0]                      reciprocal_shift,
+  output lane_op_t   [LANES-1:0]          lane_op,
+  output lane_load_t [LANES-1:0]          lane_load,
+  output memory_request_t [4:0]           bank_request,
+  output memory_request_t                 gram_request,
+  output logic                            prefetch_write, // bank capture into the pivot buffer
+  output logic [4:0]                      prefetch_word,
+  output logic [2:0]                      prefetch_bank,
+  output logic [1:0][2:0]                 table_bank,     // row table lookups
+  output logic [1:0][2:0]                 table_slot,
+  input  logic [1:0][9:0]                 table_base,
+  output logic [8:0]                      window,
+  output logic                            busy,
+  output logic                            done
+);
+
+  localparam int WINDOW = 32;
+  localparam logic [9:0] RECIPROCAL_BASE = 10'd112;
+
+  // GEOMETRY HELPERS
+  function automatic logic [4:0] words(input logic [5:0] length);
+    return 5'((length + 6'd1) >> 1);
+  endfunction
+
+  // Row low + offset sits n blocks after the block of low, n = 0, 1 or 2.
+  function automatic logic [1:0] block_step(input logic [5:0] offset, input logic [4:0] rem, input logic [4:0] kk);
+    logic [6:0] position;
+    position = 7'(rem) + 7'(offset);
+    if (position >= 7'(2 * kk)) begin
+      return 2'd2;
+    end else if (position >= 7'(kk)) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  // bank, q = i div 5 and q mod 7 of row low + offset
+  function automatic logic [12:0] window_place(input logic [5:0] offset, input logic [2:0] bank_low,
+                                               input logic [6:0] q_low, input logic [2:0] q7_low);
+    logic [5:0] position;
+    logic [3:0] step;
+    logic [6:0] q;
+    logic [4:0] q7;
+    position = 6'(bank_low) + offset;
+    step = 4'(position / 6'd5);
+    q = q_low + 7'(step);
+    q7 = 5'(q7_low) + 5'(step);
+    q7 = (q7 >= 5'd14) ? q7 - 5'd14 : ((q7 >= 5'd7) ? q7 - 5'd7 : q7);
+    return {3'(position % 6'd5), q, q7[2:0]};
+  endfunction
+
+  // K is fixed through a timeslot, so the sizes derived from it are registered.
+  logic [8:0] rows;                    // N = 22 K
+  logic [8:0] k9;
+  logic [4:0] k_last;                  // K - 1
+
+  always_ff @(posedge clk) begin
+    rows <= 9'(k * 5'd22);
+    k9 <= {4'd0, k};
+    k_last <= k - 5'd1;
+  end
+
+  // COLUMN WINDOW
+  // Columns low and low + 1 are open, and every row in flight lies from
+  // low to low + 33. Rows of a column are named by their offset from it.
+  logic [8:0]  low;
+  logic [4:0]  low_rem;              // low mod K
+  logic [2:0]  low_bank;             // low mod 5
+  logic [6:0]  low_q;                // low div 5
+  logic [2:0]  low_q7;               // (low div 5) mod 7
+  logic [8:0]  start_0;              // colstart of rows in block (low div K) + n
+  logic [8:0]  start_1;
+  logic [8:0]  start_2;
+  logic [WINDOW-1:0] dispatched_low;
+  logic [WINDOW-1:0] dispatched_high;
+  logic [5:0]  active_low;
+  logic [5:0]  active_high;
+  logic        ready_high;           // pivot row low + 1 is in the buffer
+  logic        running;
+
+  logic [8:0]  block_end;            // (low div K + 2) K
+  logic [8:0]  last_low;
+  logic [8:0]  last_high;
+  logic [5:0]  last_low_offset;
+  logic [5:0]  last_high_offset;
+  logic        high_exists;
+  logic        high_new_block;
+
+  assign block_end = start_2 + k9;
+  assign last_low = ((block_end < rows) ? block_end : rows) - 9'd1;
+  assign high_new_block = (low_rem == k_last);
+  assign high_exists = (low + 9'd1 < rows);
+  always_comb begin
+    logic [8:0] end_high;
+    end_high = high_new_block ? block_end + k9 : block_end;
+    last_high = ((end_high < rows) ? end_high : rows) - 9'd1;
+  end
+  assign last_low_offset = 6'(last_low - low);
+  assign last_high_offset = 6'(last_high - low - 9'd1);
+
+  logic [8:0] step_start [3];
+
+  assign step_start[0] = start_0;
+  assign step_start[1] = start_1;
+  assign step_start[2] = start_2;
+
+  // PER-LANE TASKS
+  // Slot 0 is the task being decided, slot 1 the next one.
+  logic [LANES-1:0]       current_valid;
+  logic [LANES-1:0]       next_valid;
+  logic [LANES-1:0][8:0]  task_row [2];
+  logic [LANES-1:0][8:0]  task_column [2];
+  logic [LANES-1:0][4:0]  task_step [2];
+  logic [LANES-1:0][4:0]  task_terms [2];
+  logic [LANES-1:0][2:0]  task_bank [2];
+  logic [LANES-1:0][9:0]  task_base [2];
+  logic [LANES-1:0][5:0]  task_pivot [2];
+  logic [LANES-1:0][7:0]  task_gram [2];
+  logic [LANES-1:0]       task_gram_half [2];
+  logic [LANES-1:0][6:0]  task_tag_place [2];   // ring word of U, or q of the pivot row
+
+  // pending[row mod 64][column parity]: an L write of that row is outstanding
+  logic [63:0][1:0]       pending;
+  logic [1:0][5:0]        outstanding;
+  logic [63:0][1:0]       pending_next;
+  logic [1:0][WINDOW-1:0] scale_waiting_next;
+  logic [1:0][5:0]        outstanding_next;
+  logic [1:0]             written_seen;
+
+  // The active task is the current one, or the next one promoted now.
+  logic [LANES-1:0]       act_valid;
+  logic [LANES-1:0]       act_slot;
+  logic [LANES-1:0][8:0]  act_row;
+  logic [LANES-1:0][8:0]  act_column;
+  logic [LANES-1:0][4:0]  act_step;
+  logic [LANES-1:0][4:0]  act_terms;
+  logic [LANES-1:0][2:0]  act_bank;
+  logic [LANES-1:0]       act_stalled;
+  logic [LANES-1:0]       free_view;
+  logic [LANES-1:0]       idle_view;
+  logic [LANES-1:0][4:0]  lane_banks;          // banks a lane holds for the dispatch
+  logic [LANES-1:0]       staged_valid;
+  logic [LANES-1:0][2:0]  staged_bank;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [4:0] current_reads;
+      logic [5:0] current_left;
+      act_valid[lane] = current_valid[lane] || next_valid[lane];
+      act_slot[lane] = !current_valid[lane];
+      act_row[lane] = task_row[act_slot[lane]][lane];
+      act_column[lane] = task_column[act_slot[lane]][lane];
+      act_step[lane] = task_step[act_slot[lane]][lane];
+      act_terms[lane] = task_terms[act_slot[lane]][lane];
+      act_bank[lane] = task_bank[act_slot[lane]][lane];
+
+      // A task stalls before the read of the word that holds L(i, j - 1).
+      // Once column low + 1 is open every L of column low - 1 is written,
+      // and a bit of that parity may belong to column low + 1 already.
+      act_stalled[lane] = act_valid[lane] && (act_terms[lane] != 5'd0) && !act_step[lane][0]
+        && (act_step[lane][4:1] == 4'((act_terms[lane] - 5'd1) >> 1))
+        && pending[act_row[lane][5:0]][!act_column[lane][0]]
+        && !(act_column[lane] == low && ready_high);
+
+      current_reads = words(6'(task_terms[0][lane])) - 5'((6'(task_step[0][lane]) + 6'd1) >> 1);
+      current_left = ((task_terms[0][lane] == 5'd0) ? 6'd1 : 6'(task_terms[0][lane])) - 6'(task_step[0][lane]);
+      free_view[lane] = !next_valid[lane] && !staged_valid[lane] && (!current_valid[lane] || current_left <= 6'd2);
+      idle_view[lane] = !current_valid[lane] && !next_valid[lane];
+      lane_banks[lane] = '0;
+      if (current_valid[lane] && current_reads != 5'd0) begin
+        lane_banks[lane][task_bank[0][lane]] = 1'b1;
+      end
+      if (next_valid[lane]) begin
+        lane_banks[lane][task_bank[1][lane]] = 1'b1;
+      end
+      if (staged_valid[lane]) begin
+        lane_banks[lane][staged_bank[lane]] = 1'b1;
+      end
+    end
+  end
+
+  // SCALE
+  // U entries written to the ring and waiting for r sit in one bitmap a
+  // column parity, by row offset. A scale is chosen in one cycle, the
+  // oldest column first and its lowest row first, and issued in the next.
+  logic [1:0][WINDOW-1:0] scale_waiting;
+  logic [1:0][8:0]        scale_column;
+  logic [1:0]             reciprocal_known;
+  logic [1:0][8:0]        reciprocal_column_held;
+  logic [1:0][14:0]       reciprocal_y1_held;
+  logic [1:0][4:0]        reciprocal_shift_held;
+
+  logic                   choose_valid;
+  logic                   choose_parity;
+  logic [4:0]             choose_offset;
+  logic [8:0]             choose_row;
+  logic [8:0]             choose_column;
+  logic [2:0]             choose_bank;
+  logic [9:0]             choose_ring;
+  logic [4:0]             choose_step;
+
+  logic                   scale_valid;       // chosen last cycle, issued now
+  logic [2:0]             scale_bank;
+  logic [9:0]             scale_ring;
+  logic [9:0]             scale_lower;       // word of L(i, j)
+  logic                   scale_half;
+  logic [5:0]             scale_row;
+  logic                   scale_parity;
+  logic [14:0]            scale_y1;
+  logic [4:0]             scale_shift;
+  logic [LANES-1:0]       scale_lane;
+
+  function automatic logic [4:0] lowest(input logic [WINDOW-1:0] bits);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int position = WINDOW - 1; position >= 0; position--) begin
+      if (bits[position]) begin
+        index = 5'(position);
+      end
+    end
+    return index;
+  endfunction
+
+  always_comb begin
+    logic [1:0]  ready;
+    logic [5:0]  relative;
+    logic [1:0]  step;
+    logic [12:0] place;
+
+    ready[0] = reciprocal_known[0] && (scale_waiting[0] != '0);
+    ready[1] = reciprocal_known[1] && (scale_waiting[1] != '0);
+    choose_valid = running && (|ready);
+    if (ready[0] && ready[1]) begin
+      choose_parity = (reciprocal_column_held[1] < reciprocal_column_held[0]);
+    end else begin
+      choose_parity = ready[1];
+    end
+    choose_offset = lowest(scale_waiting[choose_parity]);
+    choose_column = scale_column[choose_parity];
+    choose_row = choose_column + 9'(choose_offset);
+
+    relative = 6'(choose_row - low);
+    step = block_step(relative, low_rem, k);
+    choose_step = 5'(choose_column - step_start[step]);
+    place = window_place(relative, low_bank, low_q, low_q7);
+    choose_bank = place[12:10];
+    choose_ring = 10'({place[2:0], 4'b0000}) + 10'(choose_step[4:1]);
+    table_bank[1] = choose_bank;
+    table_slot[1] = place[5:3];
+  end
+
+  // the lane of the scale: an idle one, else a stalled one, else lane 0
+  always_comb begin
+    logic chosen;
+    scale_lane = '0;
+    chosen = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!chosen && idle_view[lane]) begin
+        scale_lane[lane] = scale_valid;
+        chosen = 1'b1;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!chosen && act_stalled[lane]) begin
+        scale_lane[lane] = scale_valid;
+        chosen = 1'b1;
+      end
+    end
+    if (!chosen) begin
+      scale_lane[0] = scale_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_valid <= 1'b0;
+    end else begin
+      scale_valid <= choose_valid && !abort && !start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose_valid) begin
+      scale_bank <= choose_bank;
+      scale_ring <= choose_ring;
+      scale_lower <= table_base[1] + 10'(choose_step[4:1]);
+      scale_half <= choose_step[0];
+      scale_row <= choose_row[5:0];
+      scale_parity <= choose_parity;
+      scale_y1 <= reciprocal_y1_held[choose_parity];
+      scale_shift <= reciprocal_shift_held[choose_parity];
+    end
+  end
+
+  // LANE DECISIONS
+  logic [LANES-1:0] decide;
+  logic [LANES-1:0] finish;
+  logic [LANES-1:0] wants_gram;
+  logic [4:0]       lane_reads;          // banks read by lanes in the next cycle
+  logic [4:0][9:0]  lane_read_address;
+
+  always_comb begin
+    logic gram_taken;
+    gram_taken = 1'b0;
+    lane_reads = '0;
+    lane_read_address = '0;
+    gram_request = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic needs_read;
+      logic [4:0] step;
+      logic [4:0] terms;
+      logic [8:0] row;
+      logic [8:0] column;
+      step = act_step[lane];
+      terms = act_terms[lane];
+      row = act_row[lane];
+      column = act_column[lane];
+      needs_read = (terms != 5'd0) && !step[0];
+      wants_gram[lane] = (step == 5'd0);
+      decide[lane] = running && act_valid[lane] && !scale_lane[lane] && !act_stalled[lane]
+        && !(needs_read && scale_valid && scale_bank == act_bank[lane])
+        && !(wants_gram[lane] && gram_taken);
+      finish[lane] = decide[lane] && ((terms == 5'd0) || (step + 5'd1 == terms));
+
+      lane_op[lane] = '0;
+      lane_load[lane] = '0;
+      if (decide[lane]) begin
+        lane_op[lane].valid = 1'b1;
+        lane_op[lane].conj = 1'b1;
+        lane_op[lane].subtract = 1'b1;
+        lane_op[lane].first = (step == 5'd0);
+        lane_op[lane].last = finish[lane];
+        lane_op[lane].shift = 5'd13;
+        lane_op[lane].init_mode = 2'd1;
+        // U: bank, ring word, half, row, offset; D: bank and q of its column
+        if (row == column) begin
+          lane_op[lane].tag = {KIND_UPPER, act_bank[lane], task_tag_place[act_slot[lane]][lane], 12'd0};
+        end else begin
+          lane_op[lane].tag = {KIND_UPPER, act_bank[lane], task_tag_place[act_slot[lane]][lane], terms[0], row[5:0],
+                               5'(row - column)};
+        end
+        if (terms == 5'd0) begin
+          lane_op[lane].a_select = A_ZERO;
+          lane_op[lane].b_select = B_ZERO;
+        end else begin
+          lane_op[lane].a_select = A_PIVOT;
+          lane_op[lane].b_select = B_WORD;
+          lane_op[lane].half = step[0];
+          lane_op[lane].pivot_index = task_pivot[act_slot[lane]][lane] + 6'(step);
+        end
+        if (wants_gram[lane]) begin
+          gram_taken = 1'b1;
+          lane_load[lane].init_load = 1'b1;
+          lane_load[lane].init_vector = 1'b0;
+          lane_load[lane].init_half = task_gram_half[act_slot[lane]][lane];
+          gram_request.valid = 1'b1;
+          gram_request.address = {2'b00, task_gram[act_slot[lane]][lane]};
+        end
+        if (needs_read) begin
+          lane_load[lane].word_load = 1'b1;
+          lane_load[lane].word_memory = act_bank[lane];
+          lane_reads[act_bank[lane]] = 1'b1;
+          lane_read_address[act_bank[lane]] = task_base[act_slot[lane]][lane] + 10'(step[4:1]);
+        end
+      end
+      if (scale_lane[lane]) begin
+        lane_op[lane].valid = 1'b1;
+        lane_op[lane].scale = 1'b1;
+        lane_op[lane].a_select = A_X_PART;
+        lane_op[lane].b_select = B_Y1;
+        lane_op[lane].half = scale_half;
+        lane_op[lane].y1 = scale_y1;
+        lane_op[lane].shift = scale_shift;
+        lane_op[lane].tag = {KIND_LOWER, scale_bank, scale_lower, scale_half, scale_row, scale_parity, 1'b0};
+        lane_load[lane].x_load = 1'b1;
+        lane_load[lane].x_memory = scale_bank;
+      end
+    end
+  end
+
+  // DISPATCH
+  // One task a cycle is chosen for the first lane that is idle or within
+  // two steps of the end of its task, and reaches the lane's next slot a
+  // cycle later. Column low comes first, then column low + 1, rows in
+  // order, skipping rows in banks that other lanes hold.
+  logic [2*WINDOW-1:0] candidate;
+  logic                dispatch_valid;
+  logic                dispatch_high;
+  logic [5:0]          dispatch_offset;
+  logic [LANES-1:0]    dispatch_lane;
+  logic [4:0]          busy_banks;
+
+  function automatic logic [2:0] rotate_bank(input logic [2:0] bank, input int offset);
+    return 3'((int'(bank) + offset) % 5);
+  endfunction
+
+  always_comb begin
+    logic found;
+    dispatch_lane = '0;
+    found = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!found && free_view[lane]) begin
+        dispatch_lane[lane] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    busy_banks = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!dispatch_lane[lane]) begin
+        busy_banks = busy_banks | lane_banks[lane];
+      end
+    end
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      logic earlier_done;
+      candidate[offset] = (6'(offset) <= last_low_offset) && !dispatched_low[offset]
+        && !busy_banks[rotate_bank(low_bank, offset)];
+      // row low + 1 + offset of column low + 1 waits for its task of column low
+      if (offset + 1 < WINDOW) begin
+        earlier_done = (6'(offset + 1) > last_low_offset) || dispatched_low[offset + 1];
+      end else begin
+        earlier_done = 1'b1;
+      end
+      candidate[WINDOW + offset] = ready_high && high_exists && (6'(offset) <= last_high_offset)
+        && !dispatched_high[offset] && !busy_banks[rotate_bank(low_bank, offset + 1)] && earlier_done;
+    end
+    dispatch_high = 1'b0;
+    dispatch_offset = '0;
+    found = 1'b0;
+    for (int index = 0; index < 2 * WINDOW; index++) begin
+      if (!found && candidate[index]) begin
+        found = 1'b1;
+        dispatch_high = (index >= WINDOW);
+        dispatch_offset = 6'(index % WINDOW);
+      end
+    end
+    dispatch_valid = running && found && (|free_view);
+  end
+
+  // The chosen task waits a cycle in the staging registers of its lane.
+  logic [LANES-1:0][8:0] staged_row;
+  logic [LANES-1:0][8:0] staged_column;
+  logic [8:0]            dispatch_row;
+  logic [8:0]            dispatch_column;
+  logic [5:0]            dispatch_relative;
+
+  assign dispatch_relative = dispatch_offset + 6'(dispatch_high);
+  assign dispatch_row = low + 9'(dispatch_relative);
+  assign dispatch_column = low + 9'(dispatch_high);
+
+  // parameters of a staged task, one lane at a time
+  logic [LANES-1:0] staged_take;
+  logic [8:0]       new_row;
+  logic [8:0]       new_column;
+  logic [4:0]       new_terms;
+  logic [2:0]       new_bank;
+  logic [9:0]       new_base;
+  logic [5:0]       new_pivot;
+  logic [7:0]       new_gram;
+  logic             new_gram_half;
+  logic [6:0]       new_place;
+
+  always_comb begin
+    logic [5:0]  relative;
+    logic [5:0]  column_relative;
+    logic [1:0]  row_step;
+    logic [1:0]  column_step;
+    logic [8:0]  row_start;
+    logic [8:0]  column_start;
+    logic [12:0] row_place;
+    logic [12:0] column_place;
+    logic [4:0]  code_a;
+    logic [4:0]  code_b;
+    logic [6:0]  row_position;
+    logic [6:0]  column_position;
+    logic [4:0]  terms;
+
+    staged_take = staged_valid;
+    new_row = '0;
+    new_column = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (staged_valid[lane]) begin
+        new_row = staged_row[lane];
+        new_column = staged_column[lane];
+      end
+    end
+    relative = 6'(new_row - low);
+    column_relative = 6'(new_column - low);
+    row_step = block_step(relative, low_rem, k);
+    column_step = block_step(column_relative, low_rem, k);
+    row_start = step_start[row_step];
+    column_start = step_start[column_step];
+    terms = 5'(new_column - row_start);
+    new_terms = terms;
+    new_pivot = {new_column[0], 5'(row_start - column_start)};
+    row_place = window_place(relative, low_bank, low_q, low_q7);
+    column_place = window_place(column_relative, low_bank, low_q, low_q7);
+    new_bank = row_place[12:10];
+    table_bank[0] = new_bank;
+    table_slot[0] = row_place[5:3];
+    new_base = table_base[0];
+    if (new_row == new_column) begin
+      new_place = column_place[9:3];
+    end else begin
+      new_place = 7'({row_place[2:0], 4'b0000}) + 7'(terms[4:1]);
+    end
+    row_position = 7'(low_rem) + 7'(relative);
+    column_position = 7'(low_rem) + 7'(column_relative);
+    code_a = 5'(row_position - 7'(row_step) * 7'(k));
+    code_b = 5'(column_position - 7'(column_step) * 7'(k));
+    new_gram = ((row_step == column_step) ? 8'd0 : 8'd128) + {code_a[3:0], 3'b000} + 8'(code_b[3:1]);
+    new_gram_half = code_b[0];
+  end
+
+  // COLUMN STATE
+  logic       finished_view;
+  logic       advance;
+  logic [5:0] finish_low;
+  logic [5:0] finish_high;
+  logic       all_low_dispatched;
+
+  always_comb begin
+    all_low_dispatched = 1'b1;
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      if (6'(offset) <= last_low_offset && !dispatched_low[offset]) begin
+        all_low_dispatched = 1'b0;
+      end
+    end
+    finish_low = '0;
+    finish_high = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (finish[lane]) begin
+        if (act_column[lane] == low) begin
+          finish_low = finish_low + 6'd1;
+        end else begin
+          finish_high = finish_high + 6'd1;
+        end
+      end
+    end
+  end
+
+  assign finished_view = all_low_dispatched && (active_low == 6'd0);
+  assign advance = running && finished_view && ready_high && high_exists;
+
+  // PREFETCH
+  logic       prefetch_active;
+  logic       prefetch_started;
+  logic [4:0] prefetch_next;
+  logic [4:0] prefetch_total;
+  logic       prefetch_start;
+  logic [1:0] written_next;          // U(low + 1, low) and U(low + 2, low + 1) are in the ring
+  logic [2:0] high_bank;
+  logic [2:0] high_q7;
+  logic       prefetch_issue;
+  logic [5:0] high_length;
+
+  assign high_bank = (low_bank == 3'd4) ? 3'd0 : low_bank + 3'd1;
+  assign high_q7 = (low_bank == 3'd4) ? ((low_q7 == 3'd6) ? 3'd0 : low_q7 + 3'd1) : low_q7;
+  assign high_length = 6'(low + 9'd1 - (high_new_block ? start_1 : start_0));
+
+  assign prefetch_start = running && !prefetch_active && !prefetch_started && !ready_high && high_exists
+    && ((low + 9'd1 < 9'd2) || (outstanding[(low[0] ^ 1'b1)] == 6'd0));
+
+  // BANK SLOTS
+  // A slot that no lane or scale read takes goes to the prefetch, else to
+  // the oldest waiting write of the bank.
+  localparam int ENTRY_WIDTH = 10 + 1 + 32 + 2 + 6 + 5 + 1;  // address, half, data, kind, row mod 64, offset, parity
+  localparam logic [1:0] WRITE_UPPER = 2'd0;
+  localparam logic [1:0] WRITE_LOWER = 2'd1;
+  localparam logic [1:0] WRITE_RECIPROCAL = 2'd2;
+
+  logic [LANES:0]                  push;
+  logic [LANES:0][2:0]             push_bank;
+  logic [LANES:0][ENTRY_WIDTH-1:0] push_data;
+  logic [4:0]                      slot_free;
+  logic [4:0]                      write_valid;
+  logic [4:0][ENTRY_WIDTH-1:0]     write_data;
+  logic                            writes_empty;
+
+  always_comb begin
+    prefetch_issue = 1'b0;
+    for (int bank = 0; bank < 5; bank++) begin
+      logic scale_here;
+      scale_here = scale_valid && scale_bank == 3'(bank);
+      bank_request[bank] = '0;
+      slot_free[bank] = 1'b0;
+      if (scale_here) begin
+        bank_request[bank].valid = 1'b1;
+        bank_request[bank].address = scale_ring;
+      end else if (lane_reads[bank]) begin
+        bank_request[bank].valid = 1'b1;
+        bank_request[bank].address = lane_read_address[bank];
+      end else if (prefetch_active && high_bank == 3'(bank)
+                   && ((prefetch_next != prefetch_total - 5'd1) || written_next[0])) begin
+        bank_request[bank].valid = 1'b1;
+        bank_request[bank].address = 10'({high_q7, 4'b0000}) + 10'(prefetch_next);
+        prefetch_issue = 1'b1;
+      end else begin
+        slot_free[bank] = 1'b1;
+        if (write_valid[bank]) begin
+          bank_request[bank].valid = 1'b1;
+          bank_request[bank].write = 1'b1;
+          bank_request[bank].address = write_data[bank][ENTRY_WIDTH-1 -: 10];
+          bank_request[bank].half = write_data[bank][ENTRY_WIDTH-11];
+          bank_request[bank].data = {32'd0, write_data[bank][ENTRY_WIDTH-12 -: 32]};
+        end
+      end
+    end
+  end
+
+  // RESULTS
+  // The tags carry the bank and word of each write, so results go straight
+  // to the write buffer. D goes to the reciprocal, and its r follows it.
+  logic [2:0] reciprocal_bank;
+  logic [6:0] reciprocal_q;
+  logic [8:0] reciprocal_column;
+  logic       reciprocal_pending;
+
+  always_comb begin
+    pivot_valid = 1'b0;
+    pivot = '0;
+    push = '0;
+    push_bank = '0;
+    push_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] kind;
+      logic [2:0] bank;
+      logic [5:0] row;
+      logic [4:0] offset;
+      kind = result_tag[lane][TAG_WIDTH-1 -: 3];
+      bank = result_tag[lane][21:19];
+      row = result_tag[lane][10:5];
+      offset = result_tag[lane][4:0];
+      if (result_valid[lane] && kind == KIND_UPPER) begin
+        if (offset == 5'd0) begin
+          pivot_valid = 1'b1;
+          pivot = result[lane][15:0];
+        end else begin
+          push[lane] = 1'b1;
+          push_bank[lane] = bank;
+          push_data[lane] = {3'd0, result_tag[lane][18:12], result_tag[lane][11], result[lane], WRITE_UPPER, row, offset,
+                             row[0] ^ offset[0]};
+        end
+      end
+      if (result_valid[lane] && kind == KIND_LOWER) begin
+        push[lane] = 1'b1;
+        push_bank[lane] = bank;
+        push_data[lane] = {result_tag[lane][18:9], result_tag[lane][8], result[lane], WRITE_LOWER,
+                           result_tag[lane][7:2], 5'd0, result_tag[lane][1]};
+      end
+    end
+    if (reciprocal_valid) begin
+      push[LANES] = 1'b1;
+      push_bank[LANES] = reciprocal_bank;
+      push_data[LANES] = {RECIPROCAL_BASE + 10'(reciprocal_q), 1'b0, 11'd0, reciprocal_shift, 1'b0, reciprocal_y1,
+                          WRITE_RECIPROCAL, 6'd0, 5'd0, 1'b0};
+    end
+  end
+
+  // the pivot's column, 5q + bank, from the tag
+  logic [2:0] pivot_bank;
+  logic [6:0] pivot_q;
+
+  always_comb begin
+    pivot_bank = '0;
+    pivot_q = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (result_valid[lane] && result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_UPPER && result_tag[lane][4:0] == 5'd0) begin
+        pivot_bank = result_tag[lane][21:19];
+        pivot_q = result_tag[lane][18:12];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pivot_valid) begin
+      reciprocal_bank <= pivot_bank;
+      reciprocal_q <= pivot_q;
+      reciprocal_column <= 9'(pivot_q * 7'd5) + 9'(pivot_bank);
+    end
+    if (reciprocal_valid) begin
+      reciprocal_y1_held[reciprocal_column[0]] <= reciprocal_y1;
+      reciprocal_shift_held[reciprocal_column[0]] <= reciprocal_shift;
+      reciprocal_column_held[reciprocal_column[0]] <= reciprocal_column;
+    end
+  end
+
+  jd_write_buffer #(
+    .WIDTH   (ENTRY_WIDTH),
+    .SLOTS   (10),
+    .SOURCES (LANES + 1)
+  ) u_write_buffer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (abort || start),
+    .push        (push),
+    .push_bank   (push_bank),
+    .push_data   (push_data),
+    .slot_free   (slot_free),
+    .write_valid (write_valid),
+    .write_data  (write_data),
+    .empty       (writes_empty)
+  );
+
+  // WRITE COMPLETION
+  // A write is presented in the cycle after it leaves the buffer, and its
+  // effect on the schedule is registered at the end of that cycle.
+  logic [4:0]       complete_valid;
+  logic [4:0][1:0]  complete_kind;
+  logic [4:0][5:0]  complete_row;
+  logic [4:0][4:0]  complete_offset;
+  logic [4:0]       complete_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < 5; bank++) begin
+        complete_valid[bank] <= write_valid[bank] && slot_free[bank] && !abort;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 5; bank++) begin
+      complete_kind[bank] <= write_data[bank][13:12];
+      complete_row[bank] <= write_data[bank][11:6];
+      complete_offset[bank] <= write_data[bank][5:1];
+      complete_parity[bank] <= write_data[bank][0];
+    end
+  end
+
+  always_comb begin
+    logic dispatch_lower;
+    dispatch_lower = dispatch_valid && (dispatch_relative != 6'(dispatch_high));
+    pending_next = pending;
+    for (int bank = 0; bank < 5; bank++) begin
+      if (complete_valid[bank] && complete_kind[bank] == WRITE_LOWER) begin
+        pending_next[complete_row[bank]][complete_parity[bank]] = 1'b0;
+      end
+    end
+    if (dispatch_lower) begin
+      pending_next[dispatch_row[5:0]][dispatch_column[0]] = 1'b1;
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      logic [5:0] cleared;
+      cleared = '0;
+      scale_waiting_next[parity] = scale_waiting[parity];
+      for (int bank = 0; bank < 5; bank++) begin
+        if (complete_valid[bank] && complete_parity[bank] == parity[0]) begin
+          if (complete_kind[bank] == WRITE_LOWER) begin
+            cleared = cleared + 6'd1;
+          end
+          if (complete_kind[bank] == WRITE_UPPER) begin
+            scale_waiting_next[parity][complete_offset[bank]] = 1'b1;
+          end
+        end
+      end
+      if (choose_valid && choose_parity == parity[0]) begin
+        scale_waiting_next[parity][choose_offset] = 1'b0;
+      end
+      outstanding_next[parity] = outstanding[parity] - cleared + 6'(dispatch_lower && (dispatch_column[0] == parity[0]));
+    end
+    written_seen = '0;
+    for (int bank = 0; bank < 5; bank++) begin
+      if (complete_valid[bank] && complete_kind[bank] == WRITE_UPPER && complete_offset[bank] == 5'd1) begin
+        if (complete_row[bank] == 6'(low + 9'd1)) begin
+          written_seen[0] = 1'b1;
+        end
+        if (complete_row[bank] == 6'(low + 9'd2)) begin
+          written_seen[1] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // PREFETCH PIPELINE
+  // The word read in cycle d + 1 is in the bank capture register in cycle d + 3.
+  logic [2:0]      prefetch_stage_valid;
+  logic [2:0][4:0] prefetch_stage_word;
+  logic [2:0]      prefetch_stage_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_stage_valid <= '0;
+    end else begin
+      prefetch_stage_valid <= {prefetch_stage_valid[1:0], prefetch_issue && !abort};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prefetch_stage_word <= {prefetch_stage_word[1:0], prefetch_next};
+    prefetch_stage_last <= {prefetch_stage_last[1:0], (prefetch_next == prefetch_total - 5'd1)};
+  end
+
+  assign prefetch_write = prefetch_stage_valid[2];
+  assign prefetch_word = {!low[0], prefetch_stage_word[2][3:0]};
+  assign prefetch_bank = high_bank;
+
+  // SEQUENTIAL STATE
+  logic [7:0] results_due;
+  logic [7:0] results_in;
+  logic [7:0] results_out;
+
+  always_comb begin
+    results_in = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (result_valid[lane] && (result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_UPPER
+                                 || result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_LOWER)) begin
+        results_in = results_in + 8'd1;
+      end
+    end
+    results_out = 8'(scale_valid);
+    for (int lane = 0; lane < LANES; lane++) begin
+      results_out = results_out + 8'(finish[lane]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      low <= '0;
+      low_rem <= '0;
+      low_bank <= '0;
+      low_q <= '0;
+      low_q7 <= '0;
+      start_0 <= '0;
+      start_1 <= '0;
+      start_2 <= '0;
+      dispatched_low <= '0;
+      dispatched_high <= '0;
+      active_low <= '0;
+      active_high <= '0;
+      ready_high <= 1'b0;
+      current_valid <= '0;
+      next_valid <= '0;
+      staged_valid <= '0;
+      pending <= '0;
+      outstanding <= '0;
+      scale_waiting <= '0;
+      reciprocal_known <= '0;
+      prefetch_active <= 1'b0;
+      prefetch_started <= 1'b0;
+      prefetch_next <= '0;
+      prefetch_total <= '0;
+      written_next <= '0;
+      reciprocal_pending <= 1'b0;
+      results_due <= '0;
+    end else if (abort || start) begin
+      running <= !abort && start;
+      low <= '0;
+      low_rem <= '0;
+      low_bank <= '0;
+      low_q <= '0;
+      low_q7 <= '0;
+      start_0 <= '0;
+      start_1 <= '0;
+      start_2 <= {4'd0, k};
+      dispatched_low <= '0;
+      dispatched_high <= '0;
+      active_low <= '0;
+      active_high <= '0;
+      ready_high <= 1'b0;
+      current_valid <= '0;
+      next_valid <= '0;
+      staged_valid <= '0;
+      pending <= '0;
+      outstanding <= '0;
+      scale_waiting <= '0;
+      reciprocal_known <= '0;
+      prefetch_active <= 1'b0;
+      prefetch_started <= 1'b0;
+      prefetch_next <= '0;
+      prefetch_total <= '0;
+      written_next <= '0;
+      reciprocal_pending <= 1'b0;
+      results_due <= '0;
+    end else if (running) begin
+      // lane tasks
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!current_valid[lane] && next_valid[lane]) begin
+          current_valid[lane] <= 1'b1;
+          next_valid[lane] <= 1'b0;
+        end
+        if (finish[lane]) begin
+          current_valid[lane] <= 1'b0;
+        end
+        if (staged_take[lane]) begin
+          next_valid[lane] <= 1'b1;
+        end
+        staged_valid[lane] <= dispatch_valid && dispatch_lane[lane];
+      end
+
+      // columns
+      if (advance) begin
+        low <= low + 9'd1;
+        if (high_new_block) begin
+          low_rem <= '0;
+          start_0 <= start_1;
+          start_1 <= start_2;
+          start_2 <= start_2 + k9;
+        end else begin
+          low_rem <= low_rem + 5'd1;
+        end
+        low_bank <= high_bank;
+        if (low_bank == 3'd4) begin
+          low_q <= low_q + 7'd1;
+        end
+        low_q7 <= high_q7;
+        dispatched_low <= dispatched_high | ((dispatch_valid && dispatch_high) ? (WINDOW'(1) << dispatch_offset) : '0);
+        dispatched_high <= '0;
+        active_low <= active_high + 6'(dispatch_valid && dispatch_high) - finish_high;
+        active_high <= '0;
+        ready_high <= 1'b0;
+        prefetch_started <= 1'b0;
+      end else begin
+        if (dispatch_valid && !dispatch_high) begin
+          dispatched_low[dispatch_offset] <= 1'b1;
+        end
+        if (dispatch_valid && dispatch_high) begin
+          dispatched_high[dispatch_offset] <= 1'b1;
+        end
+        active_low <= active_low + 6'(dispatch_valid && !dispatch_high) - finish_low;
+        active_high <= active_high + 6'(dispatch_valid && dispatch_high) - finish_high;
+        if (prefetch_write && prefetch_stage_last[2]) begin
+          ready_high <= 1'b1;
+        end
+        if (prefetch_start) begin
+          prefetch_started <= 1'b1;
+        end
+      end
+
+      // prefetch reads
+      if (prefetch_start) begin
+        prefetch_active <= 1'b1;
+        prefetch_next <= '0;
+        prefetch_total <= words(high_length);
+      end else if (prefetch_issue) begin
+        prefetch_next <= prefetch_next + 5'd1;
+        if (prefetch_next == prefetch_total - 5'd1) begin
+          prefetch_active <= 1'b0;
+        end
+      end
+
+      // pending L writes, U entries waiting for r, U of the next pivot rows
+      pending <= pending_next;
+      scale_waiting <= scale_waiting_next;
+      outstanding <= outstanding_next;
+      if (advance) begin
+        written_next <= {1'b0, written_next[1] | written_seen[1]};
+      end else begin
+        written_next <= written_next | written_seen;
+      end
+
+      // reciprocal
+      if (pivot_valid) begin
+        reciprocal_pending <= 1'b1;
+      end else if (reciprocal_valid) begin
+        reciprocal_pending <= 1'b0;
+      end
+      if (reciprocal_valid) begin
+        reciprocal_known[reciprocal_column[0]] <= 1'b1;
+      end
+      if (prefetch_write && prefetch_stage_last[2]) begin
+        reciprocal_known[!low[0]] <= 1'b0;
+      end
+
+      results_due <= results_due + results_out - results_in;
+      if (done) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // task fields and staged tasks
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!current_valid[lane] && next_valid[lane]) begin
+        task_row[0][lane] <= task_row[1][lane];
+        task_column[0][lane] <= task_column[1][lane];
+        task_step[0][lane] <= task_step[1][lane];
+        task_terms[0][lane] <= task_terms[1][lane];
+        task_bank[0][lane] <= task_bank[1][lane];
+        task_base[0][lane] <= task_base[1][lane];
+        task_pivot[0][lane] <= task_pivot[1][lane];
+        task_gram[0][lane] <= task_gram[1][lane];
+        task_gram_half[0][lane] <= task_gram_half[1][lane];
+        task_tag_place[0][lane] <= task_tag_place[1][lane];
+      end
+      if (decide[lane]) begin
+        task_step[0][lane] <= act_step[lane] + 5'd1;
+      end
+      if (staged_take[lane]) begin
+        task_row[1][lane] <= new_row;
+        task_column[1][lane] <= new_column;
+        task_step[1][lane] <= '0;
+        task_terms[1][lane] <= new_terms;
+        task_bank[1][lane] <= new_bank;
+        task_base[1][lane] <= new_base;
+        task_pivot[1][lane] <= new_pivot;
+        task_gram[1][lane] <= new_gram;
+        task_gram_half[1][lane] <= new_gram_half;
+        task_tag_place[1][lane] <= new_place;
+      end
+      if (dispatch_valid && dispatch_lane[lane]) begin
+        staged_row[lane] <= dispatch_row;
+        staged_column[lane] <= dispatch_column;
+        staged_bank[lane] <= 3'((int'(low_bank) + int'(dispatch_relative)) % 5);
+      end
+    end
+    if (dispatch_valid) begin
+      scale_column[dispatch_column[0]] <= dispatch_column;
+    end
+  end
+
+  assign window = low;
+
+  // DONE
+  logic all_empty;
+
+  assign all_empty = writes_empty && (scale_waiting == '0) && !scale_valid && !reciprocal_pending
+    && (results_due == 8'd0) && !(|current_valid) && !(|next_valid) && !(|staged_valid);
+  assign done = running && (low == rows - 9'd1) && finished_view && all_empty;
+  assign busy = running;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (running) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          if (lane < other && decide[lane] && decide[other] && act_terms[lane] != 5'd0 && act_terms[other] != 5'd0
+              && !act_step[lane][0] && !act_step[other][0]) begin
+            assert (act_bank[lane] != act_bank[other])
+              else $error("two lanes read factor bank %0d in one cycle", act_bank[lane]);
+          end
+        end
+      end
+      assert ((staged_valid & (staged_valid - LANES'(1))) == '0)
+        else $error("two staged tasks in one cycle");
+    end
+  end
+
+endmodule

@@ -1,0 +1,129 @@
+// Memory request registers, read words into the lanes and operand selection.
+module jd_operand_network
+  import jd_core_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  memory_request_t [7:0]      request,          // decided this cycle, presented in the next
+  output logic [7:0]                 memory_enable,
+  output logic [7:0]                 memory_write,
+  output logic [7:0][9:0]            memory_address,
+  output logic [7:0][63:0]           memory_write_data,
+  output logic [7:0][63:0]           memory_write_mask,
+  output logic [7:0]                 memory_clock_enable,
+  input  logic [7:0][63:0]           memory_read_data, // capture registers in the wrappers
+  input  lane_load_t [LANES-1:0]     lane_load,        // decided three cycles ago
+  input  lane_op_t   [LANES-1:0]     lane_op,          // decided four cycles ago
+  input  logic [LANES-1:0]           init_now,
+  input  logic [29:0]                init_variance,
+  input  logic [LANES-1:0][31:0]     pivot_data,
+  output logic [LANES-1:0][31:0]     op_a,
+  output logic [LANES-1:0][31:0]     op_b,
+  output logic [LANES-1:0][31:0]     op_init
+);
+
+  // MEMORY REQUESTS
+  // Registered here, beside the macros. The write mask is expanded from
+  // two flops, so only an OR gate lies between these flops and the pins.
+  logic [7:0] read_last;
+  logic [7:0] write_whole;
+  logic [7:0] write_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_enable <= '0;
+      memory_write <= '0;
+      read_last <= '0;
+    end else begin
+      for (int memory = 0; memory < 8; memory++) begin
+        memory_enable[memory] <= request[memory].valid;
+        memory_write[memory] <= request[memory].valid && request[memory].write;
+      end
+      read_last <= memory_enable & ~memory_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int memory = 0; memory < 8; memory++) begin
+      if (request[memory].valid) begin
+        memory_address[memory] <= request[memory].address;
+        write_whole[memory] <= request[memory].whole;
+        write_half[memory] <= request[memory].half;
+        if (request[memory].whole) begin
+          memory_write_data[memory] <= request[memory].data;
+        end else begin
+          memory_write_data[memory] <= {request[memory].data[31:0], request[memory].data[31:0]};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int memory = 0; memory < 8; memory++) begin
+      memory_write_mask[memory] = {{32{write_whole[memory] || write_half[memory]}}, {32{write_whole[memory] || !write_half[memory]}}};
+    end
+  end
+
+  // A macro clocks when it is accessed and when its read is captured.
+  assign memory_clock_enable = memory_enable | read_last;
+
+  // LANE REGISTERS
+  // word: the L or response word of the lane; x: a second word (the a code
+  // in Gram formation, U for a scale); x_high: the upper entry of x one
+  // cycle later; init: the initial value of the next sum.
+  logic [LANES-1:0][63:0] word;
+  logic [LANES-1:0][63:0] x_word;
+  logic [LANES-1:0][31:0] x_high;
+  logic [LANES-1:0][31:0] init;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      x_high[lane] <= x_word[lane][63:32];
+      if (lane_load[lane].word_load) begin
+        word[lane] <= memory_read_data[lane_load[lane].word_memory];
+      end
+      if (lane_load[lane].x_load) begin
+        x_word[lane] <= memory_read_data[lane_load[lane].x_memory];
+      end
+      if (init_now[lane]) begin
+        init[lane] <= {2'b00, init_variance};
+      end else if (lane_load[lane].init_load) begin
+        if (lane_load[lane].init_vector) begin
+          init[lane] <= memory_read_data[MEMORY_VECTOR][32 * lane_load[lane].init_half +: 32];
+        end else begin
+          init[lane] <= memory_read_data[MEMORY_GRAM][32 * lane_load[lane].init_half +: 32];
+        end
+      end
+    end
+  end
+
+  // OPERAND SELECT
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] word_entry;
+      logic [31:0] x_entry;
+      word_entry = word[lane][32 * lane_op[lane].half +: 32];
+      x_entry = x_word[lane][32 * lane_op[lane].half +: 32];
+      case (lane_op[lane].a_select)
+        A_PIVOT:  op_a[lane] = pivot_data[lane];
+        A_WORD:   op_a[lane] = word_entry;
+        A_X_LOW:  op_a[lane] = x_word[lane][31:0];
+        A_X_HIGH: op_a[lane] = x_high[lane];
+        A_X_PART: op_a[lane] = x_entry;
+        A_OFFSET: op_a[lane] = lane_op[lane].offset_large ? 32'd128 : 32'd64;
+        default:  op_a[lane] = '0;
+      endcase
+      case (lane_op[lane].b_select)
+        B_PIVOT:  op_b[lane] = pivot_data[lane];
+        B_WORD:   op_b[lane] = word_entry;
+        B_Y1:     op_b[lane] = {17'd0, lane_op[lane].y1};
+        B_OFFSET: op_b[lane] = lane_op[lane].offset_large ? 32'd256 : 32'd128;
+        default:  op_b[lane] = '0;
+      endcase
+      op_init[lane] = init[lane];
+    end
+  end
+
+endmodule

@@ -1,0 +1,575 @@
+// Forward and backward solves on lane pairs, with the diagonal step folded into the forward pass.
+module jd_solve_control
+  import jd_core_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            start,          // first decision in the next cycle
+  input  logic                            backward,       // held through the pass
+  input  logic                            abort,
+  input  logic [4:0]                      k,
+  input  logic [8:0]                      rows,
+  input  logic [LANES-1:0]                result_valid,
+  input  logic [LANES-1:0][31:0]          result,
+  input  logic [LANES-1:0][TAG_WIDTH-1:0] result_tag,
+  input  logic [4:0][63:0]                bank_data,      // bank capture registers
+  output lane_op_t   [LANES-1:0]          lane_op,
+  output lane_load_t [LANES-1:0]          lane_load,
+  output memory_request_t [4:0]           bank_request,
+  output memory_request_t                 vector_request,
+  output logic [LANES/2-1:0]              cache_write,    // a pair's solutions into the pivot buffer
+  output logic [4:0]                      cache_word,
+  output logic [1:0][2:0]                 table_bank,
+  output logic [1:0][2:0]                 table_slot,
+  input  logic [1:0][9:0]                 table_base,
+  output logic [8:0]                      window,
+  output logic                            busy,
+  output logic                            done
+);
+
+  localparam int PAIRS = LANES / 2;
+  localparam logic [9:0] RECIPROCAL_BASE = 10'd112;
+  localparam logic [9:0] ROW_BASE = 10'd183;
+  localparam int READY_DELAY = 6;
+
+  function automatic logic [2:0] mod5(input logic [8:0] value);
+    return 3'(value % 9'd5);
+  endfunction
+
+  function automatic logic [6:0] div5(input logic [8:0] value);
+    return 7'(value / 9'd5);
+  endfunction
+
+  logic [8:0] k9;
+  logic       running;
+
+  assign k9 = {4'd0, k};
+
+  // NEXT ROW
+  // The row taken next, with its block position kept by counters.
+  logic [8:0] next_row;
+  logic [4:0] next_rem;          // next_row mod K
+  logic [8:0] next_block_start;  // (next_row div K) K
+  logic [2:0] next_bank;
+  logic [6:0] next_q;
+  logic       rows_left;
+  logic [4:0][9:0] forward_base; // base of the next row of each bank, going up
+
+  logic [8:0] next_start;        // colstart(next_row)
+  logic [8:0] next_last;         // last row whose band reaches column next_row
+  logic [4:0] next_terms;
+
+  always_comb begin
+    logic [8:0] band_end;
+    next_start = (next_block_start >= k9) ? next_block_start - k9 : 9'd0;
+    band_end = next_block_start + k9 + k9;
+    next_last = ((band_end < rows) ? band_end : rows) - 9'd1;
+    if (backward) begin
+      next_terms = 5'(next_last - next_row);
+    end else begin
+      next_terms = 5'(next_row - next_start);
+    end
+  end
+
+  // solutions whose last operation was decided at least seven cycles ago, in order
+  logic [8:0]             ready_count;
+  logic [READY_DELAY-1:0] ready_line;
+
+  function automatic logic solution_ready(input logic [8:0] row, input logic [8:0] count, input logic [8:0] total, input logic down);
+    logic [8:0] position;
+    position = down ? (total - 9'd1 - row) : row;
+    return position < count;
+  endfunction
+
+  // PAIRS
+  logic [PAIRS-1:0]       task_valid;
+  logic [PAIRS-1:0][8:0]  task_row;
+  logic [PAIRS-1:0][4:0]  task_step;
+  logic [PAIRS-1:0][4:0]  task_terms;
+  logic [PAIRS-1:0]       task_extra;      // forward row of fewer than two terms: one more step reads r
+  logic [PAIRS-1:0][2:0]  task_bank;
+  logic [PAIRS-1:0][9:0]  task_base;
+  logic [PAIRS-1:0][6:0]  task_q;
+  logic [PAIRS-1:0][8:0]  task_start;      // colstart(row)
+  logic [PAIRS-1:0][8:0]  task_last;
+  logic [PAIRS-1:0][8:0]  task_upper;      // first row of the next block
+  logic [PAIRS-1:0][8:0]  task_upper_start;
+  logic [PAIRS-1:0]       task_slot;       // reciprocal slot of the row
+
+  // diagonal scales waiting in each pair, oldest first, at most two
+  logic [PAIRS-1:0][1:0]      scale_count;
+  logic [PAIRS-1:0][1:0]      scale_count_next;
+  logic [PAIRS-1:0][1:0][8:0] scale_row_next;
+  logic [PAIRS-1:0][1:0]      scale_slot_next;
+  logic [PAIRS-1:0][1:0][8:0] scale_row;
+  logic [PAIRS-1:0][1:0]      scale_slot;
+  logic [PAIRS-1:0]           slot_toggle;
+  logic [PAIRS-1:0][1:0]      reciprocal_loaded;
+  logic [PAIRS-1:0][1:0][14:0] reciprocal_y1;
+  logic [PAIRS-1:0][1:0][4:0] reciprocal_shift;
+
+  // DECISIONS
+  logic [PAIRS-1:0]      take;
+  logic [PAIRS-1:0]      pair_scale;
+  logic [PAIRS-1:0]      pair_decide;
+  logic [PAIRS-1:0]      pair_extra;
+  logic [PAIRS-1:0]      pair_last;
+  logic [PAIRS-1:0]      reciprocal_read;
+  logic [PAIRS-1:0][2:0] reciprocal_bank;
+  logic [PAIRS-1:0][9:0] reciprocal_address;
+  logic [PAIRS-1:0]      act_valid;
+  logic [PAIRS-1:0][8:0] act_row;
+  logic [PAIRS-1:0][4:0] act_step;
+  logic [PAIRS-1:0][4:0] act_terms;
+  logic [PAIRS-1:0]      act_extra;
+  logic [PAIRS-1:0][8:0] term_row;        // k of the term
+  logic [PAIRS-1:0]      term_read;
+  logic [PAIRS-1:0][2:0] term_bank;
+  logic [PAIRS-1:0][9:0] term_address;
+  logic [PAIRS-1:0]      term_half;
+  logic [4:0]            bank_taken;
+  logic                  vector_taken;
+  memory_request_t       vector_read;
+
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    bank_taken = '0;
+    vector_taken = 1'b0;
+    lane_op = '0;
+    lane_load = '0;
+    bank_request = '0;
+    vector_read = '0;
+    table_bank = '0;
+    table_slot = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      logic [8:0] row;
+      logic [4:0] step;
+      logic [4:0] terms;
+      logic       ready;
+      logic [8:0] offset;
+      logic [8:0] term_start;
+      logic       blocked;
+
+      take[pair] = 1'b0;
+      pair_scale[pair] = 1'b0;
+      pair_decide[pair] = 1'b0;
+      pair_extra[pair] = 1'b0;
+      pair_last[pair] = 1'b0;
+      reciprocal_read[pair] = 1'b0;
+      reciprocal_bank[pair] = '0;
+      reciprocal_address[pair] = '0;
+      term_row[pair] = '0;
+      term_read[pair] = 1'b0;
+      term_bank[pair] = '0;
+      term_address[pair] = '0;
+      term_half[pair] = 1'b0;
+
+      // diagonal scale of the oldest finished row
+      if (running && !backward && scale_count[pair] != 2'd0
+          && solution_ready(scale_row[pair][0], ready_count, rows, 1'b0)
+          && reciprocal_loaded[pair][scale_slot[pair][0]]) begin
+        pair_scale[pair] = 1'b1;
+        for (int half = 0; half < 2; half++) begin
+          lane_op[2 * pair + half].valid = 1'b1;
+          lane_op[2 * pair + half].scale = 1'b1;
+          lane_op[2 * pair + half].a_select = A_PIVOT;
+          lane_op[2 * pair + half].b_select = B_Y1;
+          lane_op[2 * pair + half].pivot_index = {scale_row[pair][0][4:0], 1'(half)};
+          lane_op[2 * pair + half].y1 = reciprocal_y1[pair][scale_slot[pair][0]];
+          lane_op[2 * pair + half].shift = reciprocal_shift[pair][scale_slot[pair][0]];
+          lane_op[2 * pair + half].tag = {KIND_DIAGONAL, 12'd0, scale_row[pair][0], 1'(half)};
+        end
+      end
+
+      take[pair] = running && !pair_scale[pair] && !task_valid[pair] && rows_left && !taken && (scale_count[pair] != 2'd2);
+      taken = taken || take[pair];
+      act_valid[pair] = task_valid[pair] || take[pair];
+      act_row[pair] = task_valid[pair] ? task_row[pair] : next_row;
+      act_step[pair] = task_valid[pair] ? task_step[pair] : 5'd0;
+      act_terms[pair] = task_valid[pair] ? task_terms[pair] : next_terms;
+      act_extra[pair] = task_valid[pair] ? task_extra[pair] : (!backward && next_terms < 5'd2);
+      row = act_row[pair];
+      step = act_step[pair];
+      terms = act_terms[pair];
+
+      if (running && !pair_scale[pair] && act_valid[pair]) begin
+        if (act_extra[pair] && (step >= ((terms == 5'd0) ? 5'd1 : terms))) begin
+          // the step that only reads r of a short forward row
+          reciprocal_bank[pair] = task_bank[pair];
+          reciprocal_address[pair] = RECIPROCAL_BASE + 10'(task_q[pair]);
+          if (!bank_taken[reciprocal_bank[pair]]) begin
+            pair_extra[pair] = 1'b1;
+            reciprocal_read[pair] = 1'b1;
+            bank_taken[reciprocal_bank[pair]] = 1'b1;
+            bank_request[reciprocal_bank[pair]].valid = 1'b1;
+            bank_request[reciprocal_bank[pair]].address = reciprocal_address[pair];
+          end
+        end else begin
+          // the term and its operands
+          ready = 1'b1;
+          if (terms != 5'd0) begin
+            if (backward) begin
+              term_row[pair] = (task_valid[pair] ? task_last[pair] : next_last) - 9'(step);
+              if (task_valid[pair]) begin
+                term_start = (term_row[pair] >= task_upper[pair]) ? task_upper_start[pair] : task_start[pair];
+              end else begin
+                term_start = (term_row[pair] >= next_block_start + k9) ? next_block_start : next_start;
+              end
+              offset = row - term_start;
+              term_read[pair] = 1'b1;
+              term_bank[pair] = mod5(term_row[pair]);
+              table_bank[pair] = term_bank[pair];
+              table_slot[pair] = 3'(div5(term_row[pair]));
+              term_address[pair] = table_base[pair] + 10'(offset[5:1]);
+              term_half[pair] = offset[0];
+            end else begin
+              term_row[pair] = (task_valid[pair] ? task_start[pair] : next_start) + 9'(step);
+              term_read[pair] = !step[0];
+              term_bank[pair] = task_valid[pair] ? task_bank[pair] : next_bank;
+              term_address[pair] = (task_valid[pair] ? task_base[pair] : forward_base[next_bank]) + 10'(step[4:1]);
+              term_half[pair] = step[0];
+            end
+            ready = solution_ready(term_row[pair], ready_count, rows, backward);
+          end
+          blocked = !ready
+            || (term_read[pair] && bank_taken[term_bank[pair]])
+            || ((step == 5'd0) && vector_taken)
+            || (!backward && (step == 5'd1) && (terms >= 5'd2) && bank_taken[task_bank[pair]]);
+          if (!blocked) begin
+            pair_decide[pair] = 1'b1;
+            pair_last[pair] = (terms == 5'd0) || (step + 5'd1 == terms);
+            if (!backward && (step == 5'd1) && (terms >= 5'd2)) begin
+              reciprocal_read[pair] = 1'b1;
+              reciprocal_bank[pair] = task_bank[pair];
+              reciprocal_address[pair] = RECIPROCAL_BASE + 10'(task_q[pair]);
+              bank_taken[task_bank[pair]] = 1'b1;
+              bank_request[task_bank[pair]].valid = 1'b1;
+              bank_request[task_bank[pair]].address = reciprocal_address[pair];
+            end
+            if (term_read[pair]) begin
+              bank_taken[term_bank[pair]] = 1'b1;
+              bank_request[term_bank[pair]].valid = 1'b1;
+              bank_request[term_bank[pair]].address = term_address[pair];
+            end
+            if (step == 5'd0) begin
+              vector_taken = 1'b1;
+              vector_read.valid = 1'b1;
+              vector_read.address = {1'b0, row};
+            end
+            for (int half = 0; half < 2; half++) begin
+              lane_op[2 * pair + half].valid = 1'b1;
+              lane_op[2 * pair + half].conj = backward;
+              lane_op[2 * pair + half].subtract = 1'b1;
+              lane_op[2 * pair + half].first = (step == 5'd0);
+              lane_op[2 * pair + half].last = pair_last[pair];
+              lane_op[2 * pair + half].shift = 5'd13;
+              lane_op[2 * pair + half].init_mode = 2'd1;
+              lane_op[2 * pair + half].tag = {KIND_SOLUTION, 12'd0, row, 1'(half)};
+              if (terms == 5'd0) begin
+                lane_op[2 * pair + half].a_select = A_ZERO;
+                lane_op[2 * pair + half].b_select = B_ZERO;
+              end else begin
+                lane_op[2 * pair + half].a_select = A_WORD;
+                lane_op[2 * pair + half].b_select = B_PIVOT;
+                lane_op[2 * pair + half].half = term_half[pair];
+                lane_op[2 * pair + half].pivot_index = {term_row[pair][4:0], 1'(half)};
+              end
+              if (term_read[pair]) begin
+                lane_load[2 * pair + half].word_load = 1'b1;
+                lane_load[2 * pair + half].word_memory = term_bank[pair];
+              end
+              if (step == 5'd0) begin
+                lane_load[2 * pair + half].init_load = 1'b1;
+                lane_load[2 * pair + half].init_vector = 1'b1;
+                lane_load[2 * pair + half].init_half = 1'(half);
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // VECTOR RAM WRITES
+  // Y in the forward pass and X in the backward pass, both halves at once.
+  localparam int ENTRY_WIDTH = 9 + 64;
+
+  logic [PAIRS-1:0]                  vector_push;
+  logic [PAIRS-1:0][ENTRY_WIDTH-1:0] vector_push_data;
+  logic                              vector_head_valid;
+  logic [ENTRY_WIDTH-1:0]            vector_head;
+  logic                              vector_pop;
+  logic                              vector_empty;
+  logic [PAIRS-1:0]                  solution_done;
+
+  always_comb begin
+    cache_write = '0;
+    cache_word = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      logic [2:0] kind;
+      kind = result_tag[2 * pair][TAG_WIDTH-1 -: 3];
+      vector_push[pair] = result_valid[2 * pair]
+        && ((kind == KIND_DIAGONAL) || (backward && kind == KIND_SOLUTION));
+      vector_push_data[pair] = {result_tag[2 * pair][9:1], result[2 * pair + 1], result[2 * pair]};
+      solution_done[pair] = result_valid[2 * pair] && (kind == KIND_SOLUTION);
+      cache_write[pair] = result_valid[2 * pair] && (kind == KIND_SOLUTION);
+      if (cache_write[pair]) begin
+        cache_word = result_tag[2 * pair][5:1];
+      end
+    end
+    vector_pop = vector_head_valid && !vector_taken;
+    vector_request = vector_read;
+    if (vector_pop) begin
+      vector_request.valid = 1'b1;
+      vector_request.write = 1'b1;
+      vector_request.whole = 1'b1;
+      vector_request.address = {1'b0, vector_head[ENTRY_WIDTH-1 -: 9]};
+      vector_request.data = vector_head[63:0];
+    end
+  end
+
+  jd_write_queue #(
+    .WIDTH   (ENTRY_WIDTH),
+    .DEPTH   (2),
+    .SOURCES (PAIRS),
+    .BYPASS  (1'b0)
+  ) u_vector_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (abort),
+    .push       (vector_push),
+    .push_data  (vector_push_data),
+    .pop        (vector_pop),
+    .head_valid (vector_head_valid),
+    .head_data  (vector_head),
+    .empty      (vector_empty)
+  );
+
+  // RECIPROCAL WORDS
+  // A read of r decided in cycle d is in the bank capture register in d + 3.
+  logic [2:0][PAIRS-1:0]      reciprocal_stage;
+  logic [2:0][PAIRS-1:0][2:0] reciprocal_stage_bank;
+  logic [2:0][PAIRS-1:0]      reciprocal_stage_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reciprocal_stage <= '0;
+    end else begin
+      reciprocal_stage <= {reciprocal_stage[1:0], reciprocal_read & {PAIRS{running && !abort}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [PAIRS-1:0]      slots;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      slots[pair] = task_slot[pair];
+    end
+    reciprocal_stage_bank <= {reciprocal_stage_bank[1:0], reciprocal_bank};
+    reciprocal_stage_slot <= {reciprocal_stage_slot[1:0], slots};
+  end
+
+  // SEQUENTIAL STATE
+  logic [7:0] results_due;
+  logic [7:0] results_in;
+  logic [7:0] results_out;
+  logic       last_decided;
+
+  always_comb begin
+    results_in = '0;
+    results_out = '0;
+    last_decided = 1'b0;
+    for (int lane = 0; lane < 2 * PAIRS; lane++) begin
+      results_in = results_in + 8'(result_valid[lane]);
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      results_out = results_out + (pair_scale[pair] ? 8'd2 : 8'd0) + ((pair_decide[pair] && pair_last[pair]) ? 8'd2 : 8'd0);
+      last_decided = last_decided || (pair_decide[pair] && pair_last[pair]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      task_valid <= '0;
+      scale_count <= '0;
+      slot_toggle <= '0;
+      reciprocal_loaded <= '0;
+      ready_count <= '0;
+      ready_line <= '0;
+      results_due <= '0;
+      rows_left <= 1'b0;
+      next_row <= '0;
+      next_rem <= '0;
+      next_block_start <= '0;
+      next_bank <= '0;
+      next_q <= '0;
+      for (int bank = 0; bank < 5; bank++) begin
+        forward_base[bank] <= ROW_BASE;
+      end
+    end else if (abort || start) begin
+      running <= !abort && start;
+      task_valid <= '0;
+      scale_count <= '0;
+      slot_toggle <= '0;
+      reciprocal_loaded <= '0;
+      ready_count <= '0;
+      ready_line <= '0;
+      results_due <= '0;
+      rows_left <= 1'b1;
+      if (backward) begin
+        next_row <= rows - 9'd1;
+        next_rem <= 5'(k - 5'd1);
+        next_block_start <= rows - k9;
+        next_bank <= mod5(rows - 9'd1);
+        next_q <= div5(rows - 9'd1);
+      end else begin
+        next_row <= '0;
+        next_rem <= '0;
+        next_block_start <= '0;
+        next_bank <= '0;
+        next_q <= '0;
+        for (int bank = 0; bank < 5; bank++) begin
+          forward_base[bank] <= ROW_BASE;
+        end
+      end
+    end else if (running) begin
+      // next row
+      if (|take) begin
+        if (backward) begin
+          rows_left <= (next_row != 9'd0);
+          next_row <= next_row - 9'd1;
+          if (next_rem == 5'd0) begin
+            next_rem <= 5'(k - 5'd1);
+            next_block_start <= next_block_start - k9;
+          end else begin
+            next_rem <= next_rem - 5'd1;
+          end
+          if (next_bank == 3'd0) begin
+            next_bank <= 3'd4;
+            next_q <= next_q - 7'd1;
+          end else begin
+            next_bank <= next_bank - 3'd1;
+          end
+        end else begin
+          rows_left <= (next_row != rows - 9'd1);
+          next_row <= next_row + 9'd1;
+          if (next_rem == 5'(k - 5'd1)) begin
+            next_rem <= '0;
+            next_block_start <= next_block_start + k9;
+          end else begin
+            next_rem <= next_rem + 5'd1;
+          end
+          if (next_bank == 3'd4) begin
+            next_bank <= '0;
+            next_q <= next_q + 7'd1;
+          end else begin
+            next_bank <= next_bank + 3'd1;
+          end
+          forward_base[next_bank] <= forward_base[next_bank] + 10'((6'(next_terms) + 6'd1) >> 1);
+        end
+      end
+
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        if (take[pair]) begin
+          task_valid[pair] <= 1'b1;
+          slot_toggle[pair] <= !slot_toggle[pair];
+        end
+        if ((pair_decide[pair] && pair_last[pair] && !act_extra[pair]) || pair_extra[pair]) begin
+          task_valid[pair] <= 1'b0;
+        end
+        scale_count[pair] <= scale_count_next[pair];
+        if (pair_scale[pair]) begin
+          reciprocal_loaded[pair][scale_slot[pair][0]] <= 1'b0;
+        end
+        // r arrives three cycles after its read
+        if (reciprocal_stage[2][pair]) begin
+          reciprocal_loaded[pair][reciprocal_stage_slot[2][pair]] <= 1'b1;
+        end
+      end
+
+      // solutions become readable seven cycles after their last operation
+      ready_line <= {ready_line[READY_DELAY-2:0], last_decided};
+      ready_count <= ready_count + 9'(ready_line[READY_DELAY-1]);
+
+      results_due <= results_due + results_out - results_in;
+      if (done) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (reciprocal_stage[2][pair]) begin
+        reciprocal_y1[pair][reciprocal_stage_slot[2][pair]] <= bank_data[reciprocal_stage_bank[2][pair]][14:0];
+        reciprocal_shift[pair][reciprocal_stage_slot[2][pair]] <= bank_data[reciprocal_stage_bank[2][pair]][20:16];
+      end
+    end
+  end
+
+  // task fields and the rows waiting for their diagonal scale
+
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      scale_count_next[pair] = scale_count[pair];
+      scale_row_next[pair] = scale_row[pair];
+      scale_slot_next[pair] = scale_slot[pair];
+      if (pair_scale[pair]) begin
+        scale_row_next[pair][0] = scale_row[pair][1];
+        scale_slot_next[pair][0] = scale_slot[pair][1];
+        scale_count_next[pair] = scale_count_next[pair] - 2'd1;
+      end
+      if (!backward && pair_decide[pair] && pair_last[pair]) begin
+        scale_row_next[pair][scale_count_next[pair][0]] = act_row[pair];
+        scale_slot_next[pair][scale_count_next[pair][0]] = take[pair] ? slot_toggle[pair] : task_slot[pair];
+        scale_count_next[pair] = scale_count_next[pair] + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (take[pair]) begin
+        task_row[pair] <= next_row;
+        task_terms[pair] <= next_terms;
+        task_extra[pair] <= !backward && (next_terms < 5'd2);
+        task_bank[pair] <= next_bank;
+        task_base[pair] <= forward_base[next_bank];
+        task_q[pair] <= next_q;
+        task_start[pair] <= next_start;
+        task_last[pair] <= next_last;
+        task_upper[pair] <= next_block_start + k9;
+        task_upper_start[pair] <= next_block_start;
+        task_slot[pair] <= slot_toggle[pair];
+      end
+      if (pair_decide[pair] || pair_extra[pair]) begin
+        task_step[pair] <= act_step[pair] + 5'd1;
+      end else if (take[pair]) begin
+        task_step[pair] <= '0;
+      end
+      scale_row[pair] <= scale_row_next[pair];
+      scale_slot[pair] <= scale_slot_next[pair];
+    end
+  end
+
+  assign window = backward ? next_row : rows - 9'd1;
+
+  // DONE
+  assign done = running && !rows_left && !(|task_valid) && (results_due == 8'd0) && vector_empty
+    && (scale_count == '0);
+  assign busy = running;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (running) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        assert (!(solution_done[pair] && result_valid[2 * pair + 1] == 1'b0))
+          else $error("the lanes of a pair finished apart");
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+// Writes waiting for the factor banks: one shared store and a queue of store slots for each bank.
+module jd_write_buffer #(
+  parameter int WIDTH = 56,
+  parameter int SLOTS = 8,
+  parameter int SOURCES = 5
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          clear,
+  input  logic [SOURCES-1:0]            push,
+  input  logic [SOURCES-1:0][2:0]       push_bank,
+  input  logic [SOURCES-1:0][WIDTH-1:0] push_data,
+  input  logic [4:0]                    slot_free,      // bank port free for a write in the next cycle
+  output logic [4:0]                    write_valid,
+  output logic [4:0][WIDTH-1:0]         write_data,
+  output logic                          empty
+);
+
+  localparam int SLOT_WIDTH = $clog2(SLOTS);
+  localparam int DEPTH = 6;                    // slots queued for one bank
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  logic [SLOTS-1:0]                        stored;
+  logic [SLOTS-1:0][WIDTH-1:0]             store;
+  logic [4:0][DEPTH-1:0][SLOT_WIDTH-1:0]   queue;
+  logic [4:0][POINTER_WIDTH-1:0]           read_pointer;
+  logic [4:0][POINTER_WIDTH-1:0]           write_pointer;
+  logic [4:0][COUNT_WIDTH-1:0]             count;
+
+  function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
+    return (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + POINTER_WIDTH'(1);
+  endfunction
+
+  // HEADS
+  // A bank writes its oldest stored entry. Pushes are stored first, so an
+  // entry leaves one cycle after it arrives at the earliest.
+  logic [4:0]       head_stored;
+  logic [SLOTS-1:0] released;
+
+  always_comb begin
+    released = '0;
+    for (int bank = 0; bank < 5; bank++) begin
+      head_stored[bank] = (count[bank] != '0);
+      write_valid[bank] = head_stored[bank];
+      write_data[bank] = store[queue[bank][read_pointer[bank]]];
+      if (head_stored[bank] && slot_free[bank]) begin
+        released[queue[bank][read_pointer[bank]]] = 1'b1;
+      end
+    end
+  end
+
+  // SLOT ALLOCATION
+  // Each push takes a free slot, in source order.
+  logic [SOURCES-1:0]                 allocate;
+  logic [SOURCES-1:0][SLOT_WIDTH-1:0] slot;
+  logic [SLOTS-1:0]                   claimed;
+  logic                               full;
+
+  always_comb begin
+    claimed = '0;
+    full = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      logic found;
+      allocate[source] = push[source];
+      slot[source] = '0;
+      found = 1'b0;
+      for (int index = 0; index < SLOTS; index++) begin
+        if (!found && !stored[index] && !claimed[index]) begin
+          found = 1'b1;
+          slot[source] = SLOT_WIDTH'(index);
+        end
+      end
+      if (allocate[source]) begin
+        if (found) begin
+          claimed[slot[source]] = 1'b1;
+        end else begin
+          full = 1'b1;
+        end
+      end
+    end
+  end
+
+  // BANK QUEUES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+      count <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+    end else if (clear) begin
+      stored <= '0;
+      count <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+    end else begin
+      stored <= (stored & ~released) | claimed;
+      for (int bank = 0; bank < 5; bank++) begin
+        logic [1:0] added;
+        added = '0;
+        for (int source = 0; source < SOURCES; source++) begin
+          if (allocate[source] && push_bank[source] == 3'(bank)) begin
+            added = added + 2'd1;
+          end
+        end
+        count[bank] <= count[bank] + COUNT_WIDTH'(added) - COUNT_WIDTH'(head_stored[bank] && slot_free[bank]);
+        if (head_stored[bank] && slot_free[bank]) begin
+          read_pointer[bank] <= step(read_pointer[bank]);
+        end
+        if (added == 2'd2) begin
+          write_pointer[bank] <= step(step(write_pointer[bank]));
+        end else if (added == 2'd1) begin
+          write_pointer[bank] <= step(write_pointer[bank]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < SOURCES; source++) begin
+      if (allocate[source]) begin
+        store[slot[source]] <= push_data[source];
+      end
+    end
+    for (int bank = 0; bank < 5; bank++) begin
+      logic second;
+      second = 1'b0;
+      for (int source = 0; source < SOURCES; source++) begin
+        if (allocate[source] && push_bank[source] == 3'(bank)) begin
+          if (!second) begin
+            queue[bank][write_pointer[bank]] <= slot[source];
+            second = 1'b1;
+          end else begin
+            queue[bank][step(write_pointer[bank])] <= slot[source];
+          end
+        end
+      end
+    end
+  end
+
+  assign empty = !(|stored);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!full)
+        else $error("factor bank write buffer overflow");
+      for (int bank = 0; bank < 5; bank++) begin
+        assert (int'(count[bank]) < DEPTH)
+          else $error("factor bank write queue overflow");
+      end
+    end
+  end
+
+endmodule
