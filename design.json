@@ -60,10 +60,11 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=cases",
+      "+test=diagonal",
       "+test=backpressure +seed=1",
       "+test=malformed",
       "+test=registers",
@@ -84,8 +85,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "flow/constraints/jd_solver_func.sdc",
-      "flow/constraints/jd_solver_shift.sdc"
+      "flow/constraints/jd_solver_func.sdc"
     ]
   },
   "goal": {

@@ -317,6 +317,116 @@ Every crossing between ``clk`` and ``clk_cfg`` is a two-flop ``jd_sync`` on a
 request or acknowledge bit, with the data held stable in the sending domain
 until the acknowledge returns.
 
+Sizing and LANES
+----------------
+
+The first synthesis of the full design at LANES = 4 (run record
+runs/first_synthesis.rst) gave 121,605 logic cells, buffers and ties aside,
+with 13,540 flops. Each lane took about 8,000 to 9,500 cells where the plan
+had 4,200, because the kit has no full-adder cell and the four 16 x 16
+products of a complex multiply cost about 5,000 cells however they are built.
+The control units took far more than planned (see the run records).
+
+LANES is set to the value within 3 to 5 that comes nearest 33,000 cells,
+which is 3 (one lane less saves about 8,500 cells, one more adds as much).
+The cycle bound then follows the plan's derivation: of the 45,000-cycle bound
+at four lanes, 1,600 cycles are fixed and 43,400 scale as 4/LANES, so the
+bound at three lanes is 1,600 + 43,400 x 4/3 = 59,467 cycles. The locked goal
+of 45,000 cycles is written for four lanes, so it stands open in the pending
+list with the measured figure and this bound.
+
+The design works at LANES = 3, 4 and 5 with the same numerics, and the
+testbench runs at all three (scripts/run_lanes.sh).
+
+Schedule and cycle budget
+-------------------------
+
+The schedule is modelled cycle by cycle in model/cycle_model.py before and
+beside the RTL, and the RTL's phase boundaries equal the model's for every
+case. Each lane works one row at a time, reading its row of L from the row's
+bank every other cycle (a word holds two entries), while the pivot row's
+U entries are broadcast from the pivot buffer. Rows issue out of order under
+a five-bit bank-busy mask, and the next pivot row is prefetched into the
+second half of the pivot buffer. Column j+1's partial sums start while
+column j's pivot chain finishes, since the term ``k = j`` comes last in
+ascending order. The solves serve both half-bursts from each L read, keep the
+last 32 solution words in the pivot buffer and fold the diagonal step into
+the backward pass.
+
+Gram formation reads the responses through per-lane copies: the input
+stream writes each response word to the response RAM and to words 0 to 255
+of factor banks 1 to 4, which are free until factorization starts, and lane
+``l`` reads bank ``l`` (lane 0 reads the response RAM).
+
+Cycles of a K = 16 timeslot from the last input word, with the output never
+stalled (model/cycle_model.py, equal to the RTL):
+
+==============================  ==========  ==========  ==========
+phase                           LANES = 3   LANES = 4   LANES = 5
+==============================  ==========  ==========  ==========
+Gram formation after last word       2,683       1,917       1,497
+factorization                       37,514      29,038      26,413
+forward solve                        8,406       4,325       4,325
+backward solve with diagonal         8,048       4,153       4,153
+output                                 708         708         708
+total                               57,359      40,143      37,098
+bound                               59,467      45,000      36,320
+==============================  ==========  ==========  ==========
+
+The pivot chain, from a finished diagonal accumulation through the
+reciprocal to its first scale operation, takes 10 cycles, the architecture's
+limit. At LANES = 5 the total is 2% over the derived bound, because the solves
+are limited by the vector RAM's single port and do not scale with the lanes.
+Cases whose diagonal is all small (``k16_exp_min``, ``zero_all``) take a
+second exponent prepass and about 140 cycles more.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area with every flop counted at
+the area of its scan twin (sg13g2_sdfrbpq_1), plus the macros, at 53%
+utilization, and the die is 1.6 times as wide as tall with a 20 um margin for
+the pins. flow/floorplan.tcl finds every macro by query and places it:
+
+* factor banks 0 to 2 abut the north core edge in R0, with their pins facing
+  south into the central band;
+* banks 3 and 4 and the vector RAM abut the south edge in MX, pins facing
+  north, the vector RAM at the east end beside the output formatter;
+* the response RAM (MX, pins north) sits over the Gram RAM (R0, pins south)
+  as an island 100 um from the west edge in the central band;
+* gaps between the macros of a strip are placement blockages, and each
+  macro has a halo;
+* clocks, resets, the input stream, the register port, ``scan_en``,
+  ``scan_mode`` and ``scan_in`` are on the west edge within the band's
+  height, and the output stream and ``scan_out`` on the east edge.
+
+Macros block Metal1 to Metal4, so only Metal5 crosses a strip. Signals use
+Metal2 to Metal5, and TopMetal2 is left to the chip.
+
+Power grid
+----------
+
+Metal1 rails under every row join TopMetal1 straps (6 um wide, 100 um apart)
+through stacked vias. The TopMetal1 straps are the block's supply pins, fed by
+the chip's TopMetal2 grid where they cross it. Over each SRAM, Metal5 straps
+cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+rise to TopMetal1. Metal5 carries no core straps outside the SRAMs, because it
+is the only layer that crosses the macro strips and the band needs its
+tracks. The static drop estimate in flow/pdn.tcl stays far below the 3% limit
+(36 mV); the measured figure comes from the signoff run.
+
+Clock plan
+----------
+
+``clk`` enters on the west edge. The planned tree is a trunk of large
+buffers on Metal4 and Metal5 to the core centre, coarse gates near the root
+(one per unit and per SRAM, ``jd_clock_gate``), then a balanced tree with a
+fanout of at most 8 at every level. Leaf gates from synthesis (enables of 16
+or more flops) drive at most 8 flops or one buffer. The SRAM clocks are taken
+from an upper level, about 0.9 ns ahead of the registers, to cover most of the
+macros' 1.05 ns input hold at the slow corner. The insertion budget is 2.4 ns
+against the 2.7 ns limit.
+
 Test
 ----
 

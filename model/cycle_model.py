@@ -158,6 +158,7 @@ class Machine:
         self.stored_peak = 0
         self.stored_total_peak = 0
         self.slots_peak = 0
+        self.source_peak = 0
         self.output = []
 
     # MEMORY PORTS
@@ -472,7 +473,7 @@ class Machine:
         current = [None] * lanes
         following = [None] * lanes
         staged = [None] * lanes                         # dispatched, reaches following a cycle later
-        scale_next = [None]                             # scale chosen last cycle, issued in this one
+        scale_next = [None, None]                       # scales chosen one and two cycles ago
         queues = [deque() for _ in range(BANKS)]
         scale_ready = set()                             # (row, column) with U written, not yet scaled
         reciprocal = {}                                 # column parity -> (column, y1, sh)
@@ -526,7 +527,7 @@ class Machine:
 
             # pre-decision view for dispatch
             free = [l for l in range(lanes) if following[l] is None and staged[l] is None
-                    and (current[l] is None or steps_left(current[l]) <= 2)]
+                    and (current[l] is None or steps_left(current[l]) <= 3)]
             # banks of the other lanes; the lane that takes the task may stay in its own bank
             busy = set()
             for l in range(lanes):
@@ -541,11 +542,11 @@ class Machine:
             stall_view = [stalled(current[l] if current[l] is not None else following[l]) for l in range(lanes)]
             idle_view = [current[l] is None and following[l] is None for l in range(lanes)]
 
-            # the scale chosen in the last cycle
+            # the scale chosen two cycles ago
             choice = [None] * lanes
-            if scale_next[0] is not None:
-                i, j = scale_next[0]
-                order = [l for l in range(lanes) if idle_view[l]] + [l for l in range(lanes) if stall_view[l]] + [0]
+            if scale_next[1] is not None:
+                i, j = scale_next[1]
+                order = [l for l in range(lanes) if idle_view[l]] + [l for l in range(lanes) if stall_view[l]] + [lanes - 1]
                 lane = order[0]
                 m = j - sh.start[i]
                 column, y1, shift = reciprocal[j % 2]
@@ -556,6 +557,7 @@ class Machine:
                 choice[lane] = "scale"
 
             # next scale: the oldest column whose reciprocal is known, lowest row first
+            scale_next[1] = scale_next[0]
             scale_next[0] = None
             waiting = sorted((j, i) for i, j in scale_ready if reciprocal.get(j % 2, (None,))[0] == j)
             if waiting:
@@ -653,7 +655,7 @@ class Machine:
                             st["prefetch_row"] = None
                         continue
                 if queues[bank]:
-                    address, data, half, callback = queues[bank].popleft()
+                    address, data, half, callback, source = queues[bank].popleft()
                     self.write(memory, address, data, half, c + 1, callback)
 
             # lane results
@@ -673,18 +675,18 @@ class Machine:
 
                     def u_done(i=i, j=j):
                         self.late_writes[self.cycle].append(lambda: (u_written.add((i, j)), scale_ready.add((i, j))))
-                    queues[i % BANKS].append((sh.ring_word(i, m), pack(value), m % 2, u_done))
+                    queues[i % BANKS].append((sh.ring_word(i, m), pack(value), m % 2, u_done, lane))
                 else:
                     def l_done(i=i, j=j):
                         def clear():
                             pending.discard((i, j % 2))
                             outstanding[j % 2] -= 1
                         self.late_writes[self.cycle].append(clear)
-                    queues[i % BANKS].append((sh.base[i] + m // 2, pack(value), m % 2, l_done))
+                    queues[i % BANKS].append((sh.base[i] + m // 2, pack(value), m % 2, l_done, lane))
             for j, y1, shift in reciprocal_due.pop(c, []):
                 reciprocal_usable[j] = c + 1
                 self.late_writes[c].append(lambda j=j, y1=y1, shift=shift: reciprocal.__setitem__(j % 2, (j, y1, shift)))
-                queues[j % BANKS].append((sh.reciprocal_word(j), y1 | (shift << 16), 0, None))
+                queues[j % BANKS].append((sh.reciprocal_word(j), y1 | (shift << 16), 0, None, lanes))
             for bank in range(BANKS):
                 self.write_queue_peak[f"bank{bank}"] = max(self.write_queue_peak[f"bank{bank}"], len(queues[bank]))
                 pushes = len(queues[bank]) - before[bank]
@@ -693,6 +695,9 @@ class Machine:
             for bank in range(BANKS):
                 self.stored_peak = max(self.stored_peak, len(queues[bank]))
             self.stored_total_peak = max(self.stored_total_peak, sum(len(queue) for queue in queues))
+            for source in range(lanes + 1):
+                held_by = sum(1 for queue in queues for entry in queue if entry[4] == source)
+                self.source_peak = max(self.source_peak, held_by)
             self.slots_peak = max(self.slots_peak, held + sum(len(queue) for queue in queues) - sum(before))
 
             # the next pivot row loads once column row - 2 has written all its L entries
@@ -718,13 +723,13 @@ class Machine:
 
         def done():
             return st["low"] == N - 1 and column_finished(N - 1) and results_due[0] == 0 \
-                and not scale_ready and scale_next[0] is None and not any(queues) and not reciprocal_due \
+                and not scale_ready and scale_next == [None, None] and not any(queues) and not reciprocal_due \
                 and not any(k > self.cycle for k in self.accesses)
 
         cycles = self.run_until(done, decide_wrapper)
         # the reciprocal path is timed where the first scale of a column issues as soon as r(j) is usable
         paths = [first_scale[j] - diagonal_done[j] for j in range(N) if j in first_scale
-                 and first_scale[j] - DECIDE - 1 == reciprocal_usable[j]]
+                 and first_scale[j] - DECIDE - 2 == reciprocal_usable[j]]
         self.pivot_chain_path = max(paths)
         self.pivot_chain_columns = len(paths)
         return cycles
@@ -756,6 +761,12 @@ class Machine:
             taken = False
             for p in range(pairs):
                 lanes = (2 * p, 2 * p + 1)
+                # a new row is taken from registered state alone, even in a cycle of a scale
+                if current[p] is None and rows and not taken and len(scale_waiting[p]) < 2:
+                    i = rows.popleft()
+                    terms = (sh.last[i] - i) if backward else sh.length[i]
+                    current[p] = dict(i=i, m=0, terms=terms, extra=(not backward and terms < 2))
+                    taken = True
                 # diagonal scale in the forward pass
                 if not backward and scale_waiting[p]:
                     i = scale_waiting[p][0]
@@ -767,11 +778,6 @@ class Machine:
                                                      shift=shift, scale=True, tag=("y", i, h)))
                         results_due[0] += 2
                         continue
-                if current[p] is None and rows and not taken and len(scale_waiting[p]) < 2:
-                    i = rows.popleft()
-                    terms = (sh.last[i] - i) if backward else sh.length[i]
-                    current[p] = dict(i=i, m=0, terms=terms, extra=(not backward and terms < 2))
-                    taken = True
                 t = current[p]
                 if t is None:
                     continue

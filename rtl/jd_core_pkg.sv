@@ -73,4 +73,35 @@ package jd_core_pkg;
     logic [63:0] data;
   } memory_request_t;
 
+  // Lowest set bit of a vector, as {found, index}, in two levels of eight
+  // so that the depth grows with the log of the width.
+  function automatic logic [3:0] first_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int position = 7; position >= 0; position--) begin
+      if (bits[position]) begin
+        index = 3'(position);
+      end
+    end
+    return {|bits, index};
+  endfunction
+
+  function automatic logic [6:0] first_of_64(input logic [63:0] bits);
+    logic [7:0] any;
+    logic [3:0] group;
+    logic [3:0] inner;
+    for (int block = 0; block < 8; block++) begin
+      any[block] = |bits[8 * block +: 8];
+    end
+    group = first_of_eight(any);
+    inner = first_of_eight(bits[8 * group[2:0] +: 8]);
+    return {group[3], group[2:0], inner[2:0]};
+  endfunction
+
+  function automatic logic [5:0] first_of_32(input logic [31:0] bits);
+    logic [6:0] found;
+    found = first_of_64({32'd0, bits});
+    return {found[6], found[4:0]};
+  endfunction
+
 endpackage

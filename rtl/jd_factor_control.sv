@@ -182,7 +182,7 @@ module jd_factor_control
 
       current_reads = words(6'(task_terms[0][lane])) - 5'((6'(task_step[0][lane]) + 6'd1) >> 1);
       current_left = ((task_terms[0][lane] == 5'd0) ? 6'd1 : 6'(task_terms[0][lane])) - 6'(task_step[0][lane]);
-      free_view[lane] = !next_valid[lane] && !staged_valid[lane] && (!current_valid[lane] || current_left <= 6'd2);
+      free_view[lane] = !next_valid[lane] && !staged_valid[lane] && (!current_valid[lane] || current_left <= 6'd3);
       idle_view[lane] = !current_valid[lane] && !next_valid[lane];
       lane_banks[lane] = '0;
       if (current_valid[lane] && current_reads != 5'd0) begin
@@ -200,7 +200,8 @@ module jd_factor_control
   // SCALE
   // U entries written to the ring and waiting for r sit in one bitmap a
   // column parity, by row offset. A scale is chosen in one cycle, the
-  // oldest column first and its lowest row first, and issued in the next.
+  // oldest column first and its lowest row first, its words are found in
+  // the next, and it issues in the cycle after.
   logic [1:0][WINDOW-1:0] scale_waiting;
   logic [1:0][8:0]        scale_column;
   logic [1:0]             reciprocal_known;
@@ -211,16 +212,23 @@ module jd_factor_control
   logic                   choose_valid;
   logic                   choose_parity;
   logic [4:0]             choose_offset;
-  logic [8:0]             choose_row;
-  logic [8:0]             choose_column;
-  logic [2:0]             choose_bank;
-  logic [9:0]             choose_ring;
-  logic [4:0]             choose_step;
 
-  logic                   scale_valid;       // chosen last cycle, issued now
+  logic                   chosen_valid;      // chosen last cycle
+  logic                   chosen_parity;
+  logic [4:0]             chosen_offset;
+  logic [8:0]             chosen_column;
+  logic [8:0]             chosen_row;
+  logic [2:0]             chosen_bank;
+  logic [9:0]             chosen_ring;
+  logic [4:0]             chosen_step;
+  logic [2:0]             chosen_slot;
+
+  logic                   scale_valid;       // issued now
   logic [2:0]             scale_bank;
   logic [9:0]             scale_ring;
   logic [9:0]             scale_lower;       // word of L(i, j)
+  logic [2:0]             scale_slot;
+  logic [4:0]             scale_step;
   logic                   scale_half;
   logic [5:0]             scale_row;
   logic                   scale_parity;
@@ -228,23 +236,10 @@ module jd_factor_control
   logic [4:0]             scale_shift;
   logic [LANES-1:0]       scale_lane;
 
-  function automatic logic [4:0] lowest(input logic [WINDOW-1:0] bits);
-    logic [4:0] index;
-    index = 5'd0;
-    for (int position = WINDOW - 1; position >= 0; position--) begin
-      if (bits[position]) begin
-        index = 5'(position);
-      end
-    end
-    return index;
-  endfunction
-
   always_comb begin
-    logic [1:0]  ready;
-    logic [5:0]  relative;
-    logic [1:0]  step;
-    logic [12:0] place;
-
+    logic [1:0] ready;
+    logic [5:0] first_low;
+    logic [5:0] first_high;
     ready[0] = reciprocal_known[0] && (scale_waiting[0] != '0);
     ready[1] = reciprocal_known[1] && (scale_waiting[1] != '0);
     choose_valid = running && (|ready);
@@ -253,21 +248,62 @@ module jd_factor_control
     end else begin
       choose_parity = ready[1];
     end
-    choose_offset = lowest(scale_waiting[choose_parity]);
-    choose_column = scale_column[choose_parity];
-    choose_row = choose_column + 9'(choose_offset);
-
-    relative = 6'(choose_row - low);
-    step = block_step(relative, low_rem, k);
-    choose_step = 5'(choose_column - step_start[step]);
-    place = window_place(relative, low_bank, low_q, low_q7);
-    choose_bank = place[12:10];
-    choose_ring = 10'({place[2:0], 4'b0000}) + 10'(choose_step[4:1]);
-    table_bank[1] = choose_bank;
-    table_slot[1] = place[5:3];
+    first_low = first_of_32(scale_waiting[0]);
+    first_high = first_of_32(scale_waiting[1]);
+    choose_offset = choose_parity ? first_high[4:0] : first_low[4:0];
   end
 
-  // the lane of the scale: an idle one, else a stalled one, else lane 0
+  // words of the chosen entry
+  always_comb begin
+    logic [5:0]  relative;
+    logic [1:0]  step;
+    logic [12:0] place;
+    chosen_row = chosen_column + 9'(chosen_offset);
+    relative = 6'(chosen_row - low);
+    step = block_step(relative, low_rem, k);
+    chosen_step = 5'(chosen_column - step_start[step]);
+    place = window_place(relative, low_bank, low_q, low_q7);
+    chosen_bank = place[12:10];
+    chosen_ring = 10'({place[2:0], 4'b0000}) + 10'(chosen_step[4:1]);
+    chosen_slot = place[5:3];
+  end
+
+  // base(i) is looked up as the scale issues, for the L word in its tag
+  assign table_bank[1] = scale_bank;
+  assign table_slot[1] = scale_slot;
+  assign scale_lower = table_base[1] + 10'(scale_step[4:1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+      scale_valid <= 1'b0;
+    end else begin
+      chosen_valid <= choose_valid && !abort && !start;
+      scale_valid <= chosen_valid && !abort && !start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose_valid) begin
+      chosen_parity <= choose_parity;
+      chosen_offset <= choose_offset;
+      chosen_column <= scale_column[choose_parity];
+    end
+    if (chosen_valid) begin
+      scale_bank <= chosen_bank;
+      scale_ring <= chosen_ring;
+      scale_slot <= chosen_slot;
+      scale_step <= chosen_step;
+      scale_half <= chosen_step[0];
+      scale_row <= chosen_row[5:0];
+      scale_parity <= chosen_parity;
+      scale_y1 <= reciprocal_y1_held[chosen_parity];
+      scale_shift <= reciprocal_shift_held[chosen_parity];
+    end
+  end
+
+  // the lane of the scale: an idle one, else a stalled one, else the last lane,
+  // which the dispatch serves last
   always_comb begin
     logic chosen;
     scale_lane = '0;
@@ -285,28 +321,7 @@ module jd_factor_control
       end
     end
     if (!chosen) begin
-      scale_lane[0] = scale_valid;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scale_valid <= 1'b0;
-    end else begin
-      scale_valid <= choose_valid && !abort && !start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (choose_valid) begin
-      scale_bank <= choose_bank;
-      scale_ring <= choose_ring;
-      scale_lower <= table_base[1] + 10'(choose_step[4:1]);
-      scale_half <= choose_step[0];
-      scale_row <= choose_row[5:0];
-      scale_parity <= choose_parity;
-      scale_y1 <= reciprocal_y1_held[choose_parity];
-      scale_shift <= reciprocal_shift_held[choose_parity];
+      scale_lane[LANES-1] = scale_valid;
     end
   end
 
@@ -316,6 +331,20 @@ module jd_factor_control
   logic [LANES-1:0] wants_gram;
   logic [4:0]       lane_reads;          // banks read by lanes in the next cycle
   logic [4:0][9:0]  lane_read_address;
+
+  // The Gram RAM port goes to the lowest lane that starts a task. A lane
+  // that would start is known without the port, so no lane waits for the
+  // decisions of the lanes before it.
+  logic [LANES-1:0] could_decide;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic needs_read;
+      needs_read = (act_terms[lane] != 5'd0) && !act_step[lane][0];
+      could_decide[lane] = running && act_valid[lane] && !scale_lane[lane] && !act_stalled[lane]
+        && !(needs_read && scale_valid && scale_bank == act_bank[lane]);
+    end
+  end
 
   always_comb begin
     logic gram_taken;
@@ -335,9 +364,7 @@ module jd_factor_control
       column = act_column[lane];
       needs_read = (terms != 5'd0) && !step[0];
       wants_gram[lane] = (step == 5'd0);
-      decide[lane] = running && act_valid[lane] && !scale_lane[lane] && !act_stalled[lane]
-        && !(needs_read && scale_valid && scale_bank == act_bank[lane])
-        && !(wants_gram[lane] && gram_taken);
+      decide[lane] = could_decide[lane] && !(wants_gram[lane] && gram_taken);
       finish[lane] = decide[lane] && ((terms == 5'd0) || (step + 5'd1 == terms));
 
       lane_op[lane] = '0;
@@ -367,7 +394,6 @@ module jd_factor_control
           lane_op[lane].pivot_index = task_pivot[act_slot[lane]][lane] + 6'(step);
         end
         if (wants_gram[lane]) begin
-          gram_taken = 1'b1;
           lane_load[lane].init_load = 1'b1;
           lane_load[lane].init_vector = 1'b0;
           lane_load[lane].init_half = task_gram_half[act_slot[lane]][lane];
@@ -381,6 +407,7 @@ module jd_factor_control
           lane_read_address[act_bank[lane]] = task_base[act_slot[lane]][lane] + 10'(step[4:1]);
         end
       end
+      gram_taken = gram_taken || (could_decide[lane] && wants_gram[lane]);
       if (scale_lane[lane]) begin
         lane_op[lane].valid = 1'b1;
         lane_op[lane].scale = 1'b1;
@@ -398,7 +425,7 @@ module jd_factor_control
 
   // DISPATCH
   // One task a cycle is chosen for the first lane that is idle or within
-  // two steps of the end of its task, and reaches the lane's next slot a
+  // three steps of the end of its task, and reaches the lane's next slot a
   // cycle later. Column low comes first, then column low + 1, rows in
   // order, skipping rows in banks that other lanes hold.
   logic [2*WINDOW-1:0] candidate;
@@ -407,13 +434,15 @@ module jd_factor_control
   logic [5:0]          dispatch_offset;
   logic [LANES-1:0]    dispatch_lane;
   logic [4:0]          busy_banks;
+  logic [4:0]          busy_window;
 
   function automatic logic [2:0] rotate_bank(input logic [2:0] bank, input int offset);
     return 3'((int'(bank) + offset) % 5);
   endfunction
 
   always_comb begin
-    logic found;
+    logic       found;
+    logic [6:0] first;
     dispatch_lane = '0;
     found = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -428,10 +457,14 @@ module jd_factor_control
         busy_banks = busy_banks | lane_banks[lane];
       end
     end
+    // busy_window[n]: the bank of row low + n, for n mod 5, is busy
+    for (int step = 0; step < 5; step++) begin
+      busy_window[step] = busy_banks[rotate_bank(low_bank, step)];
+    end
     for (int offset = 0; offset < WINDOW; offset++) begin
       logic earlier_done;
       candidate[offset] = (6'(offset) <= last_low_offset) && !dispatched_low[offset]
-        && !busy_banks[rotate_bank(low_bank, offset)];
+        && !busy_window[offset % 5];
       // row low + 1 + offset of column low + 1 waits for its task of column low
       if (offset + 1 < WINDOW) begin
         earlier_done = (6'(offset + 1) > last_low_offset) || dispatched_low[offset + 1];
@@ -439,19 +472,12 @@ module jd_factor_control
         earlier_done = 1'b1;
       end
       candidate[WINDOW + offset] = ready_high && high_exists && (6'(offset) <= last_high_offset)
-        && !dispatched_high[offset] && !busy_banks[rotate_bank(low_bank, offset + 1)] && earlier_done;
+        && !dispatched_high[offset] && !busy_window[(offset + 1) % 5] && earlier_done;
     end
-    dispatch_high = 1'b0;
-    dispatch_offset = '0;
-    found = 1'b0;
-    for (int index = 0; index < 2 * WINDOW; index++) begin
-      if (!found && candidate[index]) begin
-        found = 1'b1;
-        dispatch_high = (index >= WINDOW);
-        dispatch_offset = 6'(index % WINDOW);
-      end
-    end
-    dispatch_valid = running && found && (|free_view);
+    first = first_of_64(candidate);
+    dispatch_high = first[5];
+    dispatch_offset = {1'b0, first[4:0]};
+    dispatch_valid = running && first[6] && (|free_view);
   end
 
   // The chosen task waits a cycle in the staging registers of its lane.
@@ -1035,7 +1061,7 @@ module jd_factor_control
   // DONE
   logic all_empty;
 
-  assign all_empty = writes_empty && (scale_waiting == '0) && !scale_valid && !reciprocal_pending
+  assign all_empty = writes_empty && (scale_waiting == '0) && !chosen_valid && !scale_valid && !reciprocal_pending
     && (results_due == 8'd0) && !(|current_valid) && !(|next_valid) && !(|staged_valid);
   assign done = running && (low == rows - 9'd1) && finished_view && all_empty;
   assign busy = running;

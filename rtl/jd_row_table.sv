@@ -7,9 +7,9 @@ module jd_row_table (
   input  logic            fill_up,        // start filling from row 0 upwards
   input  logic            fill_down,      // continue from the top rows downwards
   input  logic [8:0]      window,         // lowest row still in use, or next row taken going down
-  input  logic [1:0][2:0] lookup_bank,    // row mod 5
-  input  logic [1:0][2:0] lookup_slot,    // (row div 5) mod 8
-  output logic [1:0][9:0] lookup_base
+  input  logic [3:0][2:0] lookup_bank,    // row mod 5; ports 0 and 1 factorization, 2 and 3 solves
+  input  logic [3:0][2:0] lookup_slot,    // (row div 5) mod 8
+  output logic [3:0][9:0] lookup_base
 );
 
   localparam logic [9:0] ROW_BASE = 10'd183;
@@ -137,7 +137,7 @@ module jd_row_table (
 
   // LOOKUP
   always_comb begin
-    for (int port = 0; port < 2; port++) begin
+    for (int port = 0; port < 4; port++) begin
       lookup_base[port] = base[lookup_bank[port]][lookup_slot[port]];
     end
   end

@@ -9,6 +9,7 @@ module jd_sequencer
   input  logic                            clk_pipeline,      // gated while idle
   input  logic [4:0]                      k,
   output logic [8:0]                      rows,              // N = 22 K, registered
+  output logic [4:0]                      core_k,            // K, registered
 
   // input stream
   input  logic                            response_we,
@@ -95,6 +96,7 @@ module jd_sequencer
   // K changes only at a packet's first word, long before any phase uses it.
   always_ff @(posedge clk) begin
     rows <= 9'(k * 5'd22);
+    core_k <= k;
   end
 
   // PHASES
@@ -119,56 +121,68 @@ module jd_sequencer
   assign table_fill_up = gram_start;
   assign table_fill_down = advance_forward;
 
+  logic [2:0] phase_next;
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      PHASE_IDLE: begin
+        if (gram_start) begin
+          phase_next = PHASE_GRAM;
+        end
+      end
+      PHASE_GRAM: begin
+        if (abort) begin
+          phase_next = PHASE_IDLE;
+        end else if (advance_factor) begin
+          phase_next = PHASE_FACTOR;
+        end
+      end
+      PHASE_FACTOR: begin
+        if (advance_forward) begin
+          phase_next = PHASE_FORWARD;
+        end
+      end
+      PHASE_FORWARD: begin
+        if (advance_backward) begin
+          phase_next = PHASE_BACKWARD;
+        end
+      end
+      PHASE_BACKWARD: begin
+        if (advance_output) begin
+          phase_next = PHASE_OUTPUT;
+        end
+      end
+      default: begin
+        if (last_transfer) begin
+          phase_next = PHASE_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // The decoded phases are flops of their own, since they select wide muxes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       packet_seen <= 1'b0;
+      gram_active <= 1'b0;
+      factor_active <= 1'b0;
+      solve_active <= 1'b0;
     end else begin
-      if (packet_done) begin
+      if (phase == PHASE_IDLE) begin
+        packet_seen <= packet_done;
+      end else if (packet_done) begin
         packet_seen <= 1'b1;
       end
-      case (phase)
-        PHASE_IDLE: begin
-          packet_seen <= packet_done;
-          if (gram_start) begin
-            phase <= PHASE_GRAM;
-          end
-        end
-        PHASE_GRAM: begin
-          if (abort) begin
-            phase <= PHASE_IDLE;
-          end else if (advance_factor) begin
-            phase <= PHASE_FACTOR;
-          end
-        end
-        PHASE_FACTOR: begin
-          if (advance_forward) begin
-            phase <= PHASE_FORWARD;
-          end
-        end
-        PHASE_FORWARD: begin
-          if (advance_backward) begin
-            phase <= PHASE_BACKWARD;
-          end
-        end
-        PHASE_BACKWARD: begin
-          if (advance_output) begin
-            phase <= PHASE_OUTPUT;
-          end
-        end
-        default: begin
-          if (last_transfer) begin
-            phase <= PHASE_IDLE;
-          end
-        end
-      endcase
+      phase <= phase_next;
+      gram_active <= (phase_next == PHASE_GRAM);
+      factor_active <= (phase_next == PHASE_FACTOR);
+      solve_active <= (phase_next == PHASE_FORWARD) || (phase_next == PHASE_BACKWARD);
     end
   end
 
   assign solver_busy = (phase != PHASE_IDLE);
-  assign gram_active = (phase == PHASE_GRAM);
-  assign factor_active = (phase == PHASE_FACTOR);
-  assign solve_active = (phase == PHASE_FORWARD) || (phase == PHASE_BACKWARD);
 
   // OUTPUT READS
   // Word n of the vector RAM, half 0 for n = 0..N-1 and then half 1. A read
@@ -220,36 +234,32 @@ module jd_sequencer
   // alongside Gram formation on memories it does not read.
   always_comb begin
     request = '0;
-    case (phase)
-      PHASE_GRAM: begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (lane == 0) begin
-            request[MEMORY_RESPONSE] = gram_response_request[lane];
-          end else if (lane < 5) begin
-            request[lane] = gram_response_request[lane];
-          end
+    if (gram_active) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == 0) begin
+          request[MEMORY_RESPONSE] = gram_response_request[lane];
+        end else if (lane < 5) begin
+          request[lane] = gram_response_request[lane];
         end
-        request[MEMORY_GRAM] = gram_write_request;
       end
-      PHASE_FACTOR: begin
-        for (int bank = 0; bank < 5; bank++) begin
-          request[bank] = factor_bank_request[bank];
-        end
-        request[MEMORY_GRAM] = factor_gram_request;
+      request[MEMORY_GRAM] = gram_write_request;
+    end
+    if (factor_active) begin
+      for (int bank = 0; bank < 5; bank++) begin
+        request[bank] = factor_bank_request[bank];
       end
-      PHASE_FORWARD, PHASE_BACKWARD: begin
-        for (int bank = 0; bank < 5; bank++) begin
-          request[bank] = solve_bank_request[bank];
-        end
-        request[MEMORY_VECTOR] = solve_vector_request;
+      request[MEMORY_GRAM] = factor_gram_request;
+    end
+    if (solve_active) begin
+      for (int bank = 0; bank < 5; bank++) begin
+        request[bank] = solve_bank_request[bank];
       end
-      PHASE_OUTPUT: begin
-        request[MEMORY_VECTOR].valid = output_issue;
-        request[MEMORY_VECTOR].address = {1'b0, output_word};
-      end
-      default: begin
-      end
-    endcase
+      request[MEMORY_VECTOR] = solve_vector_request;
+    end
+    if (output_issue) begin
+      request[MEMORY_VECTOR].valid = 1'b1;
+      request[MEMORY_VECTOR].address = {1'b0, output_word};
+    end
     // the packet's responses go to the response RAM and to banks 1 to 4, one copy a lane
     if (response_we) begin
       for (int memory = 1; memory < 5; memory++) begin
@@ -296,22 +306,18 @@ module jd_sequencer
   always_comb begin
     decided_op = '0;
     decided_load = '0;
-    case (phase)
-      PHASE_GRAM: begin
-        decided_op = gram_op;
-        decided_load = gram_load;
-      end
-      PHASE_FACTOR: begin
-        decided_op = factor_op;
-        decided_load = factor_load;
-      end
-      PHASE_FORWARD, PHASE_BACKWARD: begin
-        decided_op = solve_op;
-        decided_load = solve_load;
-      end
-      default: begin
-      end
-    endcase
+    if (gram_active) begin
+      decided_op = gram_op;
+      decided_load = gram_load;
+    end
+    if (factor_active) begin
+      decided_op = factor_op;
+      decided_load = factor_load;
+    end
+    if (solve_active) begin
+      decided_op = solve_op;
+      decided_load = solve_load;
+    end
   end
 
   always_ff @(posedge clk_pipeline or negedge rst_n) begin
@@ -334,7 +340,13 @@ module jd_sequencer
     end
   end
 
-  assign core_active = (phase != PHASE_IDLE) || (|op_stage) || (|stage_op);
+  always_comb begin
+    core_active = (phase != PHASE_IDLE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      core_active = core_active || op_stage[0][lane].valid || op_stage[1][lane].valid || op_stage[2][lane].valid
+        || stage_op[lane].valid;
+    end
+  end
 
   // STATUS
   // Cycles count from the transfer of the packet's last word, which is the

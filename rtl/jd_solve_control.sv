@@ -7,7 +7,7 @@ module jd_solve_control
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            start,          // first decision in the next cycle
-  input  logic                            backward,       // held through the pass
+  input  logic                            backward_start, // with start: the pass is the backward one
   input  logic                            abort,
   input  logic [4:0]                      k,
   input  logic [8:0]                      rows,
@@ -57,15 +57,35 @@ module jd_solve_control
   logic       rows_left;
   logic [4:0][9:0] forward_base; // base of the next row of each bank, going up
 
+  logic       backward;          // this pass is the backward one
   logic [8:0] next_start;        // colstart(next_row)
   logic [8:0] next_last;         // last row whose band reaches column next_row
+  logic [2:0] next_last_bank;
+  logic [2:0] next_last_slot;    // (next_last div 5) mod 8
+  logic [8:0] next_upper;        // first row of the block after next_row's
   logic [4:0] next_terms;
 
-  always_comb begin
+  // colstart, last row, its bank and slot, and the next block's first row
+  // for rows of the block that starts at row begin
+  function automatic logic [32:0] band(input logic [8:0] begin_row, input logic [8:0] kk, input logic [8:0] total);
+    logic [8:0] start_row;
     logic [8:0] band_end;
-    next_start = (next_block_start >= k9) ? next_block_start - k9 : 9'd0;
-    band_end = next_block_start + k9 + k9;
-    next_last = ((band_end < rows) ? band_end : rows) - 9'd1;
+    logic [8:0] last;
+    start_row = (begin_row >= kk) ? begin_row - kk : 9'd0;
+    band_end = begin_row + kk + kk;
+    last = ((band_end < total) ? band_end : total) - 9'd1;
+    return {start_row, last, mod5(last), 3'(div5(last)), begin_row + kk};
+  endfunction
+
+  // the row before a row, with its bank and slot
+  function automatic logic [14:0] row_before(input logic [8:0] row, input logic [2:0] bank, input logic [2:0] slot);
+    if (bank == 3'd0) begin
+      return {row - 9'd1, 3'd4, slot - 3'd1};
+    end
+    return {row - 9'd1, bank - 3'd1, slot};
+  endfunction
+
+  always_comb begin
     if (backward) begin
       next_terms = 5'(next_last - next_row);
     end else begin
@@ -93,10 +113,12 @@ module jd_solve_control
   logic [PAIRS-1:0][9:0]  task_base;
   logic [PAIRS-1:0][6:0]  task_q;
   logic [PAIRS-1:0][8:0]  task_start;      // colstart(row)
-  logic [PAIRS-1:0][8:0]  task_last;
   logic [PAIRS-1:0][8:0]  task_upper;      // first row of the next block
   logic [PAIRS-1:0][8:0]  task_upper_start;
   logic [PAIRS-1:0]       task_slot;       // reciprocal slot of the row
+  logic [PAIRS-1:0][8:0]  term_k;          // backward: row k of the next term, its bank and slot
+  logic [PAIRS-1:0][2:0]  term_k_bank;
+  logic [PAIRS-1:0][2:0]  term_k_slot;
 
   // diagonal scales waiting in each pair, oldest first, at most two
   logic [PAIRS-1:0][1:0]      scale_count;
@@ -184,7 +206,7 @@ module jd_solve_control
         end
       end
 
-      take[pair] = running && !pair_scale[pair] && !task_valid[pair] && rows_left && !taken && (scale_count[pair] != 2'd2);
+      take[pair] = running && !task_valid[pair] && rows_left && !taken && (scale_count[pair] != 2'd2);
       taken = taken || take[pair];
       act_valid[pair] = task_valid[pair] || take[pair];
       act_row[pair] = task_valid[pair] ? task_row[pair] : next_row;
@@ -212,17 +234,17 @@ module jd_solve_control
           ready = 1'b1;
           if (terms != 5'd0) begin
             if (backward) begin
-              term_row[pair] = (task_valid[pair] ? task_last[pair] : next_last) - 9'(step);
+              term_row[pair] = task_valid[pair] ? term_k[pair] : next_last;
               if (task_valid[pair]) begin
                 term_start = (term_row[pair] >= task_upper[pair]) ? task_upper_start[pair] : task_start[pair];
               end else begin
-                term_start = (term_row[pair] >= next_block_start + k9) ? next_block_start : next_start;
+                term_start = (term_row[pair] >= next_upper) ? next_block_start : next_start;
               end
               offset = row - term_start;
               term_read[pair] = 1'b1;
-              term_bank[pair] = mod5(term_row[pair]);
+              term_bank[pair] = task_valid[pair] ? term_k_bank[pair] : next_last_bank;
               table_bank[pair] = term_bank[pair];
-              table_slot[pair] = 3'(div5(term_row[pair]));
+              table_slot[pair] = task_valid[pair] ? term_k_slot[pair] : next_last_slot;
               term_address[pair] = table_base[pair] + 10'(offset[5:1]);
               term_half[pair] = offset[0];
             end else begin
@@ -401,6 +423,12 @@ module jd_solve_control
       ready_line <= '0;
       results_due <= '0;
       rows_left <= 1'b0;
+      backward <= 1'b0;
+      next_start <= '0;
+      next_last <= '0;
+      next_last_bank <= '0;
+      next_last_slot <= '0;
+      next_upper <= '0;
       next_row <= '0;
       next_rem <= '0;
       next_block_start <= '0;
@@ -419,16 +447,19 @@ module jd_solve_control
       ready_line <= '0;
       results_due <= '0;
       rows_left <= 1'b1;
-      if (backward) begin
+      backward <= backward_start;
+      if (backward_start) begin
         next_row <= rows - 9'd1;
         next_rem <= 5'(k - 5'd1);
         next_block_start <= rows - k9;
+        {next_start, next_last, next_last_bank, next_last_slot, next_upper} <= band(rows - k9, k9, rows);
         next_bank <= mod5(rows - 9'd1);
         next_q <= div5(rows - 9'd1);
       end else begin
         next_row <= '0;
         next_rem <= '0;
         next_block_start <= '0;
+        {next_start, next_last, next_last_bank, next_last_slot, next_upper} <= band(9'd0, k9, rows);
         next_bank <= '0;
         next_q <= '0;
         for (int bank = 0; bank < 5; bank++) begin
@@ -444,6 +475,7 @@ module jd_solve_control
           if (next_rem == 5'd0) begin
             next_rem <= 5'(k - 5'd1);
             next_block_start <= next_block_start - k9;
+            {next_start, next_last, next_last_bank, next_last_slot, next_upper} <= band(next_block_start - k9, k9, rows);
           end else begin
             next_rem <= next_rem - 5'd1;
           end
@@ -459,6 +491,7 @@ module jd_solve_control
           if (next_rem == 5'(k - 5'd1)) begin
             next_rem <= '0;
             next_block_start <= next_block_start + k9;
+            {next_start, next_last, next_last_bank, next_last_slot, next_upper} <= band(next_block_start + k9, k9, rows);
           end else begin
             next_rem <= next_rem + 5'd1;
           end
@@ -540,8 +573,7 @@ module jd_solve_control
         task_base[pair] <= forward_base[next_bank];
         task_q[pair] <= next_q;
         task_start[pair] <= next_start;
-        task_last[pair] <= next_last;
-        task_upper[pair] <= next_block_start + k9;
+        task_upper[pair] <= next_upper;
         task_upper_start[pair] <= next_block_start;
         task_slot[pair] <= slot_toggle[pair];
       end
@@ -549,6 +581,14 @@ module jd_solve_control
         task_step[pair] <= act_step[pair] + 5'd1;
       end else if (take[pair]) begin
         task_step[pair] <= '0;
+      end
+      if (take[pair] && !pair_decide[pair]) begin
+        term_k[pair] <= next_last;
+        term_k_bank[pair] <= next_last_bank;
+        term_k_slot[pair] <= next_last_slot;
+      end else if (pair_decide[pair]) begin
+        {term_k[pair], term_k_bank[pair], term_k_slot[pair]} <= row_before(term_row[pair], term_bank[pair],
+                                                                           table_slot[pair]);
       end
       scale_row[pair] <= scale_row_next[pair];
       scale_slot[pair] <= scale_slot_next[pair];

@@ -2,7 +2,7 @@
 module jd_solver
   import jd_core_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -73,6 +73,8 @@ module jd_solver
   logic              config_valid;
   logic [4:0]        start_k;
   logic [4:0]        active_k;
+  logic [4:0]        core_k;             // K of the timeslot, registered in the sequencer
+  logic [8:0]        rows;               // N = 22 K, registered in the sequencer
   logic [4:0]        active_out_shift;
   logic [15:0][2:0]  active_user_map;
   logic              packet_first;
@@ -199,14 +201,10 @@ module jd_solver
     end
   end
 
+  // Outside the phases, only the packet's writes use the memory request registers.
   always_comb begin
-    logic requested;
-    requested = 1'b0;
-    for (int memory = 0; memory < 8; memory++) begin
-      requested = requested || request[memory].valid;
-    end
     lanes_enable = core_active || (lane_drain != 3'd0);
-    operand_enable = lanes_enable || requested || (|memory_clock_enable);
+    operand_enable = lanes_enable || response_we || vector_we || (|memory_clock_enable);
     pivot_enable = factor_active || solve_active;
     gram_enable = gram_active || gram_start;
     factor_enable = factor_active || factor_start || abort;
@@ -258,7 +256,7 @@ module jd_solver
     .rst_n            (rst_core_n),
     .start            (gram_start),
     .abort            (abort),
-    .k                (active_k),
+    .k                (core_k),
     .variance         (variance),
     .user_map         (active_user_map),
     .result_valid     (result_valid),
@@ -276,10 +274,7 @@ module jd_solver
   );
 
   // ROW TABLE
-  logic [8:0] rows;
-  logic [1:0][2:0] table_bank;
-  logic [1:0][2:0] table_slot;
-  logic [1:0][9:0] table_base;
+  logic [3:0][9:0] table_base;
   logic [1:0][2:0] factor_table_bank;
   logic [1:0][2:0] factor_table_slot;
   logic [1:0][2:0] solve_table_bank;
@@ -287,19 +282,16 @@ module jd_solver
   logic [8:0]      factor_window;
   logic [8:0]      solve_window;
 
-  assign table_bank = factor_active ? factor_table_bank : solve_table_bank;
-  assign table_slot = factor_active ? factor_table_slot : solve_table_slot;
-
   jd_row_table u_row_table (
     .clk         (clk_table),
     .rst_n       (rst_core_n),
-    .k           (active_k),
+    .k           (core_k),
     .rows        (rows),
     .fill_up     (table_fill_up),
     .fill_down   (table_fill_down),
     .window      (solve_active ? solve_window : (factor_active ? factor_window : 9'd0)),
-    .lookup_bank (table_bank),
-    .lookup_slot (table_slot),
+    .lookup_bank ({solve_table_bank, factor_table_bank}),
+    .lookup_slot ({solve_table_slot, factor_table_slot}),
     .lookup_base (table_base)
   );
 
@@ -328,7 +320,7 @@ module jd_solver
     .rst_n            (rst_core_n),
     .start            (factor_start),
     .abort            (abort),
-    .k                (active_k),
+    .k                (core_k),
     .result_valid     (result_valid),
     .result           (result),
     .result_tag       (result_tag),
@@ -346,7 +338,7 @@ module jd_solver
     .prefetch_bank    (prefetch_bank),
     .table_bank       (factor_table_bank),
     .table_slot       (factor_table_slot),
-    .table_base       (table_base),
+    .table_base       (table_base[1:0]),
     .window           (factor_window),
     .busy             (factor_busy),
     .done             (factor_done)
@@ -380,9 +372,9 @@ module jd_solver
     .clk            (clk_solve),
     .rst_n          (rst_core_n),
     .start          (solve_start),
-    .backward       (solve_backward),
+    .backward_start (solve_backward),
     .abort          (abort),
-    .k              (active_k),
+    .k              (core_k),
     .rows           (rows),
     .result_valid   (result_valid),
     .result         (result),
@@ -396,7 +388,7 @@ module jd_solver
     .cache_word     (cache_word),
     .table_bank     (solve_table_bank),
     .table_slot     (solve_table_slot),
-    .table_base     (table_base),
+    .table_base     (table_base[3:2]),
     .window         (solve_window),
     .busy           (solve_busy),
     .done           (solve_done)
@@ -420,6 +412,7 @@ module jd_solver
     .clk_pipeline          (clk_pipeline),
     .k                     (active_k),
     .rows                  (rows),
+    .core_k                (core_k),
     .response_we           (response_we),
     .response_addr         (response_addr),
     .response_wdata        (response_wdata),

@@ -57,26 +57,46 @@ module jd_write_buffer #(
   logic [SLOTS-1:0]                   claimed;
   logic                               full;
 
+  // The free slots come from registers alone, so only the rank of each
+  // push among this cycle's pushes waits for the lanes.
+  logic [SOURCES-1:0][SLOT_WIDTH-1:0] free_slot;
+  logic [SOURCES-1:0]                 free_found;
+
   always_comb begin
-    claimed = '0;
-    full = 1'b0;
-    for (int source = 0; source < SOURCES; source++) begin
+    logic [SLOTS-1:0] taken;
+    taken = '0;
+    for (int rank = 0; rank < SOURCES; rank++) begin
       logic found;
-      allocate[source] = push[source];
-      slot[source] = '0;
       found = 1'b0;
+      free_slot[rank] = '0;
       for (int index = 0; index < SLOTS; index++) begin
-        if (!found && !stored[index] && !claimed[index]) begin
+        if (!found && !stored[index] && !taken[index]) begin
           found = 1'b1;
-          slot[source] = SLOT_WIDTH'(index);
+          free_slot[rank] = SLOT_WIDTH'(index);
         end
       end
-      if (allocate[source]) begin
-        if (found) begin
-          claimed[slot[source]] = 1'b1;
+      free_found[rank] = found;
+      if (found) begin
+        taken[free_slot[rank]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [2:0] rank;
+    claimed = '0;
+    full = 1'b0;
+    rank = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      allocate[source] = push[source];
+      slot[source] = free_slot[rank];
+      if (push[source]) begin
+        if (free_found[rank]) begin
+          claimed[free_slot[rank]] = 1'b1;
         end else begin
           full = 1'b1;
         end
+        rank = rank + 3'd1;
       end
     end
   end

@@ -26,7 +26,7 @@ if cat $rtl | grep -q 'sg13g2_[a-z0-9]*_[0-9]'; then
 fi
 
 failed=0
-for lanes in 3 5; do
+for lanes in 4 5; do
     work=build/lanes/lanes_$lanes
     rm -rf "$work"
     mkdir -p "$work"

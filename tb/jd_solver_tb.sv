@@ -114,7 +114,7 @@ module jd_solver_tb;
   string test_name = "";
   string case_folder = "tests/cases";
   int seed = 1;
-  int lanes_expected = 4;
+  int lanes_expected = 3;
   real watchdog_us = 0.0;
 
   // CHECK COUNTS
@@ -268,7 +268,7 @@ module jd_solver_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("lanes=%d", lanes_expected))
-      lanes_expected = 4;
+      lanes_expected = 3;
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
 
@@ -285,6 +285,7 @@ module jd_solver_tb;
     case (test_name)
       "workload": run_workload();
       "cases": run_cases();
+      "diagonal": run_diagonal();
       "backpressure": run_backpressure();
       "malformed": run_malformed();
       "registers": run_registers();

@@ -86,6 +86,7 @@
     case (name)
       "workload": return 2000.0;
       "cases": return 5000.0;
+      "diagonal": return 3500.0;
       "backpressure": return 2500.0;
       default: return 1500.0;
     endcase

@@ -1,5 +1,43 @@
   // RUN reset_compute
 
+  // A request raised in the middle of a reset pulse and held through it. The
+  // clk_cfg end leaves reset two clk_cfg edges after the release, so the
+  // request is first seen at the third edge and cfg_ack follows that edge.
+  localparam int HELD_REQUEST_EDGE = 3;
+
+  task automatic check_held_request(input bit compute, input bit write, input logic [7:0] address,
+                                    input logic [31:0] data, input string what);
+    logic [31:0] value;
+    int edges;
+    int first_ack;
+    wait_clear_instant(cfg_period_ns);
+    fork
+      begin
+        if (compute)
+          pulse_compute_reset();
+        else
+          pulse_config_reset(1'b0);
+      end
+      begin
+        #(RESET_LENGTH_NS / 2.0);
+        register_access(write, address, data, value, $realtime, 1'b0);
+      end
+      begin
+        #(RESET_LENGTH_NS);
+        first_ack = -1;
+        for (edges = 1; edges <= HELD_REQUEST_EDGE + 2; edges++) begin
+          @(posedge clk_cfg);
+          @(negedge clk_cfg);
+          if (cfg_ack && first_ack < 0)
+            first_ack = edges;
+        end
+      end
+    join
+    check_equal(first_ack, HELD_REQUEST_EDGE, $sformatf("%s: clk_cfg edge after the release that cfg_ack follows", what));
+    if (!write)
+      check_equal(value, expected_register(address), $sformatf("%s: read data", what));
+  endtask
+
   // rst_n alone, the state it must leave, then the next set and a timeslot
   task automatic after_compute_reset(input int slot, input string what);
     logic [31:0] status;
@@ -76,6 +114,14 @@
     ready_mode = READY_ALWAYS;
     expect_abandoned(slot_five, "reset_compute, rst_n during the output");
     after_compute_reset(slot_one, "reset_compute, rst_n during the output");
+
+    // APPLY held through rst_n, acknowledged at the exact edge
+    for (int round = 0; round < 2; round++) begin
+      check_held_request(1'b1, 1'b1, ADDRESS_APPLY, 32'h1, "reset_compute: APPLY held through rst_n");
+      wait_apply_taken("reset_compute: APPLY held through rst_n");
+      check_registers("reset_compute, after an APPLY held through rst_n");
+    end
+    run_case(slot_one, "reset_compute, after an APPLY held through rst_n");
 
     // in each clk cycle of an apply handshake
     for (int offset = 0; offset < 14; offset++) begin
@@ -207,6 +253,13 @@
         changes++;
     end
     check(used_new[13] && changes <= 1, "reset_config: later resets keep the new set, with one change");
+
+    // requests held through rst_cfg_n, acknowledged at the exact edge
+    check_held_request(1'b0, 1'b0, ADDRESS_ID, 32'h0, "reset_config: ID read held through rst_cfg_n");
+    check_held_request(1'b0, 1'b1, ADDRESS_CONFIG, case_config(slot_two),
+                       "reset_config: CONFIG write held through rst_cfg_n");
+    check_held_request(1'b0, 1'b0, ADDRESS_CONFIG, 32'h0, "reset_config: CONFIG read held through rst_cfg_n");
+    check_registers("reset_config, after requests held through rst_cfg_n");
 
     // in each clk_cfg cycle of the status crossing at the end of a timeslot
     apply_case(slot_one);

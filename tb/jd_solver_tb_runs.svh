@@ -124,6 +124,280 @@
     end
   endtask
 
+  // RUN diagonal
+
+  // Every code has one tap, each at its own chip below 16, so T0 is diagonal
+  // and T1 is zero. L is then the identity, and the bench works each soft
+  // symbol out from the rounded diagonal, the reciprocal and the formatter
+  // shift. One code a timeslot has the largest diagonal on its own, and it
+  // moves across the lanes.
+
+  function automatic longint sat_value(input longint value, input int width, inout int clamped);
+    longint top;
+    top = (longint'(1) <<< (width - 1)) - 1;
+    if (value > top) begin
+      clamped++;
+      return top;
+    end
+    if (value < -top - 1) begin
+      clamped++;
+      return -top - 1;
+    end
+    return value;
+  endfunction
+
+  function automatic longint rnd_value(input longint value, input int amount);
+    longint magnitude;
+    if (amount == 0)
+      return value;
+    magnitude = value < 0 ? -value : value;
+    magnitude = (magnitude + (longint'(1) <<< (amount - 1))) >>> amount;
+    return value < 0 ? -magnitude : magnitude;
+  endfunction
+
+  function automatic longint shift_value(input longint value, input int amount);
+    if (amount >= 0)
+      return value <<< amount;
+    return rnd_value(value, -amount);
+  endfunction
+
+  function automatic int bit_length(input longint value);
+    int length;
+    length = 0;
+    while (value > 0) begin
+      value = value >>> 1;
+      length++;
+    end
+    return length;
+  endfunction
+
+  function automatic longint signed_field(input logic [31:0] word, input int low, input int width);
+    longint value;
+    value = (word >> low) & ((longint'(1) <<< width) - 1);
+    if (value >= (longint'(1) <<< (width - 1)))
+      value = value - (longint'(1) <<< width);
+    return value;
+  endfunction
+
+  // seed table and one Newton step
+  task automatic pivot_reciprocal(input longint pivot, output longint y1, output int shift);
+    longint normalized;
+    longint seed;
+    longint errs;
+    int index;
+    int left;
+    left = 0;
+    normalized = pivot;
+    while (normalized < 16384) begin
+      normalized = normalized <<< 1;
+      left++;
+    end
+    index = int'((normalized >>> 8) & 63);
+    seed = ((longint'(1) <<< 30) / (16384 + 256 * index + 128) + 1) / 2;
+    if (seed > 32767)
+      seed = 32767;
+    errs = ((longint'(1) <<< 30) - normalized * seed) >>> 14;
+    y1 = (seed * errs + (longint'(1) <<< 14)) >>> 15;
+    if (y1 > 32767)
+      y1 = 32767;
+    shift = 16 - left;
+  endtask
+
+  // a diagonal in [2^(top-1), 2^top) from a variance and one tap
+  task automatic pick_strong(input int top, output longint variance, output longint tap_re, output longint tap_im);
+    int amplitude;
+    longint power;
+    longint low;
+    longint high;
+    amplitude = (top - 2) / 2;
+    if (amplitude > 11)
+      amplitude = 11;
+    if (amplitude < 1)
+      amplitude = 1;
+    tap_re = random_between(1, (1 << amplitude) - 1) * (random_below(2) ? -1 : 1);
+    tap_im = random_between(0, (1 << amplitude) - 1) * (random_below(2) ? -1 : 1);
+    power = tap_re * tap_re + tap_im * tap_im;
+    low = longint'(1) <<< (top - 1);
+    high = longint'(1) <<< top;
+    if (power >= low) begin
+      tap_re = 1;
+      tap_im = 0;
+      power = 1;
+    end
+    if (high > (longint'(1) <<< 30) + power)
+      high = (longint'(1) <<< 30) + power;
+    variance = low + longint'(random_word() % longint'(high - low)) - power;
+  endtask
+
+  // a tap whose power stays below 2^limit
+  task automatic pick_weak(input int limit, output longint tap_re, output longint tap_im);
+    int amplitude;
+    amplitude = (limit - 1) / 2;
+    if (amplitude > 11)
+      amplitude = 11;
+    tap_re = 0;
+    tap_im = 0;
+    if (amplitude > 0) begin
+      tap_re = random_between(-((1 << amplitude) - 1), (1 << amplitude) - 1);
+      tap_im = random_between(-((1 << amplitude) - 1), (1 << amplitude) - 1);
+    end
+  endtask
+
+  // level 0 variance-driven, 1 tap-driven, 2 below 2^16 (the fine prepass)
+  task automatic make_diagonal_case(input int slot, input int k, input int dominant, input int level,
+                                    input int out_shift_offset);
+    int position [16];
+    int user_of [16];
+    longint variance [8];
+    longint tap_re [16];
+    longint tap_im [16];
+    longint diagonal [16];
+    longint pivot [16];
+    longint y1 [16];
+    int shift [16];
+    int top;
+    int dominant_user;
+    int zero_user;
+    int zero_code;
+    int exponent;
+    int out_shift;
+    int raised;
+    int clamped;
+    int rows;
+    longint largest;
+    logic [31:0] tap_word;
+    logic [31:0] half_word;
+    longint part [2];
+    longint result [2];
+
+    // tap positions, users and variances
+    for (int index = 0; index < 16; index++)
+      position[index] = index;
+    for (int index = 15; index > 0; index--) begin
+      int other;
+      int held;
+      other = random_below(index + 1);
+      held = position[index];
+      position[index] = position[other];
+      position[other] = held;
+    end
+    case (level)
+      0: top = random_between(24, 31);
+      1: top = random_between(17, 23);
+      default: top = random_between(15, 16);
+    endcase
+    dominant_user = random_below(8);
+    zero_user = (dominant_user + 1 + random_below(7)) % 8;
+    zero_code = k >= 3 ? (dominant + 1) % k : -1;
+    for (int user = 0; user < 8; user++)
+      variance[user] = user == zero_user ? 0 : longint'(random_word() % (longint'(1) <<< (top - 2)));
+    for (int code = 0; code < 16; code++) begin
+      user_of[code] = (dominant_user + 1 + random_below(7)) % 8;
+      pick_weak(top - 2, tap_re[code], tap_im[code]);
+    end
+    pick_strong(top, variance[dominant_user], tap_re[dominant], tap_im[dominant]);
+    user_of[dominant] = dominant_user;
+    if (zero_code >= 0) begin
+      user_of[zero_code] = zero_user;
+      tap_re[zero_code] = 0;
+      tap_im[zero_code] = 0;
+    end
+
+    // exponent, pivots and reciprocals
+    largest = 0;
+    for (int code = 0; code < k; code++) begin
+      diagonal[code] = variance[user_of[code]] + tap_re[code] * tap_re[code] + tap_im[code] * tap_im[code];
+      if (diagonal[code] > largest)
+        largest = diagonal[code];
+    end
+    exponent = bit_length(largest) > 14 ? bit_length(largest) - 14 : 0;
+    out_shift = exponent + out_shift_offset;
+    if (out_shift < 0)
+      out_shift = 0;
+    if (out_shift > 31)
+      out_shift = 31;
+    raised = 0;
+    clamped = 0;
+    rows = 22 * k;
+    for (int code = 0; code < k; code++) begin
+      pivot[code] = sat_value(rnd_value(diagonal[code], exponent), 16, clamped);
+      if (pivot[code] <= 0) begin
+        pivot[code] = 1;
+        raised += 22;
+      end
+      pivot_reciprocal(pivot[code], y1[code], shift[code]);
+    end
+
+    // packet: taps with junk in the ignored bits, then variances, then e
+    case_name[slot] = $sformatf("diagonal_k%0d", k);
+    for (int code = 0; code < k; code++) begin
+      for (int word = 0; word < 16; word++) begin
+        for (int half = 0; half < 2; half++) begin
+          tap_word = random_word() & 32'hF000_F000;
+          if (2 * word + half == position[code])
+            tap_word = tap_word | (32'(tap_im[code]) & 32'hFFF) << 16 | (32'(tap_re[code]) & 32'hFFF);
+          else if (2 * word + half == 31)
+            tap_word = random_word();
+          packet_word[slot][16 * code + word][32 * half +: 32] = tap_word;
+        end
+      end
+    end
+    for (int word = 0; word < 4; word++) begin
+      packet_word[slot][16 * k + word] = {random_word() & 32'hC000_0000 | 32'(variance[2 * word + 1]),
+                                          random_word() & 32'hC000_0000 | 32'(variance[2 * word])};
+    end
+    for (int row = 0; row < rows; row++)
+      packet_word[slot][16 * k + 4 + row] = {random_word(), random_word()};
+
+    // soft symbols: z = e, Y = X = rnd(z y1, sh), then the formatter
+    for (int half = 0; half < 2; half++) begin
+      for (int row = 0; row < rows; row++) begin
+        half_word = packet_word[slot][16 * k + 4 + row][32 * half +: 32];
+        part[0] = signed_field(half_word, 0, 16);
+        part[1] = signed_field(half_word, 16, 16);
+        for (int index = 0; index < 2; index++) begin
+          result[index] = sat_value(rnd_value(part[index] * y1[row % k], shift[row % k]), 16, clamped);
+          result[index] = sat_value(shift_value(result[index], out_shift - exponent), 16, clamped);
+        end
+        symbol_word[slot][half * rows + row] = {16'(result[1]), 16'(result[0])};
+      end
+    end
+
+    // configuration and expected status
+    meta_word[slot][META_K] = k;
+    meta_word[slot][META_OUT_SHIFT] = out_shift;
+    meta_word[slot][META_USER_MAP0] = '0;
+    meta_word[slot][META_USER_MAP1] = '0;
+    for (int code = 0; code < 16; code++) begin
+      if (code < 8)
+        meta_word[slot][META_USER_MAP0][4 * code +: 3] = user_of[code];
+      else
+        meta_word[slot][META_USER_MAP1][4 * (code - 8) +: 3] = user_of[code];
+    end
+    meta_word[slot][META_PACKET_WORDS] = 38 * k + 4;
+    meta_word[slot][META_SYMBOLS] = 44 * k;
+    meta_word[slot][META_EXPONENT] = exponent;
+    meta_word[slot][META_RAISED] = raised;
+    meta_word[slot][META_SATURATIONS] = clamped > 65535 ? 65535 : clamped;
+    $display("diagonal: K %0d, code %0d largest on its own (2^%0d), E %0d, OUT_SHIFT %0d, %0d raised, %0d clamped",
+             k, dominant, bit_length(largest), exponent, out_shift, raised, clamped);
+  endtask
+
+  // K from 1 to 16, the largest diagonal on code (r div 3) mod K
+  task automatic run_diagonal();
+    int slot;
+    int level;
+    start_up();
+    slot = cases_loaded;
+    cases_loaded++;
+    for (int round = 0; round < 16; round++) begin
+      level = round % 3;
+      make_diagonal_case(slot, round + 1, (round / 3) % (round + 1), level,
+                         round % 4 == 3 ? random_between(-31, 31) : random_between(-3, 5));
+      run_case(slot, "diagonal");
+    end
+  endtask
+
   // RUN backpressure
 
   task automatic vary_output_ready();

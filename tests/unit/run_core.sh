@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds the core integration bench at each LANES value and runs the test cases.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
