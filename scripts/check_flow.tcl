@@ -1,0 +1,92 @@
+# Holds a placed database to what CI asks of the flow in one mode: every constraint matches an
+# object, no endpoint is unconstrained, every macro is legal and every supply pin is connected.
+# Usage: openroad -exit scripts/check_flow.tcl, with CHECKED_ODB and CHECKED_SDC in the environment.
+source scripts/libraries.tcl
+read_db $::env(CHECKED_ODB)
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc judge {ok item text} {
+    if {$ok} {
+        puts "pass  $item: $text"
+    } else {
+        puts "FAIL  $item: $text"
+        incr ::failures
+    }
+}
+
+# CONSTRAINTS
+# The reader only warns on a name that matches nothing, so its messages are read back.
+utl::teeStringBegin
+read_sdc $::env(CHECKED_SDC)
+set messages [utl::teeStringEnd]
+set unmatched [regexp -all -inline -line {^.*(?:STA-0(?:349|350|351|352|353|363|366|367|471)|not found).*$} $messages]
+judge [expr {![llength $unmatched]}] sdc/matches "[llength $unmatched] constraints that match nothing in $::env(CHECKED_SDC)"
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+set messages [utl::teeStringEnd]
+set findings [regexp -all -inline -line {^.*(?:unconstrained|no clock|loop|Warning).*$|^  \S+$} $messages]
+
+# The asynchronous inputs carry a set_max_delay bound in place of an input delay
+set findings [lmap line $findings {
+    if {[string match "*missing set_input_delay*" $line] || [string trim $line] in $::env(ASYNCHRONOUS_INPUTS)} continue
+    set line
+}]
+judge [expr {![llength $findings]}] sdc/constrained "[llength $findings] findings of check_setup: [lrange $findings 0 4]"
+
+# MACROS
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set core [$block getCoreArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    set grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    set overlaps 0
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            incr overlaps
+        }
+    }
+    judge [expr {$inside && $grid && $fixed && !$overlaps}] macro/[$inst getName] \
+        "inside the core $inside, on the manufacturing grid $grid, [$inst getPlacementStatus], $overlaps overlaps"
+}
+judge [expr {[llength $macros] == 8}] macro/count "[llength $macros] macros (8)"
+
+# SUPPLIES
+set open {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+judge [expr {![llength $open]}] supply/pins "[llength $open] supply pins off their supply net [lrange $open 0 4]"
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set pinned [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+    set connected [expr {$net ne "NULL" && ![catch {check_power_grid -net $name}]}]
+    judge [expr {$pinned && $connected}] supply/$name "block pins $pinned, grid in one piece $connected"
+}
+
+puts "\n$failures failed"
+if {$failures} {
+    exit 1
+}
