@@ -11,7 +11,8 @@ PLACED_ODB := $(BUILD)/place.odb
 SIGNOFF_CONFIG := signoff/jd_solver.toml
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := TMPDIR=/tmp yosys
-MUTANTS ?= 0
+MUTANTS ?= 1
+comma := ,
 
 export RTL_FILES
 
@@ -121,8 +122,7 @@ early: $(EARLY_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB)
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	if [ "$(MUTANTS)" = 1 ]; then signoff run $(SIGNOFF_CONFIG) --only mutants; fi
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-floorplan

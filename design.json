@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 18,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=cases",
