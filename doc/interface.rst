@@ -165,8 +165,11 @@ after. Until the first apply after ``rst_n``, the configuration is invalid and
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously. Each
-must be held low for at least 40 ns (two ``clk_cfg`` cycles) with both clocks
+Both resets are asserted asynchronously and released synchronously: a
+domain leaves reset at the second rising edge of its own clock after the
+reset input rises, so a request held through ``rst_cfg_n`` is acknowledged in
+the cycle after the third ``clk_cfg`` edge after the release. Each reset must
+be held low for at least 40 ns (two ``clk_cfg`` cycles) with both clocks
 running. The outcome of each reset alone:
 
 ``rst_n`` alone
@@ -190,7 +193,7 @@ running. The outcome of each reset alone:
 Both ends of each handshake between the clocks are reset by either reset, the
 other domain's reset arriving through a reset synchroniser, so a handshake is
 never left half done. A request at the first edge after a reset's release is
-taken as usual.
+taken as usual once the port has left reset.
 
 Where requests meet
 -------------------

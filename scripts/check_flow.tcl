@@ -79,10 +79,12 @@ foreach inst [$block getInsts] {
     }
 }
 judge [expr {![llength $open]}] supply/pins "[llength $open] supply pins off their supply net [lrange $open 0 4]"
+# Cells from global placement stand off the rows until legalized, so the grid is checked on its
+# own here and every cell's supply pins by their nets above.
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set pinned [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
-    set connected [expr {$net ne "NULL" && ![catch {check_power_grid -net $name}]}]
+    set connected [expr {$net ne "NULL" && ![catch {check_power_grid -net $name -floorplanning}]}]
     judge [expr {$pinned && $connected}] supply/$name "block pins $pinned, grid in one piece $connected"
 }
 
