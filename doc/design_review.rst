@@ -28,7 +28,7 @@ run exists and passes at the commit named in the README.
        formation overlaps the matched-filter words.
      - cycle model (model/cycle_model.py) per phase; testbench run
        ``test=workload`` prints ``FIGURE timeslot_cycles``
-     - open
+     - met: 57,286 cycles at LANES = 3 (bound 59,467) and 39,914 at LANES = 4 (target 42,750), RTL equal to the cycle model phase by phase (signoff bench, run test=workload)
    * - R2
      - Choosing LANES by cell count against a goal fixed for four lanes:
        three lanes miss 45,000, and the schedule and solve map were defined
@@ -38,7 +38,7 @@ run exists and passes at the commit named in the README.
        map are defined for 3, 4 and 5 lanes.
      - cycle model at LANES = 3, 4, 5; bank-conflict assertion in the RTL;
        scripts/run_lanes.sh runs the testbench at LANES = 3 and 5
-     - open
+     - met: the cycle model and the testbench at LANES = 3, 4 and 5 (35,197 at 5, bound 36,320); LANES = 3 chosen (runs/first_synthesis.rst)
    * - R3
      - After K = 8 and a lone ``rst_n`` pulse the two configuration copies
        disagree; ``rst_cfg_n`` one cycle into a request lets ``clk`` capture
@@ -49,7 +49,7 @@ run exists and passes at the commit named in the README.
        synchronizers.
      - testbench runs ``test=reset_compute``, ``test=reset_config``,
        ``test=reset_both``
-     - open
+     - met on RTL: runs pass; they found an APPLY acknowledged and lost in the two clk_cfg cycles after a rst_n release, now fixed
    * - R4
      - The user map crosses in two parts, so a packet can start between them;
        K = 0 gives no ``m_axis_tlast`` and K = 17 wraps the response RAM.
@@ -57,7 +57,7 @@ run exists and passes at the commit named in the README.
      - Shadow registers and one apply handshake that takes effect at the
        next packet's first word; K outside 1 to 16 refused and flagged.
      - testbench run ``test=registers``
-     - open
+     - met on RTL (run test=registers)
    * - R5
      - All-zero input, a silent code, equal codes or rounding give D of zero
        or below, and the exponent search has no leading one.
@@ -66,7 +66,7 @@ run exists and passes at the commit named in the README.
      - cases ``zero_all``, ``silent_code``, ``equal_codes``, ``weak_code``
        against the model (testbench run ``test=cases``); four-state
        simulation scripts/xprop_reset.sh
-     - open
+     - met on RTL (runs test=cases and test=diagonal; scripts/xprop_reset.sh)
    * - R6
      - A word offered while the input unit's clock gate is closed is
        transferred before the gate opens, so the packet is one word short.
@@ -74,7 +74,7 @@ run exists and passes at the commit named in the README.
      - Input port registers, synchronizers and the ``clk`` ends of the
        handshakes run on the ungated clock.
      - testbench run ``test=idle_first_word``, on RTL and in gate simulation
-     - open
+     - RTL met (run test=idle_first_word); gate simulation not run yet
    * - R7
      - With fixed 16-word row slots bank 1 needs 1,136 of its 1,024 words.
      - medium
@@ -82,7 +82,7 @@ run exists and passes at the commit named in the README.
        the fullest bank uses 1,009 words.
      - assertion on the last word written in each factor bank wrapper; the
        model's figure in each case's expected values
-     - open
+     - met on RTL: wrapper assertions never fire; highest words 1,004/1,008/995/998/1,001 equal the model
    * - R8
      - A leaf gate driving 16 flops has about 240 ps of transition against
        150 ps, and breaks the fanout limit of 8.
@@ -91,7 +91,7 @@ run exists and passes at the commit named in the README.
        budget counts that stage.
      - insertion-delay script at every corner; clock checks of the whole
        signoff run
-     - open
+     - open: no clock tree yet
    * - R9
      - The SRAMs' input hold (1.05 ns on A_DIN and A_BM at the slow corner)
        misses by about 0.5 ns on some 1,100 pins with the SRAM clock only
@@ -101,7 +101,7 @@ run exists and passes at the commit named in the README.
        padding budgeted.
      - hold at the slow and fast corners in the whole signoff run; hold-cell
        count in runs/
-     - open
+     - open: no clock tree yet
    * - R10
      - 8,000 scan flops leave 7.1 um2 for each other cell, and the fanout
        buffers on ``scan_en`` and the resets were not counted.
@@ -109,4 +109,6 @@ run exists and passes at the commit named in the README.
      - About 7,000 flops and 0.75 mm2; the core sized from the first
        synthesis with scan flops; the buffers in the area budget.
      - first-synthesis record in runs/; utilization script
-     - open
+     - method met: first synthesis recorded and the core sized from synthesis
+       with scan flops (flow/floorplan.tcl); the estimate is not, since
+       LANES = 3 has 10,680 flops and 1.34 mm2 of cells with scan flops

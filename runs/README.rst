@@ -1,0 +1,88 @@
+Runs
+====
+
+One line for each run that decided something. Timing is func mode at the
+slow corner with 5% derates and 0.3 ns setup uncertainty, with ideal clocks
+before the tree. Overflow is the global-route estimate in gcell tracks. The
+records beside this table give the cause, the fix and the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - logic cells
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area, cells and macros over core
+     - record
+   * - synth-1
+     - 01:18, LANES = 4
+     - synthesis
+     - 121,605
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - first_synthesis.rst
+   * - place-A
+     - 01:18, LANES = 4
+     - global route failed
+     - 121,605
+     - -23.23
+     - -54,198
+     - not run
+     - GRT-0229
+     - not run
+     - 58%
+     - placement_trials.rst
+   * - place-B
+     - 01:18, LANES = 4
+     - detailed placement
+     - 121,605
+     - -25.05
+     - -57,394
+     - not run
+     - 937,559
+     - not run
+     - 58.7%
+     - placement_trials.rst
+   * - place-C
+     - about 02:55, LANES = 4
+     - detailed placement
+     - 103,571
+     - -12.71
+     - -8,647
+     - not run
+     - 578,393
+     - not run
+     - 57%
+     - placement_trials.rst
+   * - place-D
+     - about 04:00, LANES = 4
+     - detailed placement
+     - 105,653
+     - -8.89
+     - -5,099
+     - -0.65 (fast, ideal clocks)
+     - 598,992
+     - not run
+     - 57.1%
+     - placement_trials.rst
+   * - place-E
+     - commit ff636a4, LANES = 3
+     - detailed placement and global-route estimate
+     - 84,149
+     - -7.14 (GR -9.01)
+     - -3,302 (GR -5,425)
+     - -0.63 (fast, ideal clocks)
+     - 391,104
+     - not run
+     - 56.3%
+     - placement_trials.rst
