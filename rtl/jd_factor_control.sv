@@ -126,21 +126,21 @@ module jd_factor_control
   // Slot 0 is the task being decided, slot 1 the next one.
   logic [LANES-1:0]       current_valid;
   logic [LANES-1:0]       next_valid;
-  logic [LANES-1:0][8:0]  task_row [2];
-  logic [LANES-1:0][8:0]  task_column [2];
-  logic [LANES-1:0][4:0]  task_step [2];
-  logic [LANES-1:0][4:0]  task_terms [2];
-  logic [LANES-1:0][2:0]  task_bank [2];
-  logic [LANES-1:0][9:0]  task_base [2];
-  logic [LANES-1:0][5:0]  task_pivot [2];
-  logic [LANES-1:0][7:0]  task_gram [2];
-  logic [LANES-1:0]       task_gram_half [2];
-  logic [LANES-1:0][6:0]  task_tag_place [2];   // ring word of U, or q of the pivot row
+  logic [8:0] task_row [2][LANES];
+  logic [8:0] task_column [2][LANES];
+  logic [4:0] task_step [2][LANES];
+  logic [4:0] task_terms [2][LANES];
+  logic [2:0] task_bank [2][LANES];
+  logic [9:0] task_base [2][LANES];
+  logic [5:0] task_pivot [2][LANES];
+  logic [7:0] task_gram [2][LANES];
+  logic task_gram_half [2][LANES];
+  logic [6:0] task_tag_place [2][LANES];   // ring word of U, or q of the pivot row
 
   // pending[row mod 64][column parity]: an L write of that row is outstanding
-  logic [63:0][1:0]       pending;
+  logic [1:0]             pending [64];
   logic [1:0][5:0]        outstanding;
-  logic [63:0][1:0]       pending_next;
+  logic [1:0]             pending_next [64];
   logic [1:0][WINDOW-1:0] scale_waiting_next;
   logic [1:0][5:0]        outstanding_next;
   logic [1:0]             written_seen;
@@ -148,17 +148,18 @@ module jd_factor_control
   // The active task is the current one, or the next one promoted now.
   logic [LANES-1:0]       act_valid;
   logic [LANES-1:0]       act_slot;
-  logic [LANES-1:0][8:0]  act_row;
-  logic [LANES-1:0][8:0]  act_column;
-  logic [LANES-1:0][4:0]  act_step;
-  logic [LANES-1:0][4:0]  act_terms;
-  logic [LANES-1:0][2:0]  act_bank;
+  logic [8:0] act_row [LANES];
+  logic [8:0] act_column [LANES];
+  logic [4:0] act_step [LANES];
+  logic [4:0] act_terms [LANES];
+  logic [2:0] act_bank [LANES];
   logic [LANES-1:0]       act_stalled;
   logic [LANES-1:0]       free_view;
   logic [LANES-1:0]       idle_view;
-  logic [LANES-1:0][4:0]  lane_banks;          // banks a lane holds for the dispatch
+  logic [4:0] lane_banks [LANES];          // banks a lane holds for the dispatch
   logic [LANES-1:0]       staged_valid;
-  logic [LANES-1:0][2:0]  staged_bank;
+  logic [2:0] staged_bank [LANES];
+  logic [2:0] staged_slot [LANES];        // (row div 5) mod 8, for the base lookup
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -358,6 +359,8 @@ module jd_factor_control
       logic [4:0] terms;
       logic [8:0] row;
       logic [8:0] column;
+      lane_op_t   op;
+      lane_load_t load;
       step = act_step[lane];
       terms = act_terms[lane];
       row = act_row[lane];
@@ -367,59 +370,61 @@ module jd_factor_control
       decide[lane] = could_decide[lane] && !(wants_gram[lane] && gram_taken);
       finish[lane] = decide[lane] && ((terms == 5'd0) || (step + 5'd1 == terms));
 
-      lane_op[lane] = '0;
-      lane_load[lane] = '0;
+      op = '0;
+      load = '0;
       if (decide[lane]) begin
-        lane_op[lane].valid = 1'b1;
-        lane_op[lane].conj = 1'b1;
-        lane_op[lane].subtract = 1'b1;
-        lane_op[lane].first = (step == 5'd0);
-        lane_op[lane].last = finish[lane];
-        lane_op[lane].shift = 5'd13;
-        lane_op[lane].init_mode = 2'd1;
+        op.valid = 1'b1;
+        op.conj = 1'b1;
+        op.subtract = 1'b1;
+        op.first = (step == 5'd0);
+        op.last = finish[lane];
+        op.shift = 5'd13;
+        op.init_mode = 2'd1;
         // U: bank, ring word, half, row, offset; D: bank and q of its column
         if (row == column) begin
-          lane_op[lane].tag = {KIND_UPPER, act_bank[lane], task_tag_place[act_slot[lane]][lane], 12'd0};
+          op.tag = {KIND_UPPER, act_bank[lane], task_tag_place[act_slot[lane]][lane], 12'd0};
         end else begin
-          lane_op[lane].tag = {KIND_UPPER, act_bank[lane], task_tag_place[act_slot[lane]][lane], terms[0], row[5:0],
+          op.tag = {KIND_UPPER, act_bank[lane], task_tag_place[act_slot[lane]][lane], terms[0], row[5:0],
                                5'(row - column)};
         end
         if (terms == 5'd0) begin
-          lane_op[lane].a_select = A_ZERO;
-          lane_op[lane].b_select = B_ZERO;
+          op.a_select = A_ZERO;
+          op.b_select = B_ZERO;
         end else begin
-          lane_op[lane].a_select = A_PIVOT;
-          lane_op[lane].b_select = B_WORD;
-          lane_op[lane].half = step[0];
-          lane_op[lane].pivot_index = task_pivot[act_slot[lane]][lane] + 6'(step);
+          op.a_select = A_PIVOT;
+          op.b_select = B_WORD;
+          op.half = step[0];
+          op.pivot_index = task_pivot[act_slot[lane]][lane] + 6'(step);
         end
         if (wants_gram[lane]) begin
-          lane_load[lane].init_load = 1'b1;
-          lane_load[lane].init_vector = 1'b0;
-          lane_load[lane].init_half = task_gram_half[act_slot[lane]][lane];
+          load.init_load = 1'b1;
+          load.init_vector = 1'b0;
+          load.init_half = task_gram_half[act_slot[lane]][lane];
           gram_request.valid = 1'b1;
           gram_request.address = {2'b00, task_gram[act_slot[lane]][lane]};
         end
         if (needs_read) begin
-          lane_load[lane].word_load = 1'b1;
-          lane_load[lane].word_memory = act_bank[lane];
+          load.word_load = 1'b1;
+          load.word_memory = act_bank[lane];
           lane_reads[act_bank[lane]] = 1'b1;
           lane_read_address[act_bank[lane]] = task_base[act_slot[lane]][lane] + 10'(step[4:1]);
         end
       end
       gram_taken = gram_taken || (could_decide[lane] && wants_gram[lane]);
       if (scale_lane[lane]) begin
-        lane_op[lane].valid = 1'b1;
-        lane_op[lane].scale = 1'b1;
-        lane_op[lane].a_select = A_X_PART;
-        lane_op[lane].b_select = B_Y1;
-        lane_op[lane].half = scale_half;
-        lane_op[lane].y1 = scale_y1;
-        lane_op[lane].shift = scale_shift;
-        lane_op[lane].tag = {KIND_LOWER, scale_bank, scale_lower, scale_half, scale_row, scale_parity, 1'b0};
-        lane_load[lane].x_load = 1'b1;
-        lane_load[lane].x_memory = scale_bank;
+        op.valid = 1'b1;
+        op.scale = 1'b1;
+        op.a_select = A_X_PART;
+        op.b_select = B_Y1;
+        op.half = scale_half;
+        op.y1 = scale_y1;
+        op.shift = scale_shift;
+        op.tag = {KIND_LOWER, scale_bank, scale_lower, scale_half, scale_row, scale_parity, 1'b0};
+        load.x_load = 1'b1;
+        load.x_memory = scale_bank;
       end
+      lane_op[lane] = op;
+      lane_load[lane] = load;
     end
   end
 
@@ -481,13 +486,17 @@ module jd_factor_control
   end
 
   // The chosen task waits a cycle in the staging registers of its lane.
-  logic [LANES-1:0][8:0] staged_row;
-  logic [LANES-1:0][8:0] staged_column;
+  logic [8:0] staged_row [LANES];
+  logic [8:0] staged_column [LANES];
   logic [8:0]            dispatch_row;
   logic [8:0]            dispatch_column;
   logic [5:0]            dispatch_relative;
 
   assign dispatch_relative = dispatch_offset + 6'(dispatch_high);
+
+  logic [12:0] dispatch_place;
+
+  assign dispatch_place = window_place(dispatch_relative, low_bank, low_q, low_q7);
   assign dispatch_row = low + 9'(dispatch_relative);
   assign dispatch_column = low + 9'(dispatch_high);
 
@@ -539,8 +548,14 @@ module jd_factor_control
     row_place = window_place(relative, low_bank, low_q, low_q7);
     column_place = window_place(column_relative, low_bank, low_q, low_q7);
     new_bank = row_place[12:10];
-    table_bank[0] = new_bank;
-    table_slot[0] = row_place[5:3];
+    table_bank[0] = '0;
+    table_slot[0] = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (staged_valid[lane]) begin
+        table_bank[0] = staged_bank[lane];
+        table_slot[0] = staged_slot[lane];
+      end
+    end
     new_base = table_base[0];
     if (new_row == new_column) begin
       new_place = column_place[9:3];
@@ -592,12 +607,11 @@ module jd_factor_control
   logic [4:0] prefetch_total;
   logic       prefetch_start;
   logic [1:0] written_next;          // U(low + 1, low) and U(low + 2, low + 1) are in the ring
-  logic [2:0] high_bank;
+  logic [2:0] high_bank;             // (low + 1) mod 5, kept beside low_bank
   logic [2:0] high_q7;
   logic       prefetch_issue;
   logic [5:0] high_length;
 
-  assign high_bank = (low_bank == 3'd4) ? 3'd0 : low_bank + 3'd1;
   assign high_q7 = (low_bank == 3'd4) ? ((low_q7 == 3'd6) ? 3'd0 : low_q7 + 3'd1) : low_q7;
   assign high_length = 6'(low + 9'd1 - (high_new_block ? start_1 : start_0));
 
@@ -623,35 +637,46 @@ module jd_factor_control
   always_comb begin
     prefetch_issue = 1'b0;
     for (int bank = 0; bank < 5; bank++) begin
-      logic scale_here;
+      logic            scale_here;
+      logic [ENTRY_WIDTH-1:0] entry;
+      memory_request_t access;
       scale_here = scale_valid && scale_bank == 3'(bank);
-      bank_request[bank] = '0;
+      access = '0;
+      entry = write_data[bank];
       slot_free[bank] = 1'b0;
       if (scale_here) begin
-        bank_request[bank].valid = 1'b1;
-        bank_request[bank].address = scale_ring;
+        access.valid = 1'b1;
+        access.address = scale_ring;
       end else if (lane_reads[bank]) begin
-        bank_request[bank].valid = 1'b1;
-        bank_request[bank].address = lane_read_address[bank];
+        access.valid = 1'b1;
+        access.address = lane_read_address[bank];
       end else if (prefetch_active && high_bank == 3'(bank)
                    && ((prefetch_next != prefetch_total - 5'd1) || written_next[0])) begin
-        bank_request[bank].valid = 1'b1;
-        bank_request[bank].address = 10'({high_q7, 4'b0000}) + 10'(prefetch_next);
+        access.valid = 1'b1;
+        access.address = 10'({high_q7, 4'b0000}) + 10'(prefetch_next);
         prefetch_issue = 1'b1;
       end else begin
         slot_free[bank] = 1'b1;
         if (write_valid[bank]) begin
-          bank_request[bank].valid = 1'b1;
-          bank_request[bank].write = 1'b1;
-          bank_request[bank].address = write_data[bank][ENTRY_WIDTH-1 -: 10];
-          bank_request[bank].half = write_data[bank][ENTRY_WIDTH-11];
-          bank_request[bank].data = {32'd0, write_data[bank][ENTRY_WIDTH-12 -: 32]};
+          access.valid = 1'b1;
+          access.write = 1'b1;
+          access.address = entry[ENTRY_WIDTH-1 -: 10];
+          access.half = entry[ENTRY_WIDTH-11];
+          access.data = {32'd0, entry[ENTRY_WIDTH-12 -: 32]};
         end
       end
+      bank_request[bank] = access;
     end
   end
 
   // RESULTS
+  logic [31:0]          result_of [LANES];
+  logic [TAG_WIDTH-1:0] tag_of [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_result
+    assign result_of[lane] = result[lane];
+    assign tag_of[lane] = result_tag[lane];
+  end
   // The tags carry the bank and word of each write, so results go straight
   // to the write buffer. D goes to the reciprocal, and its r follows it.
   logic [2:0] reciprocal_bank;
@@ -670,26 +695,26 @@ module jd_factor_control
       logic [2:0] bank;
       logic [5:0] row;
       logic [4:0] offset;
-      kind = result_tag[lane][TAG_WIDTH-1 -: 3];
-      bank = result_tag[lane][21:19];
-      row = result_tag[lane][10:5];
-      offset = result_tag[lane][4:0];
+      kind = tag_of[lane][TAG_WIDTH-1 -: 3];
+      bank = tag_of[lane][21:19];
+      row = tag_of[lane][10:5];
+      offset = tag_of[lane][4:0];
       if (result_valid[lane] && kind == KIND_UPPER) begin
         if (offset == 5'd0) begin
           pivot_valid = 1'b1;
-          pivot = result[lane][15:0];
+          pivot = result_of[lane][15:0];
         end else begin
           push[lane] = 1'b1;
           push_bank[lane] = bank;
-          push_data[lane] = {3'd0, result_tag[lane][18:12], result_tag[lane][11], result[lane], WRITE_UPPER, row, offset,
+          push_data[lane] = {3'd0, tag_of[lane][18:12], tag_of[lane][11], result[lane], WRITE_UPPER, row, offset,
                              row[0] ^ offset[0]};
         end
       end
       if (result_valid[lane] && kind == KIND_LOWER) begin
         push[lane] = 1'b1;
         push_bank[lane] = bank;
-        push_data[lane] = {result_tag[lane][18:9], result_tag[lane][8], result[lane], WRITE_LOWER,
-                           result_tag[lane][7:2], 5'd0, result_tag[lane][1]};
+        push_data[lane] = {tag_of[lane][18:9], tag_of[lane][8], result[lane], WRITE_LOWER,
+                           tag_of[lane][7:2], 5'd0, tag_of[lane][1]};
       end
     end
     if (reciprocal_valid) begin
@@ -708,9 +733,9 @@ module jd_factor_control
     pivot_bank = '0;
     pivot_q = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (result_valid[lane] && result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_UPPER && result_tag[lane][4:0] == 5'd0) begin
-        pivot_bank = result_tag[lane][21:19];
-        pivot_q = result_tag[lane][18:12];
+      if (result_valid[lane] && tag_of[lane][TAG_WIDTH-1 -: 3] == KIND_UPPER && tag_of[lane][4:0] == 5'd0) begin
+        pivot_bank = tag_of[lane][21:19];
+        pivot_q = tag_of[lane][18:12];
       end
     end
   end
@@ -766,17 +791,21 @@ module jd_factor_control
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 5; bank++) begin
-      complete_kind[bank] <= write_data[bank][13:12];
-      complete_row[bank] <= write_data[bank][11:6];
-      complete_offset[bank] <= write_data[bank][5:1];
-      complete_parity[bank] <= write_data[bank][0];
+      logic [ENTRY_WIDTH-1:0] entry;
+      entry = write_data[bank];
+      complete_kind[bank] <= entry[13:12];
+      complete_row[bank] <= entry[11:6];
+      complete_offset[bank] <= entry[5:1];
+      complete_parity[bank] <= entry[0];
     end
   end
 
   always_comb begin
     logic dispatch_lower;
     dispatch_lower = dispatch_valid && (dispatch_relative != 6'(dispatch_high));
-    pending_next = pending;
+    for (int row = 0; row < 64; row++) begin
+      pending_next[row] = pending[row];
+    end
     for (int bank = 0; bank < 5; bank++) begin
       if (complete_valid[bank] && complete_kind[bank] == WRITE_LOWER) begin
         pending_next[complete_row[bank]][complete_parity[bank]] = 1'b0;
@@ -786,22 +815,24 @@ module jd_factor_control
       pending_next[dispatch_row[5:0]][dispatch_column[0]] = 1'b1;
     end
     for (int parity = 0; parity < 2; parity++) begin
-      logic [5:0] cleared;
+      logic [5:0]        cleared;
+      logic [WINDOW-1:0] waiting;
       cleared = '0;
-      scale_waiting_next[parity] = scale_waiting[parity];
+      waiting = scale_waiting[parity];
       for (int bank = 0; bank < 5; bank++) begin
         if (complete_valid[bank] && complete_parity[bank] == parity[0]) begin
           if (complete_kind[bank] == WRITE_LOWER) begin
             cleared = cleared + 6'd1;
           end
           if (complete_kind[bank] == WRITE_UPPER) begin
-            scale_waiting_next[parity][complete_offset[bank]] = 1'b1;
+            waiting[complete_offset[bank]] = 1'b1;
           end
         end
       end
       if (choose_valid && choose_parity == parity[0]) begin
-        scale_waiting_next[parity][choose_offset] = 1'b0;
+        waiting[choose_offset] = 1'b0;
       end
+      scale_waiting_next[parity] = waiting;
       outstanding_next[parity] = outstanding[parity] - cleared + 6'(dispatch_lower && (dispatch_column[0] == parity[0]));
     end
     written_seen = '0;
@@ -848,8 +879,8 @@ module jd_factor_control
   always_comb begin
     results_in = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (result_valid[lane] && (result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_UPPER
-                                 || result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_LOWER)) begin
+      if (result_valid[lane] && (tag_of[lane][TAG_WIDTH-1 -: 3] == KIND_UPPER
+                                 || tag_of[lane][TAG_WIDTH-1 -: 3] == KIND_LOWER)) begin
         results_in = results_in + 8'd1;
       end
     end
@@ -865,6 +896,7 @@ module jd_factor_control
       low <= '0;
       low_rem <= '0;
       low_bank <= '0;
+      high_bank <= 3'd1;
       low_q <= '0;
       low_q7 <= '0;
       start_0 <= '0;
@@ -878,7 +910,9 @@ module jd_factor_control
       current_valid <= '0;
       next_valid <= '0;
       staged_valid <= '0;
-      pending <= '0;
+      for (int row = 0; row < 64; row++) begin
+        pending[row] <= '0;
+      end
       outstanding <= '0;
       scale_waiting <= '0;
       reciprocal_known <= '0;
@@ -894,6 +928,7 @@ module jd_factor_control
       low <= '0;
       low_rem <= '0;
       low_bank <= '0;
+      high_bank <= 3'd1;
       low_q <= '0;
       low_q7 <= '0;
       start_0 <= '0;
@@ -907,7 +942,9 @@ module jd_factor_control
       current_valid <= '0;
       next_valid <= '0;
       staged_valid <= '0;
-      pending <= '0;
+      for (int row = 0; row < 64; row++) begin
+        pending[row] <= '0;
+      end
       outstanding <= '0;
       scale_waiting <= '0;
       reciprocal_known <= '0;
@@ -946,6 +983,7 @@ module jd_factor_control
           low_rem <= low_rem + 5'd1;
         end
         low_bank <= high_bank;
+        high_bank <= (high_bank == 3'd4) ? 3'd0 : high_bank + 3'd1;
         if (low_bank == 3'd4) begin
           low_q <= low_q + 7'd1;
         end
@@ -986,7 +1024,9 @@ module jd_factor_control
       end
 
       // pending L writes, U entries waiting for r, U of the next pivot rows
-      pending <= pending_next;
+      for (int row = 0; row < 64; row++) begin
+        pending[row] <= pending_next[row];
+      end
       scale_waiting <= scale_waiting_next;
       outstanding <= outstanding_next;
       if (advance) begin
@@ -1048,7 +1088,8 @@ module jd_factor_control
       if (dispatch_valid && dispatch_lane[lane]) begin
         staged_row[lane] <= dispatch_row;
         staged_column[lane] <= dispatch_column;
-        staged_bank[lane] <= 3'((int'(low_bank) + int'(dispatch_relative)) % 5);
+        staged_bank[lane] <= dispatch_place[12:10];
+        staged_slot[lane] <= dispatch_place[5:3];
       end
     end
     if (dispatch_valid) begin

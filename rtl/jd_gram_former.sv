@@ -56,16 +56,16 @@ module jd_gram_former
 
   // LANES
   logic [LANES-1:0]      lane_busy;
-  logic [LANES-1:0][1:0] lane_kind;
-  logic [LANES-1:0][3:0] lane_a;
-  logic [LANES-1:0][3:0] lane_b;
-  logic [LANES-1:0][4:0] lane_step;
+  logic [1:0] lane_kind [LANES];
+  logic [3:0] lane_a [LANES];
+  logic [3:0] lane_b [LANES];
+  logic [4:0] lane_step [LANES];
   logic [LANES-1:0]      take;
   logic [LANES-1:0]      active;
-  logic [LANES-1:0][1:0] active_kind;
-  logic [LANES-1:0][3:0] active_a;
-  logic [LANES-1:0][3:0] active_b;
-  logic [LANES-1:0][4:0] active_step;
+  logic [1:0] active_kind [LANES];
+  logic [3:0] active_a [LANES];
+  logic [3:0] active_b [LANES];
+  logic [4:0] active_step [LANES];
   logic [7:0]            outstanding;
 
   always_comb begin
@@ -93,15 +93,18 @@ module jd_gram_former
       logic [4:0] last_tap;
       logic [9:0] base_a;
       logic [9:0] base_b;
+      lane_op_t        op;
+      lane_load_t      load;
+      memory_request_t access;
 
-      lane_op[lane] = '0;
-      lane_load[lane] = '0;
-      response_request[lane] = '0;
+      op = '0;
+      load = '0;
+      access = '0;
       init_now[lane] = 1'b0;
       lane_finish[lane] = 1'b0;
 
-      lane_load[lane].word_memory = (lane == 0) ? MEMORY_RESPONSE : 3'(lane);
-      lane_load[lane].x_memory = (lane == 0) ? MEMORY_RESPONSE : 3'(lane);
+      load.word_memory = (lane == 0) ? MEMORY_RESPONSE : 3'(lane);
+      load.x_memory = (lane == 0) ? MEMORY_RESPONSE : 3'(lane);
       base_a = {2'b00, active_a[lane], 4'b0000};
       base_b = {2'b00, active_b[lane], 4'b0000};
       tap = 5'd0;
@@ -110,35 +113,35 @@ module jd_gram_former
       last_tap = (active_kind[lane] == JOB_T1) ? 5'd14 : 5'd30;
 
       if (active[lane]) begin
-        lane_op[lane].valid = 1'b1;
-        lane_op[lane].conj = 1'b1;
-        lane_op[lane].shift = (active_kind[lane] == JOB_PREPASS) ? pass_shift : exponent;
+        op.valid = 1'b1;
+        op.conj = 1'b1;
+        op.shift = (active_kind[lane] == JOB_PREPASS) ? pass_shift : exponent;
         if (active_kind[lane] == JOB_PREPASS) begin
-          lane_op[lane].tag = {KIND_PREPASS, 22'(active_a[lane])};
+          op.tag = {KIND_PREPASS, 22'(active_a[lane])};
         end else begin
-          lane_op[lane].tag = {KIND_GRAM, 13'd0, active_kind[lane] == JOB_T1, active_a[lane], active_b[lane]};
+          op.tag = {KIND_GRAM, 13'd0, active_kind[lane] == JOB_T1, active_a[lane], active_b[lane]};
         end
 
         if (active_kind[lane] == JOB_PREPASS) begin
           // prepass: the offset term, then conj(h) h for each tap
           if (active_step[lane] == 5'd0) begin
-            lane_op[lane].a_select = A_OFFSET;
-            lane_op[lane].b_select = B_OFFSET;
-            lane_op[lane].offset_large = !fine_pass;
-            lane_op[lane].subtract = 1'b1;
-            lane_op[lane].first = 1'b1;
-            lane_op[lane].init_mode = 2'd2;
+            op.a_select = A_OFFSET;
+            op.b_select = B_OFFSET;
+            op.offset_large = !fine_pass;
+            op.subtract = 1'b1;
+            op.first = 1'b1;
+            op.init_mode = 2'd2;
             init_now[lane] = 1'b1;
           end else begin
             tap = active_step[lane] - 5'd1;
-            lane_op[lane].a_select = A_WORD;
-            lane_op[lane].b_select = B_WORD;
-            lane_op[lane].half = tap[0];
-            lane_op[lane].last = (tap == 5'd30);
+            op.a_select = A_WORD;
+            op.b_select = B_WORD;
+            op.half = tap[0];
+            op.last = (tap == 5'd30);
             if (!tap[0]) begin
-              response_request[lane].valid = 1'b1;
-              response_request[lane].address = base_a + 10'(tap[4:1]);
-              lane_load[lane].word_load = 1'b1;
+              access.valid = 1'b1;
+              access.address = base_a + 10'(tap[4:1]);
+              load.word_load = 1'b1;
             end
           end
           lane_finish[lane] = (active_step[lane] == 5'd31);
@@ -146,36 +149,39 @@ module jd_gram_former
           // T0 and T1: the a word into X, then the b word into W
           word = active_step[lane][4:1];
           second_phase = active_step[lane][0];
-          response_request[lane].valid = 1'b1;
+          access.valid = 1'b1;
           if (!second_phase) begin
-            response_request[lane].address = base_a + 10'(word);
-            lane_load[lane].x_load = 1'b1;
+            access.address = base_a + 10'(word);
+            load.x_load = 1'b1;
             if (word != 4'd0) begin
               tap = {word, 1'b0} - 5'd1;
-              lane_op[lane].a_select = A_X_HIGH;
-              lane_op[lane].b_select = B_WORD;
-              lane_op[lane].half = 1'b1;
-              lane_op[lane].last = (tap == last_tap);
+              op.a_select = A_X_HIGH;
+              op.b_select = B_WORD;
+              op.half = 1'b1;
+              op.last = (tap == last_tap);
             end else begin
-              lane_op[lane].valid = 1'b0;
+              op.valid = 1'b0;
             end
           end else begin
-            response_request[lane].address = base_b + ((active_kind[lane] == JOB_T1) ? 10'd8 : 10'd0) + 10'(word);
-            lane_load[lane].word_load = 1'b1;
+            access.address = base_b + ((active_kind[lane] == JOB_T1) ? 10'd8 : 10'd0) + 10'(word);
+            load.word_load = 1'b1;
             tap = {word, 1'b0};
-            lane_op[lane].a_select = A_X_LOW;
-            lane_op[lane].b_select = B_WORD;
-            lane_op[lane].half = 1'b0;
-            lane_op[lane].first = (word == 4'd0);
-            lane_op[lane].last = (tap == last_tap);
+            op.a_select = A_X_LOW;
+            op.b_select = B_WORD;
+            op.half = 1'b0;
+            op.first = (word == 4'd0);
+            op.last = (tap == last_tap);
             if (word == 4'd0 && active_kind[lane] == JOB_T0 && active_a[lane] == active_b[lane]) begin
-              lane_op[lane].init_mode = 2'd2;
+              op.init_mode = 2'd2;
               init_now[lane] = 1'b1;
             end
           end
           lane_finish[lane] = (active_kind[lane] == JOB_T1) ? (active_step[lane] == 5'd15) : (active_step[lane] == 5'd31);
         end
       end
+      lane_op[lane] = op;
+      lane_load[lane] = load;
+      response_request[lane] = access;
     end
   end
 
@@ -265,6 +271,14 @@ module jd_gram_former
   end
 
   // RESULTS
+  logic [31:0]          result_of [LANES];
+  logic [TAG_WIDTH-1:0] tag_of [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_result
+    assign result_of[lane] = result[lane];
+    assign tag_of[lane] = result_tag[lane];
+  end
+
   // The prepass gives floor(M / 2^s) for each code, and the largest sets E.
   logic [LANES-1:0]   gram_result;
   logic [7:0]         finished_jobs;
@@ -273,7 +287,7 @@ module jd_gram_former
     finished_jobs = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       finished_jobs = finished_jobs + 8'(result_valid[lane]);
-      gram_result[lane] = result_valid[lane] && (result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_GRAM);
+      gram_result[lane] = result_valid[lane] && (tag_of[lane][TAG_WIDTH-1 -: 3] == KIND_GRAM);
     end
   end
 
@@ -290,9 +304,9 @@ module jd_gram_former
         prepass_top <= '0;
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (result_valid[lane] && result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_PREPASS) begin
-            if ($signed(result[lane][15:0]) > prepass_top) begin
-              prepass_top <= result[lane][15:0];
+          if (result_valid[lane] && tag_of[lane][TAG_WIDTH-1 -: 3] == KIND_PREPASS) begin
+            if ($signed(result_of[lane][15:0]) > prepass_top) begin
+              prepass_top <= result_of[lane][15:0];
             end
           end
         end
@@ -306,7 +320,7 @@ module jd_gram_former
     for (int lane = 0; lane < LANES; lane++) begin
       for (int other = 0; other < LANES; other++) begin
         if (other != lane && result_valid[lane] && result_valid[other]
-            && result_tag[lane][TAG_WIDTH-1 -: 3] == KIND_PREPASS && result_tag[other][TAG_WIDTH-1 -: 3] == KIND_PREPASS) begin
+            && tag_of[lane][TAG_WIDTH-1 -: 3] == KIND_PREPASS && tag_of[other][TAG_WIDTH-1 -: 3] == KIND_PREPASS) begin
           assert (0) else $error("two prepass results in one cycle");
         end
       end
@@ -336,10 +350,10 @@ module jd_gram_former
       logic       second;
       logic [3:0] code_a;
       logic [3:0] code_b;
-      second = result_tag[lane][8];
-      code_a = result_tag[lane][7:4];
-      code_b = result_tag[lane][3:0];
-      push_data[lane] = {second, code_a, code_b[3:1], code_b[0], result[lane]};
+      second = tag_of[lane][8];
+      code_a = tag_of[lane][7:4];
+      code_b = tag_of[lane][3:0];
+      push_data[lane] = {second, code_a, code_b[3:1], code_b[0], result_of[lane]};
     end
   end
 

@@ -38,8 +38,10 @@ module jd_operand_network
       read_last <= '0;
     end else begin
       for (int memory = 0; memory < 8; memory++) begin
-        memory_enable[memory] <= request[memory].valid;
-        memory_write[memory] <= request[memory].valid && request[memory].write;
+        memory_request_t access;
+        access = request[memory];
+        memory_enable[memory] <= access.valid;
+        memory_write[memory] <= access.valid && access.write;
       end
       read_last <= memory_enable & ~memory_write;
     end
@@ -47,14 +49,16 @@ module jd_operand_network
 
   always_ff @(posedge clk) begin
     for (int memory = 0; memory < 8; memory++) begin
-      if (request[memory].valid) begin
-        memory_address[memory] <= request[memory].address;
-        write_whole[memory] <= request[memory].whole;
-        write_half[memory] <= request[memory].half;
-        if (request[memory].whole) begin
-          memory_write_data[memory] <= request[memory].data;
+      memory_request_t access;
+      access = request[memory];
+      if (access.valid) begin
+        memory_address[memory] <= access.address;
+        write_whole[memory] <= access.whole;
+        write_half[memory] <= access.half;
+        if (access.whole) begin
+          memory_write_data[memory] <= access.data;
         end else begin
-          memory_write_data[memory] <= {request[memory].data[31:0], request[memory].data[31:0]};
+          memory_write_data[memory] <= {access.data[31:0], access.data[31:0]};
         end
       end
     end
@@ -73,27 +77,35 @@ module jd_operand_network
   // word: the L or response word of the lane; x: a second word (the a code
   // in Gram formation, U for a scale); x_high: the upper entry of x one
   // cycle later; init: the initial value of the next sum.
-  logic [LANES-1:0][63:0] word;
-  logic [LANES-1:0][63:0] x_word;
-  logic [LANES-1:0][31:0] x_high;
-  logic [LANES-1:0][31:0] init;
+  logic [63:0] word [LANES];
+  logic [63:0] x_word [LANES];
+  logic [31:0] x_high [LANES];
+  logic [31:0] init [LANES];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      x_high[lane] <= x_word[lane][63:32];
-      if (lane_load[lane].word_load) begin
-        word[lane] <= memory_read_data[lane_load[lane].word_memory];
+      lane_load_t  load;
+      logic [63:0] x_value;
+      logic [63:0] vector_word;
+      logic [63:0] gram_word;
+      load = lane_load[lane];
+      x_value = x_word[lane];
+      vector_word = memory_read_data[MEMORY_VECTOR];
+      gram_word = memory_read_data[MEMORY_GRAM];
+      x_high[lane] <= x_value[63:32];
+      if (load.word_load) begin
+        word[lane] <= memory_read_data[load.word_memory];
       end
-      if (lane_load[lane].x_load) begin
-        x_word[lane] <= memory_read_data[lane_load[lane].x_memory];
+      if (load.x_load) begin
+        x_word[lane] <= memory_read_data[load.x_memory];
       end
       if (init_now[lane]) begin
         init[lane] <= {2'b00, init_variance};
-      end else if (lane_load[lane].init_load) begin
-        if (lane_load[lane].init_vector) begin
-          init[lane] <= memory_read_data[MEMORY_VECTOR][32 * lane_load[lane].init_half +: 32];
+      end else if (load.init_load) begin
+        if (load.init_vector) begin
+          init[lane] <= load.init_half ? vector_word[63:32] : vector_word[31:0];
         end else begin
-          init[lane] <= memory_read_data[MEMORY_GRAM][32 * lane_load[lane].init_half +: 32];
+          init[lane] <= load.init_half ? gram_word[63:32] : gram_word[31:0];
         end
       end
     end
@@ -102,24 +114,30 @@ module jd_operand_network
   // OPERAND SELECT
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_op_t    op;
+      logic [63:0] word_value;
+      logic [63:0] x_value;
       logic [31:0] word_entry;
       logic [31:0] x_entry;
-      word_entry = word[lane][32 * lane_op[lane].half +: 32];
-      x_entry = x_word[lane][32 * lane_op[lane].half +: 32];
-      case (lane_op[lane].a_select)
+      op = lane_op[lane];
+      word_value = word[lane];
+      x_value = x_word[lane];
+      word_entry = op.half ? word_value[63:32] : word_value[31:0];
+      x_entry = op.half ? x_value[63:32] : x_value[31:0];
+      case (op.a_select)
         A_PIVOT:  op_a[lane] = pivot_data[lane];
         A_WORD:   op_a[lane] = word_entry;
-        A_X_LOW:  op_a[lane] = x_word[lane][31:0];
+        A_X_LOW:  op_a[lane] = x_value[31:0];
         A_X_HIGH: op_a[lane] = x_high[lane];
         A_X_PART: op_a[lane] = x_entry;
-        A_OFFSET: op_a[lane] = lane_op[lane].offset_large ? 32'd128 : 32'd64;
+        A_OFFSET: op_a[lane] = op.offset_large ? 32'd128 : 32'd64;
         default:  op_a[lane] = '0;
       endcase
-      case (lane_op[lane].b_select)
+      case (op.b_select)
         B_PIVOT:  op_b[lane] = pivot_data[lane];
         B_WORD:   op_b[lane] = word_entry;
-        B_Y1:     op_b[lane] = {17'd0, lane_op[lane].y1};
-        B_OFFSET: op_b[lane] = lane_op[lane].offset_large ? 32'd256 : 32'd128;
+        B_Y1:     op_b[lane] = {17'd0, op.y1};
+        B_OFFSET: op_b[lane] = op.offset_large ? 32'd256 : 32'd128;
         default:  op_b[lane] = '0;
       endcase
       op_init[lane] = init[lane];

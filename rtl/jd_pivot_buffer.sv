@@ -11,7 +11,7 @@ module jd_pivot_buffer #(
 );
 
   // entry 2w + h is half h of word w
-  logic [31:0][63:0] words;
+  logic [63:0] words [32];
 
   // STORAGE
   // The write is registered first, so that the wide decode and fanout start
@@ -32,11 +32,15 @@ module jd_pivot_buffer #(
   // READ PORTS
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (held_write && held_word == read_index[lane][5:1]) begin
-        read_data[lane] <= held_data[32 * read_index[lane][0] +: 32];
+      logic [5:0]  index;
+      logic [63:0] word;
+      index = read_index[lane];
+      if (held_write && held_word == index[5:1]) begin
+        word = held_data;
       end else begin
-        read_data[lane] <= words[read_index[lane][5:1]][32 * read_index[lane][0] +: 32];
+        word = words[index[5:1]];
       end
+      read_data[lane] <= index[0] ? word[63:32] : word[31:0];
     end
   end
 

@@ -7,9 +7,9 @@ module jd_row_table (
   input  logic            fill_up,        // start filling from row 0 upwards
   input  logic            fill_down,      // continue from the top rows downwards
   input  logic [8:0]      window,         // lowest row still in use, or next row taken going down
-  input  logic [3:0][2:0] lookup_bank,    // row mod 5; ports 0 and 1 factorization, 2 and 3 solves
-  input  logic [3:0][2:0] lookup_slot,    // (row div 5) mod 8
-  output logic [3:0][9:0] lookup_base
+  input  logic [4:0][2:0] lookup_bank,    // row mod 5; ports 0 and 1 factorization, 2 to 4 solves
+  input  logic [4:0][2:0] lookup_slot,    // (row div 5) mod 8
+  output logic [4:0][9:0] lookup_base
 );
 
   localparam logic [9:0] ROW_BASE = 10'd183;
@@ -25,7 +25,7 @@ module jd_row_table (
   endfunction
 
   // entry [i mod 5][(i div 5) mod 8]
-  logic [4:0][7:0][9:0] base;
+  logic [9:0] base [5][8];
 
   logic            going_down;
   logic            running;
@@ -137,7 +137,7 @@ module jd_row_table (
 
   // LOOKUP
   always_comb begin
-    for (int port = 0; port < 4; port++) begin
+    for (int port = 0; port < 5; port++) begin
       lookup_base[port] = base[lookup_bank[port]][lookup_slot[port]];
     end
   end

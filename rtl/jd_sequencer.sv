@@ -232,6 +232,17 @@ module jd_sequencer
   // MEMORY REQUESTS
   // Phases never overlap on a memory, except that the packet's writes run
   // alongside Gram formation on memories it does not read.
+  memory_request_t response_copy;
+
+  always_comb begin
+    response_copy = '0;
+    response_copy.valid = 1'b1;
+    response_copy.write = 1'b1;
+    response_copy.whole = 1'b1;
+    response_copy.address = {2'b00, response_addr};
+    response_copy.data = response_wdata;
+  end
+
   always_comb begin
     request = '0;
     if (gram_active) begin
@@ -263,17 +274,9 @@ module jd_sequencer
     // the packet's responses go to the response RAM and to banks 1 to 4, one copy a lane
     if (response_we) begin
       for (int memory = 1; memory < 5; memory++) begin
-        request[memory].valid = 1'b1;
-        request[memory].write = 1'b1;
-        request[memory].whole = 1'b1;
-        request[memory].address = {2'b00, response_addr};
-        request[memory].data = response_wdata;
+        request[memory] = response_copy;
       end
-      request[MEMORY_RESPONSE].valid = 1'b1;
-      request[MEMORY_RESPONSE].write = 1'b1;
-      request[MEMORY_RESPONSE].whole = 1'b1;
-      request[MEMORY_RESPONSE].address = {2'b00, response_addr};
-      request[MEMORY_RESPONSE].data = response_wdata;
+      request[MEMORY_RESPONSE] = response_copy;
     end
     if (vector_we) begin
       request[MEMORY_VECTOR].valid = 1'b1;
@@ -287,7 +290,9 @@ module jd_sequencer
   always_ff @(posedge clk) begin
     if (response_we && phase == PHASE_GRAM) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        assert (!gram_response_request[lane].valid)
+        memory_request_t access;
+        access = gram_response_request[lane];
+        assert (!access.valid)
           else $error("a response write meets a Gram read");
       end
     end
@@ -361,7 +366,9 @@ module jd_sequencer
     logic [4:0] sum;
     sum = 5'(symbol_saturated[0]) + 5'(symbol_saturated[1]);
     for (int lane = 0; lane < LANES; lane++) begin
-      if (result_valid[lane] && result_tag[lane][TAG_WIDTH-1 -: 3] != KIND_PREPASS) begin
+      logic [TAG_WIDTH-1:0] tag;
+      tag = result_tag[lane];
+      if (result_valid[lane] && tag[TAG_WIDTH-1 -: 3] != KIND_PREPASS) begin
         sum = sum + 5'(result_saturated[lane]);
       end
     end

@@ -21,9 +21,9 @@ module jd_solve_control
   output memory_request_t                 vector_request,
   output logic [LANES/2-1:0]              cache_write,    // a pair's solutions into the pivot buffer
   output logic [4:0]                      cache_word,
-  output logic [1:0][2:0]                 table_bank,
-  output logic [1:0][2:0]                 table_slot,
-  input  logic [1:0][9:0]                 table_base,
+  output logic [2:0][2:0]                 table_bank,     // ports 0 and 1 for the pairs, 2 for the next row
+  output logic [2:0][2:0]                 table_slot,
+  input  logic [2:0][9:0]                 table_base,
   output logic [8:0]                      window,
   output logic                            busy,
   output logic                            done
@@ -123,14 +123,18 @@ module jd_solve_control
   // diagonal scales waiting in each pair, oldest first, at most two
   logic [PAIRS-1:0][1:0]      scale_count;
   logic [PAIRS-1:0][1:0]      scale_count_next;
-  logic [PAIRS-1:0][1:0][8:0] scale_row_next;
+  logic [8:0] scale_row_next [PAIRS][2];
   logic [PAIRS-1:0][1:0]      scale_slot_next;
-  logic [PAIRS-1:0][1:0][8:0] scale_row;
+  logic [8:0] scale_row [PAIRS][2];
   logic [PAIRS-1:0][1:0]      scale_slot;
   logic [PAIRS-1:0]           slot_toggle;
   logic [PAIRS-1:0][1:0]      reciprocal_loaded;
-  logic [PAIRS-1:0][1:0][14:0] reciprocal_y1;
-  logic [PAIRS-1:0][1:0][4:0] reciprocal_shift;
+  logic [PAIRS-1:0][1:0] loaded_next;
+  logic [PAIRS-1:0]      arrive;
+  logic [PAIRS-1:0]      arrive_slot;
+  logic [PAIRS-1:0][2:0] arrive_bank;
+  logic [14:0] reciprocal_y1 [PAIRS][2];
+  logic [4:0] reciprocal_shift [PAIRS][2];
 
   // DECISIONS
   logic [PAIRS-1:0]      take;
@@ -149,11 +153,15 @@ module jd_solve_control
   logic [PAIRS-1:0][8:0] term_row;        // k of the term
   logic [PAIRS-1:0]      term_read;
   logic [PAIRS-1:0][2:0] term_bank;
+  logic [PAIRS-1:0][2:0] term_slot;
   logic [PAIRS-1:0][9:0] term_address;
   logic [PAIRS-1:0]      term_half;
   logic [4:0]            bank_taken;
   logic                  vector_taken;
   memory_request_t       vector_read;
+
+  // reads claimed by each pair: r of a forward row, and the word of a term
+  logic [PAIRS-1:0]      term_claim;
 
   always_comb begin
     logic taken;
@@ -162,18 +170,31 @@ module jd_solve_control
     vector_taken = 1'b0;
     lane_op = '0;
     lane_load = '0;
-    bank_request = '0;
     vector_read = '0;
-    table_bank = '0;
-    table_slot = '0;
+    // each pair looks up the row of its next term, and one port the first
+    // term of the next row, so the choice between them follows the lookup
+    for (int pair = 0; pair < 2; pair++) begin
+      table_bank[pair] = (pair < PAIRS) ? term_k_bank[pair] : 3'd0;
+      table_slot[pair] = (pair < PAIRS) ? term_k_slot[pair] : 3'd0;
+    end
+    table_bank[2] = next_last_bank;
+    table_slot[2] = next_last_slot;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      logic [8:0] row;
-      logic [4:0] step;
-      logic [4:0] terms;
-      logic       ready;
-      logic [8:0] offset;
-      logic [8:0] term_start;
-      logic       blocked;
+      logic [8:0]  row;
+      logic [4:0]  step;
+      logic [4:0]  terms;
+      logic        ready;
+      logic [8:0]  offset;
+      logic [8:0]  term_start;
+      logic        blocked;
+      logic [8:0]  scale_first;
+      logic [1:0]  slot_flags;
+      logic [1:0]  loaded;
+      logic [8:0]  term_value;
+      lane_op_t    op;
+      lane_op_t    op_half;
+      lane_load_t  load;
+      lane_load_t  load_half;
 
       take[pair] = 1'b0;
       pair_scale[pair] = 1'b0;
@@ -185,24 +206,31 @@ module jd_solve_control
       reciprocal_address[pair] = '0;
       term_row[pair] = '0;
       term_read[pair] = 1'b0;
+      term_claim[pair] = 1'b0;
       term_bank[pair] = '0;
+      term_slot[pair] = '0;
       term_address[pair] = '0;
       term_half[pair] = 1'b0;
+      scale_first = scale_row[pair][0];
+      slot_flags = scale_slot[pair];
+      loaded = reciprocal_loaded[pair];
 
       // diagonal scale of the oldest finished row
       if (running && !backward && scale_count[pair] != 2'd0
-          && solution_ready(scale_row[pair][0], ready_count, rows, 1'b0)
-          && reciprocal_loaded[pair][scale_slot[pair][0]]) begin
+          && solution_ready(scale_first, ready_count, rows, 1'b0) && loaded[slot_flags[0]]) begin
         pair_scale[pair] = 1'b1;
+        op = '0;
+        op.valid = 1'b1;
+        op.scale = 1'b1;
+        op.a_select = A_PIVOT;
+        op.b_select = B_Y1;
+        op.y1 = reciprocal_y1[pair][slot_flags[0]];
+        op.shift = reciprocal_shift[pair][slot_flags[0]];
         for (int half = 0; half < 2; half++) begin
-          lane_op[2 * pair + half].valid = 1'b1;
-          lane_op[2 * pair + half].scale = 1'b1;
-          lane_op[2 * pair + half].a_select = A_PIVOT;
-          lane_op[2 * pair + half].b_select = B_Y1;
-          lane_op[2 * pair + half].pivot_index = {scale_row[pair][0][4:0], 1'(half)};
-          lane_op[2 * pair + half].y1 = reciprocal_y1[pair][scale_slot[pair][0]];
-          lane_op[2 * pair + half].shift = reciprocal_shift[pair][scale_slot[pair][0]];
-          lane_op[2 * pair + half].tag = {KIND_DIAGONAL, 12'd0, scale_row[pair][0], 1'(half)};
+          op_half = op;
+          op_half.pivot_index = {scale_first[4:0], 1'(half)};
+          op_half.tag = {KIND_DIAGONAL, 12'd0, scale_first, 1'(half)};
+          lane_op[2 * pair + half] = op_half;
         end
       end
 
@@ -226,8 +254,6 @@ module jd_solve_control
             pair_extra[pair] = 1'b1;
             reciprocal_read[pair] = 1'b1;
             bank_taken[reciprocal_bank[pair]] = 1'b1;
-            bank_request[reciprocal_bank[pair]].valid = 1'b1;
-            bank_request[reciprocal_bank[pair]].address = reciprocal_address[pair];
           end
         end else begin
           // the term and its operands
@@ -243,9 +269,8 @@ module jd_solve_control
               offset = row - term_start;
               term_read[pair] = 1'b1;
               term_bank[pair] = task_valid[pair] ? term_k_bank[pair] : next_last_bank;
-              table_bank[pair] = term_bank[pair];
-              table_slot[pair] = task_valid[pair] ? term_k_slot[pair] : next_last_slot;
-              term_address[pair] = table_base[pair] + 10'(offset[5:1]);
+              term_slot[pair] = task_valid[pair] ? term_k_slot[pair] : next_last_slot;
+              term_address[pair] = (task_valid[pair] ? table_base[pair] : table_base[2]) + 10'(offset[5:1]);
               term_half[pair] = offset[0];
             end else begin
               term_row[pair] = (task_valid[pair] ? task_start[pair] : next_start) + 9'(step);
@@ -268,50 +293,73 @@ module jd_solve_control
               reciprocal_bank[pair] = task_bank[pair];
               reciprocal_address[pair] = RECIPROCAL_BASE + 10'(task_q[pair]);
               bank_taken[task_bank[pair]] = 1'b1;
-              bank_request[task_bank[pair]].valid = 1'b1;
-              bank_request[task_bank[pair]].address = reciprocal_address[pair];
             end
             if (term_read[pair]) begin
+              term_claim[pair] = 1'b1;
               bank_taken[term_bank[pair]] = 1'b1;
-              bank_request[term_bank[pair]].valid = 1'b1;
-              bank_request[term_bank[pair]].address = term_address[pair];
             end
             if (step == 5'd0) begin
               vector_taken = 1'b1;
               vector_read.valid = 1'b1;
               vector_read.address = {1'b0, row};
             end
+            term_value = term_row[pair];
+            op = '0;
+            op.valid = 1'b1;
+            op.conj = backward;
+            op.subtract = 1'b1;
+            op.first = (step == 5'd0);
+            op.last = pair_last[pair];
+            op.shift = 5'd13;
+            op.init_mode = 2'd1;
+            if (terms == 5'd0) begin
+              op.a_select = A_ZERO;
+              op.b_select = B_ZERO;
+            end else begin
+              op.a_select = A_WORD;
+              op.b_select = B_PIVOT;
+              op.half = term_half[pair];
+            end
+            load = '0;
+            if (term_read[pair]) begin
+              load.word_load = 1'b1;
+              load.word_memory = term_bank[pair];
+            end
+            if (step == 5'd0) begin
+              load.init_load = 1'b1;
+              load.init_vector = 1'b1;
+            end
             for (int half = 0; half < 2; half++) begin
-              lane_op[2 * pair + half].valid = 1'b1;
-              lane_op[2 * pair + half].conj = backward;
-              lane_op[2 * pair + half].subtract = 1'b1;
-              lane_op[2 * pair + half].first = (step == 5'd0);
-              lane_op[2 * pair + half].last = pair_last[pair];
-              lane_op[2 * pair + half].shift = 5'd13;
-              lane_op[2 * pair + half].init_mode = 2'd1;
-              lane_op[2 * pair + half].tag = {KIND_SOLUTION, 12'd0, row, 1'(half)};
-              if (terms == 5'd0) begin
-                lane_op[2 * pair + half].a_select = A_ZERO;
-                lane_op[2 * pair + half].b_select = B_ZERO;
-              end else begin
-                lane_op[2 * pair + half].a_select = A_WORD;
-                lane_op[2 * pair + half].b_select = B_PIVOT;
-                lane_op[2 * pair + half].half = term_half[pair];
-                lane_op[2 * pair + half].pivot_index = {term_row[pair][4:0], 1'(half)};
+              op_half = op;
+              op_half.tag = {KIND_SOLUTION, 12'd0, row, 1'(half)};
+              if (terms != 5'd0) begin
+                op_half.pivot_index = {term_value[4:0], 1'(half)};
               end
-              if (term_read[pair]) begin
-                lane_load[2 * pair + half].word_load = 1'b1;
-                lane_load[2 * pair + half].word_memory = term_bank[pair];
-              end
-              if (step == 5'd0) begin
-                lane_load[2 * pair + half].init_load = 1'b1;
-                lane_load[2 * pair + half].init_vector = 1'b1;
-                lane_load[2 * pair + half].init_half = 1'(half);
-              end
+              load_half = load;
+              load_half.init_half = 1'(half);
+              lane_op[2 * pair + half] = op_half;
+              lane_load[2 * pair + half] = load_half;
             end
           end
         end
       end
+    end
+
+    // bank reads, at most one a bank by the claims above
+    for (int bank = 0; bank < 5; bank++) begin
+      memory_request_t access;
+      access = '0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        if (reciprocal_read[pair] && reciprocal_bank[pair] == 3'(bank)) begin
+          access.valid = 1'b1;
+          access.address = reciprocal_address[pair];
+        end
+        if (term_claim[pair] && term_bank[pair] == 3'(bank)) begin
+          access.valid = 1'b1;
+          access.address = term_address[pair];
+        end
+      end
+      bank_request[bank] = access;
     end
   end
 
@@ -331,15 +379,17 @@ module jd_solve_control
     cache_write = '0;
     cache_word = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      logic [2:0] kind;
-      kind = result_tag[2 * pair][TAG_WIDTH-1 -: 3];
+      logic [2:0]           kind;
+      logic [TAG_WIDTH-1:0] tag;
+      tag = result_tag[2 * pair];
+      kind = tag[TAG_WIDTH-1 -: 3];
       vector_push[pair] = result_valid[2 * pair]
         && ((kind == KIND_DIAGONAL) || (backward && kind == KIND_SOLUTION));
-      vector_push_data[pair] = {result_tag[2 * pair][9:1], result[2 * pair + 1], result[2 * pair]};
+      vector_push_data[pair] = {tag[9:1], result[2 * pair + 1], result[2 * pair]};
       solution_done[pair] = result_valid[2 * pair] && (kind == KIND_SOLUTION);
       cache_write[pair] = result_valid[2 * pair] && (kind == KIND_SOLUTION);
       if (cache_write[pair]) begin
-        cache_word = result_tag[2 * pair][5:1];
+        cache_word = tag[5:1];
       end
     end
     vector_pop = vector_head_valid && !vector_taken;
@@ -514,13 +564,7 @@ module jd_solve_control
           task_valid[pair] <= 1'b0;
         end
         scale_count[pair] <= scale_count_next[pair];
-        if (pair_scale[pair]) begin
-          reciprocal_loaded[pair][scale_slot[pair][0]] <= 1'b0;
-        end
-        // r arrives three cycles after its read
-        if (reciprocal_stage[2][pair]) begin
-          reciprocal_loaded[pair][reciprocal_stage_slot[2][pair]] <= 1'b1;
-        end
+        reciprocal_loaded[pair] <= loaded_next[pair];
       end
 
       // solutions become readable seven cycles after their last operation
@@ -534,11 +578,35 @@ module jd_solve_control
     end
   end
 
+  // r arrives three cycles after its read, into the slot of its row
+
+  assign arrive = reciprocal_stage[2];
+  assign arrive_slot = reciprocal_stage_slot[2];
+  assign arrive_bank = reciprocal_stage_bank[2];
+
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      logic [1:0] loaded;
+      logic [1:0] slots;
+      loaded = reciprocal_loaded[pair];
+      slots = scale_slot[pair];
+      if (pair_scale[pair]) begin
+        loaded[slots[0]] = 1'b0;
+      end
+      if (arrive[pair]) begin
+        loaded[arrive_slot[pair]] = 1'b1;
+      end
+      loaded_next[pair] = loaded;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      if (reciprocal_stage[2][pair]) begin
-        reciprocal_y1[pair][reciprocal_stage_slot[2][pair]] <= bank_data[reciprocal_stage_bank[2][pair]][14:0];
-        reciprocal_shift[pair][reciprocal_stage_slot[2][pair]] <= bank_data[reciprocal_stage_bank[2][pair]][20:16];
+      logic [63:0] word;
+      word = bank_data[arrive_bank[pair]];
+      if (arrive[pair]) begin
+        reciprocal_y1[pair][arrive_slot[pair]] <= word[14:0];
+        reciprocal_shift[pair][arrive_slot[pair]] <= word[20:16];
       end
     end
   end
@@ -547,19 +615,24 @@ module jd_solve_control
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      scale_count_next[pair] = scale_count[pair];
-      scale_row_next[pair] = scale_row[pair];
-      scale_slot_next[pair] = scale_slot[pair];
+      logic [1:0] count;
+      logic [1:0] slots;
+      count = scale_count[pair];
+      slots = scale_slot[pair];
+      scale_row_next[pair][0] = scale_row[pair][0];
+      scale_row_next[pair][1] = scale_row[pair][1];
       if (pair_scale[pair]) begin
         scale_row_next[pair][0] = scale_row[pair][1];
-        scale_slot_next[pair][0] = scale_slot[pair][1];
-        scale_count_next[pair] = scale_count_next[pair] - 2'd1;
+        slots[0] = slots[1];
+        count = count - 2'd1;
       end
       if (!backward && pair_decide[pair] && pair_last[pair]) begin
-        scale_row_next[pair][scale_count_next[pair][0]] = act_row[pair];
-        scale_slot_next[pair][scale_count_next[pair][0]] = take[pair] ? slot_toggle[pair] : task_slot[pair];
-        scale_count_next[pair] = scale_count_next[pair] + 2'd1;
+        scale_row_next[pair][count[0]] = act_row[pair];
+        slots[count[0]] = take[pair] ? slot_toggle[pair] : task_slot[pair];
+        count = count + 2'd1;
       end
+      scale_count_next[pair] = count;
+      scale_slot_next[pair] = slots;
     end
   end
 
@@ -588,9 +661,10 @@ module jd_solve_control
         term_k_slot[pair] <= next_last_slot;
       end else if (pair_decide[pair]) begin
         {term_k[pair], term_k_bank[pair], term_k_slot[pair]} <= row_before(term_row[pair], term_bank[pair],
-                                                                           table_slot[pair]);
+                                                                           term_slot[pair]);
       end
-      scale_row[pair] <= scale_row_next[pair];
+      scale_row[pair][0] <= scale_row_next[pair][0];
+      scale_row[pair][1] <= scale_row_next[pair][1];
       scale_slot[pair] <= scale_slot_next[pair];
     end
   end

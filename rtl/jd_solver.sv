@@ -274,11 +274,11 @@ module jd_solver
   );
 
   // ROW TABLE
-  logic [3:0][9:0] table_base;
+  logic [4:0][9:0] table_base;
   logic [1:0][2:0] factor_table_bank;
   logic [1:0][2:0] factor_table_slot;
-  logic [1:0][2:0] solve_table_bank;
-  logic [1:0][2:0] solve_table_slot;
+  logic [2:0][2:0] solve_table_bank;
+  logic [2:0][2:0] solve_table_slot;
   logic [8:0]      factor_window;
   logic [8:0]      solve_window;
 
@@ -388,7 +388,7 @@ module jd_solver
     .cache_word     (cache_word),
     .table_bank     (solve_table_bank),
     .table_slot     (solve_table_slot),
-    .table_base     (table_base[3:2]),
+    .table_base     (table_base[4:2]),
     .window         (solve_window),
     .busy           (solve_busy),
     .done           (solve_done)

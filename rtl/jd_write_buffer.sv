@@ -22,11 +22,11 @@ module jd_write_buffer #(
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   logic [SLOTS-1:0]                        stored;
-  logic [SLOTS-1:0][WIDTH-1:0]             store;
-  logic [4:0][DEPTH-1:0][SLOT_WIDTH-1:0]   queue;
-  logic [4:0][POINTER_WIDTH-1:0]           read_pointer;
-  logic [4:0][POINTER_WIDTH-1:0]           write_pointer;
-  logic [4:0][COUNT_WIDTH-1:0]             count;
+  logic [WIDTH-1:0]                        store [SLOTS];
+  logic [SLOT_WIDTH-1:0]                   queue [5][DEPTH];
+  logic [POINTER_WIDTH-1:0]                read_pointer [5];
+  logic [POINTER_WIDTH-1:0]                write_pointer [5];
+  logic [COUNT_WIDTH-1:0]                  count [5];
 
   function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
     return (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + POINTER_WIDTH'(1);
@@ -105,14 +105,18 @@ module jd_write_buffer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
-      count <= '0;
-      read_pointer <= '0;
-      write_pointer <= '0;
+      for (int bank = 0; bank < 5; bank++) begin
+        count[bank] <= '0;
+        read_pointer[bank] <= '0;
+        write_pointer[bank] <= '0;
+      end
     end else if (clear) begin
       stored <= '0;
-      count <= '0;
-      read_pointer <= '0;
-      write_pointer <= '0;
+      for (int bank = 0; bank < 5; bank++) begin
+        count[bank] <= '0;
+        read_pointer[bank] <= '0;
+        write_pointer[bank] <= '0;
+      end
     end else begin
       stored <= (stored & ~released) | claimed;
       for (int bank = 0; bank < 5; bank++) begin

@@ -8,8 +8,15 @@ module core_top_tb;
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic clk_cfg = 1'b0;
-  logic rst_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
+
+  // both resets fall after time zero, so that every reset flop sees the edge
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+  end
   bit   running = 1'b1;
 
   always #5 clk = running ? ~clk : clk;
@@ -84,6 +91,7 @@ module core_top_tb;
 
   // CYCLE COUNT AND TRACE
   longint cycle = 0;
+  longint first_word_cycle = -1;
   longint last_input = -1;
   longint last_output = -1;
   int     outputs = 0;
@@ -132,8 +140,6 @@ module core_top_tb;
     end
     return longint'(first_word_cycle) + longint'(meta[4]) - 1;
   endfunction
-
-  longint first_word_cycle = -1;
 
   // +debug prints the factorization dispatch in its first cycles
   always @(posedge clk) begin
