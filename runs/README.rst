@@ -86,3 +86,14 @@ records beside this table give the cause, the fix and the reports.
      - not run
      - 56.3%
      - placement_trials.rst
+   * - place-F
+     - commit 1f4eaab, LANES = 3
+     - detailed placement
+     - 82,882
+     - -7.98
+     - -3,299
+     - -0.67 (fast, ideal clocks)
+     - not run
+     - not run
+     - 56.4%
+     - placement_trials.rst

@@ -105,6 +105,25 @@ at placement shows small slew misses, among them SRAM mask pins
 (0.07 ns over on ``u_factor_bank_1`` A_BM) that repair after the tree must
 clear.
 
+Run F
+-----
+
+Commit 1f4eaab pipelines the dispatch and scale choice of the control units
+and registers their phase decodes. In a fresh clone make ci passed (18
+minutes) and make place gave:
+
+=====  ========  =========  ==========  ======
+run    cells     WNS ns     TNS ns      util
+=====  ========  =========  ==========  ======
+E      84,149    -7.14      -3,302      56.3%
+F      82,882    -7.98      -3,299      56.4%
+=====  ========  =========  ==========  ======
+
+The total negative slack did not move and the worst path moved into the new
+stage (``u_factor_control.staged_slot[0][8]``, arrival 17.28 ns against
+9.30 ns), so the slot arithmetic of the dispatch is still one long cone. The
+global-route estimate was not run on F.
+
 Not reached
 -----------
 

@@ -40,7 +40,10 @@ routing, GDS and the whole signoff run are open (see Open items).
 | idle power | at most 15% of full load | not measured | \- |
 | DRC, LVS, antennas | clean | not run | \- |
 
-Figures come from commit ff636a4 (RTL of 0455e28) and the runs named.
+Figures come from commit ff636a4 (RTL of 0455e28) and the runs named. At
+commit 1f4eaab, with the control units pipelined further, make ci passes in a
+fresh clone and run place-F gives 82,882 logic cells and a WNS of -7.98 ns
+(runs/placement_trials.rst).
 
 ## Building and testing
 
