@@ -112,3 +112,86 @@ run exists and passes at the commit named in the README.
      - method met: first synthesis recorded and the core sized from synthesis
        with scan flops (flow/floorplan.tcl); the estimate is not, since
        LANES = 3 has 10,680 flops and 1.34 mm2 of cells with scan flops
+
+Second review
+-------------
+
+A second reading of the plan and the requirements worked three cases by
+hand, without running anything. We wrote a check for each, ran it on the
+design as it stood before any change, and then changed the design where the
+check failed. The first two replace the part of the R3 fix in which both
+ends of each handshake were reset by either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 26 22 22
+
+   * - id
+     - case
+     - check
+     - outcome before any change
+     - fix
+   * - S1
+     - ``rst_cfg_n`` falls near the ``clk`` edge at which the ``clk`` end
+       takes an apply. Through the combined reset synchronizer it cleared
+       the ``clk`` end at once, so the capture enable of the pending set
+       could change inside its setup window and part of a set could be
+       taken and marked valid.
+     - ``scripts/check_reset_domains.py`` on the synthesized netlist: no
+       flop or clock gate of one clock may have an input that the other
+       clock's reset changes asynchronously, apart from the D input of a
+       ``jd_sync`` first stage. Testbench run ``test=reset_config``
+       (``rst_cfg_n`` in each ``clk`` cycle of an apply) and a pending-set
+       monitor in the unit bench of ``jd_register_port``.
+     - Failed on 11 ``clk`` flops and gates, among them ``config_valid``,
+       the request synchronizer and the clock gate of the pending set. The
+       RTL runs passed, as zero-delay simulation must.
+     - Fixed. Each handshake end is reset only by its own reset, and the
+       ``clk`` end sees ``rst_cfg_n`` only as a withdrawn request. The
+       transfer register has no reset and is loaded one cycle after the
+       accept, and the request rises one cycle after the load. The check
+       passes.
+   * - S2
+     - A register access meets ``rst_n``. The case expected an ``APPLY``
+       acknowledged and then lost, or never acknowledged, and a status read
+       that hangs.
+     - The same netlist check for ``rst_n`` into ``clk_cfg``. Run
+       ``test=reset_compute`` sends an ``APPLY`` first seen at each
+       ``clk_cfg`` edge from seven before the fall of ``rst_n`` (after its
+       acknowledge) to five after it (written while ``rst_n`` is low), and
+       a ``TIMESLOTS`` read at each edge up to six after the fall. It checks
+       exactly one acknowledge, none while the ``clk_cfg`` end sees
+       ``rst_n``, and after it ``STATUS`` bit 1 and a packet on the written
+       set, unless ``clk`` took the set before the fall.
+     - The RTL runs passed. Reads never wait for ``clk``, and ``STATUS``
+       bits 1 and 2 already showed an apply dropped by ``rst_n``. The
+       netlist check failed on 136 ``clk_cfg`` flops. The ``APPLY`` hold
+       used the reset synchronizer output directly, so ``cfg_ack`` and the
+       request-seen flag could resolve apart and leave a request never
+       acknowledged, and a read could return old and cleared bits mixed.
+     - Fixed. ``rst_n`` reaches ``clk_cfg`` through a ``jd_sync`` that
+       clears the ``clk_cfg`` ends at a ``clk_cfg`` edge. The ``clk`` end
+       takes nothing after ``rst_n`` until it has seen the request low, and
+       reports that back. The netlist check passes. The first version of
+       this fix still acknowledged an ``APPLY`` seen at the first or second
+       edge after the fall and then dropped it. With the checks above that
+       run failed on those edges (acknowledged in the first cycle, with
+       ``rst_n`` already low and the set not taken). The port now
+       acknowledges an ``APPLY`` only after ``clk`` has taken the set, holds
+       it while either end is in reset and starts it again after, and the
+       run passes.
+   * - S3
+     - Chains stitched by placement cross between the clocks in both
+       directions, with a lockup latch only from ``clk_cfg`` to ``clk``, so
+       shifting depends on the skew between the two clock ports, which the
+       hand-off Liberty model does not carry.
+     - The chain section of ``scripts/check_floorplan.tcl``: a latch on the
+       launching flop's clock, with its reset tied off, at every change of
+       clock in either direction. ``scripts/damage_scan_lockup.tcl``
+       removes one latch and moves another onto the capturing clock.
+     - Passed on the placed database. ``flow/stitch.tcl`` puts each chain's
+       ``clk_cfg`` flops first, so chains 5 and 6 change clock once, from
+       ``clk_cfg`` to ``clk``, each behind its latch, and no chain crosses
+       the other way. The damaged copy failed on chains 5 and 6.
+     - None needed in the design, since no chain crosses from ``clk`` to
+       ``clk_cfg``. The check now also requires the latch's clock and tie.

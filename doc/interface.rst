@@ -50,13 +50,13 @@ A packet is the words from the first transfer after the previous
 K is taken from the configuration in force at the packet's first word (see
 Configuration below). A well-formed packet has exactly ``38K + 4`` words:
 
-==================================  =============================================================
-words                               content
-==================================  =============================================================
-``16c + w`` (``c < K``, ``w < 16``) code ``c``: tap ``2w`` in bits 31:0, tap ``2w+1`` in bits 63:32
-``16K + m`` (``m < 4``)             variance of user ``2m`` in bits 31:0, user ``2m+1`` in bits 63:32
-``16K + 4 + n`` (``n < 22K``)       ``e1(n)`` in bits 31:0, ``e2(n)`` in bits 63:32
-==================================  =============================================================
+=====================================  =============================================================
+words                                  content
+=====================================  =============================================================
+``16c + w`` (``c < K``, ``w < 16``)    code ``c``: tap ``2w`` in bits 31:0, tap ``2w+1`` in bits 63:32
+``16K + m`` (``m < 4``)                variance of user ``2m`` in bits 31:0, user ``2m+1`` in bits 63:32
+``16K + 4 + n`` (``n < 22K``)          ``e1(n)`` in bits 31:0, ``e2(n)`` in bits 63:32
+=====================================  =============================================================
 
 * A tap is 32 bits: I in bits 11:0 and Q in bits 27:16, each 12-bit two's
   complement. Bits 15:12 and 31:28 are ignored. Tap 31 (bits 63:32 of word
@@ -98,37 +98,46 @@ The register port runs on ``clk_cfg``.
 * ``cfg_ack`` is high for exactly one cycle, in the cycle after the first
   rising edge of ``clk_cfg`` at which ``cfg_req`` is seen high. For a read,
   ``cfg_rdata`` is valid in that cycle and zero otherwise.
+* A write to ``APPLY`` is the exception. It is acknowledged only once the
+  ``clk`` side has taken the set, so ``cfg_ack`` comes in the cycle after the
+  seventh rising edge at which ``cfg_req`` is seen high, with both clocks at
+  their nominal periods and no reset. The bound is ``5 + ceil(3 Tclk /
+  Tclk_cfg)`` cycles for other periods, counted from the edge at which the
+  request is first seen or, if later, the edge at which the previous
+  ``APPLY`` handshake has returned to idle.
 * The requester drops ``cfg_req`` at the edge that ends the ``cfg_ack`` cycle.
   The port takes no new request until it has seen ``cfg_req`` low for at least
   one edge, so a request is never executed twice.
 * While ``rst_cfg_n`` is asserted, or until its synchronised release, no
   request is acknowledged. A request held through a reset is acknowledged
   after it.
-* A write to ``APPLY`` is not acknowledged while the ``clk_cfg`` end of the
-  apply handshake is in reset, that is while ``rst_n`` is asserted and for two
-  ``clk_cfg`` edges after its release. It is acknowledged, and taken, once
-  that end has left reset, so an apply is never acknowledged and then lost.
+* The acknowledge of a write to ``APPLY`` means that the apply has completed:
+  the set is pending in ``clk`` and ``STATUS`` bit 1 is high from that cycle.
+* While either end of the apply handshake is in reset, a write to ``APPLY``
+  is held without an acknowledge and the handshake is started again after
+  the reset, so the write completes exactly once. Resets below gives the
+  cycles.
 
 Addresses are byte addresses of 32-bit registers. An unmapped address reads
 as zero; a write to it, or to a read-only register, is acknowledged and
 has no effect.
 
-=======  ===============  =====  ==========  ===============================================================
-address  name             type   reset       fields
-=======  ===============  =====  ==========  ===============================================================
-0x00     ``CONFIG``       RW     0x0000_0D10 K in bits 4:0 (1 to 16), OUT_SHIFT in bits 12:8 (0 to 31)
-0x04     ``USER_MAP0``    RW     0x7654_3210 user of code ``c`` (0 to 7) in bits ``4c+2 : 4c``, ``c = 0..7``
-0x08     ``USER_MAP1``    RW     0x7654_3210 user of code ``c`` in bits ``4(c-8)+2 : 4(c-8)``, ``c = 8..15``
-0x0C     ``APPLY``        W      \-          any write moves CONFIG, USER_MAP0 and USER_MAP1 to ``clk`` as one set
-0x10     ``STATUS``       RO     0           bit 0 busy, bit 1 configuration valid, bit 2 apply pending
-0x14     ``ERRORS``       RO/W1C 0           bit 0 K refused, bit 1 apply ignored, packet errors in bits 15:8
-0x18     ``TIMESLOTS``    RO     0           timeslots sent since ``rst_n``, bits 15:0, wrapping
-0x1C     ``EXPONENT``     RO     0           E of the last timeslot, bits 4:0
-0x20     ``CYCLES``       RO     0           cycles of the last timeslot, bits 15:0, held at 65,535
-0x24     ``RAISED``       RO     0           raised pivots of the last timeslot, bits 15:0
-0x28     ``SATURATIONS``  RO     0           saturated result parts of the last timeslot, bits 15:0, held at 65,535
-0x2C     ``ID``           RO     0x4A44_000L constant; the last digit L is LANES
-=======  ===============  =====  ==========  ===============================================================
+=======  ===============  ======  ===========  ===============================================================
+address  name             type    reset        fields
+=======  ===============  ======  ===========  ===============================================================
+0x00     ``CONFIG``       RW      0x0000_0D10  K in bits 4:0 (1 to 16), OUT_SHIFT in bits 12:8 (0 to 31)
+0x04     ``USER_MAP0``    RW      0x7654_3210  user of code ``c`` (0 to 7) in bits ``4c+2 : 4c``, ``c = 0..7``
+0x08     ``USER_MAP1``    RW      0x7654_3210  user of code ``c`` in bits ``4(c-8)+2 : 4(c-8)``, ``c = 8..15``
+0x0C     ``APPLY``        W       \-           any write moves CONFIG, USER_MAP0 and USER_MAP1 to ``clk`` as one set
+0x10     ``STATUS``       RO      0            bit 0 busy, bit 1 configuration valid
+0x14     ``ERRORS``       RO/W1C  0            bit 0 K refused, packet errors in bits 15:8
+0x18     ``TIMESLOTS``    RO      0            timeslots sent since ``rst_n``, bits 15:0, wrapping
+0x1C     ``EXPONENT``     RO      0            E of the last timeslot, bits 4:0
+0x20     ``CYCLES``       RO      0            cycles of the last timeslot, bits 15:0, held at 65,535
+0x24     ``RAISED``       RO      0            raised pivots of the last timeslot, bits 15:0
+0x28     ``SATURATIONS``  RO      0            saturated result parts of the last timeslot, bits 15:0, held at 65,535
+0x2C     ``ID``           RO      0x4A44_000L  constant; the last digit L is LANES
+=======  ===============  ======  ===========  ===============================================================
 
 Bits not listed read as zero and are ignored on a write.
 
@@ -137,12 +146,14 @@ Bits not listed read as zero and are ignored on a write.
 * ``CONFIG``, ``USER_MAP0`` and ``USER_MAP1`` are shadows in ``clk_cfg``. They
   reach the solver only through ``APPLY``.
 * ``APPLY`` copies the three shadows into a transfer register and starts a
-  handshake to ``clk``. ``STATUS`` bit 2 is high from that write until the
-  ``clk`` side has taken the set. A write to ``APPLY`` while bit 2 is high is
-  ignored and sets ``ERRORS`` bit 1. Shadow writes during a handshake change
-  the shadows only, not the set in flight.
-* ``ERRORS`` bits 0 and 1 are sticky and cleared by writing 1 to them. The
-  packet error count is held at 255 and cleared only by ``rst_n``.
+  handshake to ``clk``. The port holds the bus until the ``clk`` side has
+  taken the set, so no other access and no second ``APPLY`` can meet a set
+  in flight.
+* An ``APPLY`` while an earlier set still waits in ``clk`` for a packet's
+  first word replaces that set, which is then never used. This is not an
+  error and is not flagged.
+* ``ERRORS`` bit 0 is sticky and cleared by writing 1 to it. The packet
+  error count is held at 255 and cleared only by ``rst_n``.
 * Busy (``STATUS`` bit 0) is high from the first word of a packet until the
   last soft symbol of its timeslot is sent, or until the packet is dropped.
 * The registers at 0x10 and above (apart from the ``clk_cfg`` bits of
@@ -170,7 +181,9 @@ domain leaves reset at the second rising edge of its own clock after the
 reset input rises, so a request held through ``rst_cfg_n`` is acknowledged in
 the cycle after the third ``clk_cfg`` edge after the release. Each reset must
 be held low for at least 40 ns (two ``clk_cfg`` cycles) with both clocks
-running. The outcome of each reset alone:
+running. That length lets the ``clk_cfg`` synchroniser of ``rst_n`` see the
+pulse, and lets the ``clk`` end finish with a request that ``rst_cfg_n``
+withdrew (at most three ``clk`` cycles). The outcome of each reset alone:
 
 ``rst_n`` alone
   The timeslot in flight is abandoned, with no further soft symbol and no
@@ -178,22 +191,45 @@ running. The outcome of each reset alone:
   active and pending sets are cleared and the configuration becomes invalid,
   so ``s_axis_tready`` stays low after the release until an apply completes.
   The packet error count, the status values and the timeslot count return to
-  zero. On the ``clk_cfg`` side the apply in flight is dropped and
-  ``STATUS`` bit 2 falls, while the shadow registers keep their values. A new
-  ``APPLY`` waits for its acknowledge until two ``clk_cfg`` edges after the
-  release.
+  zero. The ``clk_cfg`` side sees ``rst_n`` through a two-flop
+  synchroniser. At the third ``clk_cfg`` edge after the fall ``STATUS``
+  bit 1 falls and the status copies read zero, while the shadow registers
+  keep their values. A read first seen up to that edge returns the value
+  from before the reset.
+
+  A write to ``APPLY`` that meets ``rst_n`` completes exactly once. If the
+  ``clk`` side took its set before the fall, and the ``clk_cfg`` end has seen
+  that by the first ``clk_cfg`` edge after the fall, it is acknowledged as
+  usual, at the latest in the cycle after the second edge after the fall.
+  ``rst_n`` has then cleared the set, so ``STATUS`` bit 1 reads low after
+  the acknowledge and the requester applies again. Otherwise the write is
+  held, and started again once the ``clk_cfg`` end sees the release (the
+  second edge after it) and the ``clk`` end has left reset. Its acknowledge
+  then comes at the latest in the cycle after the tenth ``clk_cfg`` edge after
+  the release, with ``STATUS`` bit 1 high and the written set pending. An
+  ``APPLY`` is never acknowledged at or after the third ``clk_cfg`` edge after
+  the fall of ``rst_n`` until that end has taken a set after the release.
 
 ``rst_cfg_n`` alone
   The register port returns to its reset state: shadows to their reset
-  values, ``ERRORS`` bits 0 and 1 cleared, no acknowledge. The ``clk`` side's
+  values, ``ERRORS`` bit 0 cleared, no acknowledge. The ``clk`` side's
   active set, its pending set and a running timeslot go on unchanged, and so
-  do both streams. An apply in flight that has not reached the ``clk`` side
-  is dropped.
+  do both streams. An apply in flight is either taken whole by the ``clk``
+  side, within three ``clk`` cycles of the assertion, or dropped. The ``clk``
+  side never takes part of a set. A write to ``APPLY`` that was not yet
+  acknowledged and is held through the reset starts again after it, with
+  the reset shadows.
 
-Both ends of each handshake between the clocks are reset by either reset, the
-other domain's reset arriving through a reset synchroniser, so a handshake is
-never left half done. A request at the first edge after a reset's release is
-taken as usual once the port has left reset.
+Each end of a handshake between the clocks is reset asynchronously by its own
+domain's reset only. ``rst_n`` reaches the ``clk_cfg`` ends as a synchronised
+level that clears them at a ``clk_cfg`` edge, and the ``clk`` ends see
+``rst_cfg_n`` only as a withdrawn request. No register therefore sees the
+other domain's reset change its inputs inside its setup window, and a
+handshake is never left half done. After ``rst_n`` the ``clk`` end takes no
+request until it has seen the request low, and the ``clk_cfg`` end raises
+none until the ``clk`` end reports that it has. A request at the first edge
+after a reset's release is taken as usual once the port has left reset, and
+an ``APPLY`` there is acknowledged once the ``clk`` end has taken its set.
 
 Where requests meet
 -------------------
@@ -205,9 +241,13 @@ packet offered while a timeslot is solved       held off by ``s_axis_tready`` lo
 or sent
 ``APPLY`` during a timeslot                     the set becomes pending and is used from the next packet
 ``APPLY`` at the edge of a first word           the first word uses the earlier set; the new one waits for the next
-two ``APPLY`` writes before the first is taken  the second is ignored and flagged (``ERRORS`` bit 1)
-shadow write during an apply handshake          the shadow changes; the set in flight does not
+``APPLY`` while a set waits for a first word    the new set replaces the waiting one, which is never used; no flag
+access during an apply handshake                held off, since ``cfg_ack`` of the ``APPLY`` comes after the take
 ``CONFIG`` write with K = 0 or K > 16           refused, ``ERRORS`` bit 0
+``APPLY`` as ``rst_n`` falls                    acknowledged once: after the release with its set in force, or at once if ``clk`` took the set before the fall, which ``rst_n`` then clears
+``APPLY`` while ``rst_n`` holds the port        held, started again after the release, acknowledged once with its set in force
+register read as ``rst_n`` falls                the value from before the reset up to the third ``clk_cfg`` edge, then the reset value
+``rst_cfg_n`` during an apply handshake         the ``clk`` side keeps the old set or takes the new one whole
 ``m_axis_tready`` low                           the block stalls; the next packet waits for the last soft symbol
 short or long packet                            dropped at its ``s_axis_tlast``, counted in ``ERRORS``
 ``rst_n`` during any of the above               see Resets

@@ -200,6 +200,13 @@ Every memory is a single-port IHP SRAM macro with a bit-write mask, behind a
 pins, with no logic between. ``A_DLY`` is tied high and the BIST inputs are
 tied inactive.
 
+Every macro input comes straight from a flop of the operand network, with no
+logic after it: the enable, the write and read enables (``A_WEN``,
+``A_REN``), the address, the data and two mask flops for each macro (one for
+each 32-bit half). The macro clocks arrive about 0.9 ns ahead of the
+registers' clocks, so these paths must keep at least 1.5 ns of slack at
+placement with ideal clocks.
+
 ======================  =================================  ===========================================
 instance                macro                              holds
 ======================  =================================  ===========================================
@@ -284,6 +291,24 @@ clear-or-load select) is one cycle and is never split.
 
 Each result carries the count of parts that were clamped, for the status.
 
+The signs of the four partial products are worked out from the operation
+before the operand registers and registered with the operands. The
+first-term select follows the accumulate adder and its clamp, so its wide
+fanout is off the carry path. The value to round (the new sum, or a scale's
+product) is registered beside the accumulator, and the round stage finds
+whether the shifted value fits, and its sticky bit, with six-level prefix
+trees instead of bit-serial chains.
+
+Operand loads
+~~~~~~~~~~~~~
+
+A lane loads its word and its second word from a factor bank, and lane 0
+also from the response RAM. The operand network builds each load as an
+AND-OR over exactly those sources, and an assertion checks every load
+against that set. The Gram former asks only for the lane's own bank (lane 0
+the response RAM), and the factorization and solve controls only for factor
+banks.
+
 Pivot reciprocal
 ~~~~~~~~~~~~~~~~
 
@@ -293,29 +318,54 @@ raised flag. From the cycle the diagonal accumulation finishes, through the
 reciprocal, to the first scale operation that uses ``r(j)`` takes at most 10
 cycles. The unit sits beside the lanes for this reason.
 
+The unit has three stages. The first normalizes ``D`` while the raise test
+runs beside it. The second takes ``Dn = 2^14`` for a raised pivot, reads the
+seed table and forms the error offset. The third forms ``y1`` as one product,
+``(y0 (2^15 + offset) + 2^14) >> 15``, which equals
+``y0 + ((y0 offset + 2^14) >> 15)``, so no adder follows the multiplier.
+
 Clocks and resets
 -----------------
 
-========  ========  ================  ===============  ==============
-clock     period    setup uncertainty hold uncertainty  mode
-========  ========  ================  ===============  ==============
-clk       10 ns     0.3 ns            0.05 ns          func
-clk_cfg   20 ns     0.6 ns            0.05 ns          func
-both      40 ns     0.6 ns            0.05 ns          shift
-========  ========  ================  ===============  ==============
+========  ========  =================  ================  ======
+clock     period    setup uncertainty  hold uncertainty  mode
+========  ========  =================  ================  ======
+clk       10 ns     0.3 ns             0.05 ns           func
+clk_cfg   20 ns     0.6 ns             0.05 ns           func
+both      40 ns     0.6 ns             0.05 ns           shift
+========  ========  =================  ================  ======
 
 Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the
 slow and fast corners for hold, with 5% on-chip variation. The insertion delay
 of ``clk`` is at most 2.7 ns at the slow corner.
 
 Each reset is asserted asynchronously and released synchronously, through a
-``jd_reset_sync`` in every domain that it reaches. ``scan_mode`` bypasses the
-reset synchronizers. What a reset of one domain alone does, and each reset's
+``jd_reset_sync`` in its own domain. ``scan_mode`` bypasses the reset
+synchronizers. What a reset of one domain alone does, and each reset's
 minimum length, is in the interface document.
 
+A reset is never used asynchronously in the other domain, because a register
+whose inputs change inside its setup window can capture some bits old and
+some new, and zero-delay simulation never shows it. ``rst_n`` reaches
+``clk_cfg`` as a level through a ``jd_sync`` that clears the ``clk_cfg`` ends
+of the handshakes at a ``clk_cfg`` edge. ``rst_cfg_n`` reaches ``clk`` only as
+a withdrawn request, and the transfer register that holds the applied set is
+not reset at all. The ``clk`` end takes no request after ``rst_n`` until it
+has seen the request low, and reports that through its own ``jd_sync``, so a
+request raised before the reset is never taken for a new one. A write to
+``APPLY`` is acknowledged only when the ``clk_cfg`` end sees the ``clk``
+end's acknowledge, so the requester is never told of a set that a reset
+erased before ``clk`` took it. While ``rst_n`` holds the ``clk_cfg`` end, or
+the ``clk`` end is not yet armed, the write is held, and the handshake starts
+again after the reset.
+``scripts/check_reset_domains.py`` holds the synthesized netlist to this: it
+follows each reset through logic, latches and the reset pins of flops, and
+fails if it reaches any input of a flop or clock gate of the other clock
+except the D input of a ``jd_sync`` first stage.
+
 Every crossing between ``clk`` and ``clk_cfg`` is a two-flop ``jd_sync`` on a
-request or acknowledge bit, with the data held stable in the sending domain
-until the acknowledge returns.
+request, acknowledge or ready bit or on ``rst_n``, with the data held stable
+in the sending domain until the acknowledge returns.
 
 Sizing and LANES
 ----------------
@@ -335,15 +385,23 @@ bound at three lanes is 1,600 + 43,400 x 4/3 = 59,467 cycles. The locked goal
 of 45,000 cycles is written for four lanes, so it stands open in the pending
 list with the measured figure and this bound.
 
+After the control units were restructured and the area reductions applied
+(runs/placement_trials.rst, runs H to K), the design synthesizes to about
+73,000 cells at LANES = 3, with about 10,900 flops.
+
 The design works at LANES = 3, 4 and 5 with the same numerics, and the
 testbench runs at all three (scripts/run_lanes.sh).
 
 Schedule and cycle budget
 -------------------------
 
-The schedule is modelled cycle by cycle in model/cycle_model.py before and
-beside the RTL, and the RTL's phase boundaries equal the model's for every
-case. Each lane works one row at a time, reading its row of L from the row's
+The schedule was modelled cycle by cycle in model/cycle_model.py before the
+RTL was written. The RTL keeps the model's order of work, but its control
+pipelines (below) differ from the model in detail, so the table gives the
+RTL's own counts. They are within 0.3% of the model's at LANES = 3 and 4,
+and 4% below them at LANES = 5, where the cause was not traced.
+
+Each lane works one row at a time, reading its row of L from the row's
 bank every other cycle (a word holds two entries), while the pivot row's
 U entries are broadcast from the pivot buffer. Rows issue out of order under
 a five-bit bank-busy mask, and the next pivot row is prefetched into the
@@ -359,26 +417,96 @@ of factor banks 1 to 4, which are free until factorization starts, and lane
 ``l`` reads bank ``l`` (lane 0 reads the response RAM).
 
 Cycles of a K = 16 timeslot from the last input word, with the output never
-stalled (model/cycle_model.py, equal to the RTL):
+stalled, counted by the testbench on the RTL:
 
 ==============================  ==========  ==========  ==========
 phase                           LANES = 3   LANES = 4   LANES = 5
 ==============================  ==========  ==========  ==========
-Gram formation after last word       2,683       1,917       1,497
-factorization                       37,514      29,038      26,413
-forward solve                        8,406       4,325       4,325
-backward solve with diagonal         8,048       4,153       4,153
-output                                 708         708         708
-total                               57,359      40,143      37,098
+Gram formation after last word       2,679       1,915       1,495
+factorization                       37,707      29,152      24,844
+forward solve                        8,409       4,328       4,328
+backward solve with diagonal         8,051       4,156       4,156
+output                                 709         709         709
+total                               57,555      40,260      35,532
 bound                               59,467      45,000      36,320
 ==============================  ==========  ==========  ==========
 
 The pivot chain, from a finished diagonal accumulation through the
 reciprocal to its first scale operation, takes 10 cycles, the architecture's
-limit. At LANES = 5 the total is 2% over the derived bound, because the solves
-are limited by the vector RAM's single port and do not scale with the lanes.
+limit. The solves are limited by the vector RAM's single port and do not
+scale with the lanes, so at LANES = 5 the total is only 2% inside the
+derived bound.
 Cases whose diagonal is all small (``k16_exp_min``, ``zero_all``) take a
 second exponent prepass and about 140 cycles more.
+
+Factorization control
+~~~~~~~~~~~~~~~~~~~~~
+
+The factorization control chooses one row task a cycle for the first free
+lane. A lane is free when its next-task slot is empty and its current task is
+within three steps of its end. Columns ``low`` and ``low + 1`` are open, and
+the choice takes the lowest row of column ``low`` first, then of column
+``low + 1``, skipping rows in banks that other lanes hold. It reads
+registers only:
+
+* the free flags and the banks each lane holds are those of the previous
+  cycle. A lane free then is free now unless it was just given a task, and
+  the banks held then cover those held now, apart from the staged task,
+  whose bank is added directly;
+* the band of each open column (the offsets from the column to the last row
+  whose band reaches it) is a register. As the window advances, column
+  ``low + 1`` hands its band down and the band of column ``low + 2``, worked
+  out a cycle ahead, is loaded. The window never advances in two cycles
+  running, because the next pivot row must be fetched first.
+
+The winner is taken one-hot, and its bank and the carry of its ``q`` are
+picked by it from values that depend on ``low`` alone. The task then waits
+one cycle in a staging register, where its row, terms, base address, Gram
+address and ring word are formed by additions only. No task is chosen in
+the cycle that the window advances, so a staged task and its ``low`` agree.
+
+From the staging register a task below the diagonal marks its L write as
+pending, and a task of column ``j`` records whether the write of
+``L(i, j-1)`` is still outstanding. A completed write of that row and column
+parity clears the record, and the task stalls on it alone before the read of
+that word. Rows in flight span fewer than 64 rows, so six row bits name them.
+
+The count of results in flight and the done flag are registered. The
+sequencer sees the end of factorization a cycle after the unit stops.
+
+Solve control
+~~~~~~~~~~~~~
+
+The solve control takes rows in order and keeps the band of the next row's
+block in registers. The last row of block ``b`` is ``(b + 2) K - 1``, held to
+``N - 1`` for the last block, so from block to block it steps by ``K``, and
+its bank and slot step by ``K mod 5`` and ``K div 5`` with a carry. No
+division is made as rows are taken. The rows that depend on ``K`` alone
+(``N - 1``, ``2K - 1``, ``23K - 1``) and their banks and slots are read from
+tables of constants indexed by ``K`` and registered on the start edge, when
+the unit's clock opens, so a pass loads the band of its first block one
+cycle after it starts and takes no row in that cycle. Like the
+factorization control, the unit counts its results a cycle late and
+registers its done flag. The row table takes the bank and slot of row
+``N - 41``, where its way down begins, from such a table too.
+
+Write paths and their depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Gram RAM writes go straight to the port with no queue, because at most one
+  Gram result arrives a cycle. Gram jobs never stall, start one a cycle and
+  last 32 steps (prepass and T0) or 16 (T1). After the prepass every lane is
+  idle, so each lane's T0 jobs keep the phase of its first take, which lies
+  in 0 to LANES - 1 modulo 32. A T1 result could meet a T0 result only if two
+  lanes' phases differed by 0 or 16 modulo 32, which needs the same lane,
+  and two T1 series would need equal phases modulo 16. This holds for LANES
+  up to 5, and an assertion checks the count of arrivals in every cycle.
+* Factor bank writes wait in a shared store of 10 entries with a queue of 6
+  places for each bank, under overflow assertions. An occupancy probe of the
+  testbench runs on an earlier version of this RTL found at most 6 entries
+  and 3 places of one bank in use, but no bound below the present sizes has
+  been written, so they are kept.
+* Solutions wait for the vector RAM in a queue of 2 places.
 
 Floorplan
 ---------
@@ -432,7 +560,17 @@ Test
 
 Full scan with eight chains balanced within 10% by flop count, stitched by
 placement from west to east. Clock gates are ``sg13g2_slgcp_1`` with the test
-enable on ``scan_en``. The SRAMs are not in the chains. A chain that passes
-from ``clk_cfg`` flops to ``clk`` flops gets a lockup latch. In ``shift`` mode
-``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz; in
+enable on ``scan_en``. The SRAMs are not in the chains. In ``shift`` mode
+``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. In
 ``func`` both are 0.
+
+The ``clk`` and ``clk_cfg`` ports have their own trunks on the chip, so
+shifting must not depend on the skew between them. Each chain takes its
+``clk_cfg`` flops first, so it changes clock at most once, from ``clk_cfg`` to
+``clk``, and a lockup latch (``sg13g2_dllrq_1``, reset tied high) follows the
+last ``clk_cfg`` flop. The latch is open while ``clk_cfg`` is low, so the
+``clk`` flop after it may see its clock up to half a shift period (20 ns)
+late or early. The floorplan check requires such a latch, on the launching
+flop's clock and with its reset tied off, at every change of clock in a
+chain in either direction, and ``scripts/damage_scan_lockup.tcl`` shows it
+failing.

@@ -40,31 +40,37 @@ module jd_factor_control
     return 5'((length + 6'd1) >> 1);
   endfunction
 
-  // Row low + offset sits n blocks after the block of low, n = 0, 1 or 2.
-  function automatic logic [1:0] block_step(input logic [5:0] offset, input logic [4:0] rem, input logic [4:0] kk);
-    logic [6:0] position;
-    position = 7'(rem) + 7'(offset);
-    if (position >= 7'(2 * kk)) begin
-      return 2'd2;
-    end else if (position >= 7'(kk)) begin
-      return 2'd1;
-    end
-    return 2'd0;
+  // Row low + offset is in bank (low mod 5 + offset) mod 5, and its q is
+  // low div 5 plus the carry (low mod 5 + offset) div 5, at most 7.
+  function automatic logic [5:0] window_bank(input logic [5:0] offset, input logic [2:0] bank_low);
+    logic [5:0] position;
+    position = 6'(bank_low) + offset;
+    return {3'(position / 6'd5), 3'(position % 6'd5)};
   endfunction
 
-  // bank, q = i div 5 and q mod 7 of row low + offset
-  function automatic logic [12:0] window_place(input logic [5:0] offset, input logic [2:0] bank_low,
-                                               input logic [6:0] q_low, input logic [2:0] q7_low);
-    logic [5:0] position;
-    logic [3:0] step;
-    logic [6:0] q;
-    logic [4:0] q7;
-    position = 6'(bank_low) + offset;
-    step = 4'(position / 6'd5);
-    q = q_low + 7'(step);
-    q7 = 5'(q7_low) + 5'(step);
-    q7 = (q7 >= 5'd14) ? q7 - 5'd14 : ((q7 >= 5'd7) ? q7 - 5'd7 : q7);
-    return {3'(position % 6'd5), q, q7[2:0]};
+  function automatic logic [2:0] ring_slot(input logic [2:0] q7_low, input logic [2:0] carry);
+    logic [3:0] sum;
+    sum = 4'(q7_low) + 4'(carry);
+    return 3'((sum >= 4'd7) ? sum - 4'd7 : sum);
+  endfunction
+
+  // lowest set bit, one-hot, by a prefix OR in six levels
+  function automatic logic [63:0] lowest_one(input logic [63:0] bits);
+    logic [63:0] below;
+    below = bits << 1;
+    for (int span = 1; span < 64; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
+  endfunction
+
+  // offsets 0 to n of the window
+  function automatic logic [WINDOW-1:0] band_mask(input logic [5:0] last);
+    logic [WINDOW-1:0] mask;
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      mask[offset] = (6'(offset) <= last);
+    end
+    return mask;
   endfunction
 
   // K is fixed through a timeslot, so the sizes derived from it are registered.
@@ -95,26 +101,43 @@ module jd_factor_control
   logic [5:0]  active_high;
   logic        ready_high;           // pivot row low + 1 is in the buffer
   logic        running;
+  logic        advance;              // the window moves up one column
+  logic        complete;             // the last column is done, all written
 
   logic [8:0]  block_end;            // (low div K + 2) K
-  logic [8:0]  last_low;
-  logic [8:0]  last_high;
-  logic [5:0]  last_low_offset;
-  logic [5:0]  last_high_offset;
-  logic        high_exists;
+  logic        high_exists;          // row low + 1 exists
   logic        high_new_block;
 
   assign block_end = start_2 + k9;
-  assign last_low = ((block_end < rows) ? block_end : rows) - 9'd1;
   assign high_new_block = (low_rem == k_last);
-  assign high_exists = (low + 9'd1 < rows);
-  always_comb begin
-    logic [8:0] end_high;
-    end_high = high_new_block ? block_end + k9 : block_end;
-    last_high = ((end_high < rows) ? end_high : rows) - 9'd1;
+
+  // The bands of both open columns are registered, as offsets 0 to n from
+  // the column. As the window advances, column low + 1 hands its band down
+  // and the band of column low + 2 is loaded. That band is worked out from
+  // the window a cycle ahead, which holds because the window never advances
+  // in two cycles running (ready_high clears as it advances).
+  logic [WINDOW-1:0] band_low;
+  logic [WINDOW-1:0] band_high;
+  logic [5:0]        after_high_offset;  // last row of column low + 2, less low + 2
+
+  always_ff @(posedge clk) begin
+    logic [8:0] end_after;
+    if (7'(low_rem) + 7'd2 >= 7'(2 * k)) begin
+      end_after = block_end + k9 + k9;
+    end else if (7'(low_rem) + 7'd2 >= 7'(k)) begin
+      end_after = block_end + k9;
+    end else begin
+      end_after = block_end;
+    end
+    after_high_offset <= 6'(((end_after < rows) ? end_after : rows) - 9'd1 - low - 9'd2);
   end
-  assign last_low_offset = 6'(last_low - low);
-  assign last_high_offset = 6'(last_high - low - 9'd1);
+
+  // block of row low + n: n >= band_first is the next block, n >= band_second the one after
+  logic [5:0] band_first;
+  logic [5:0] band_second;
+
+  assign band_first = 6'(k) - 6'(low_rem);
+  assign band_second = band_first + 6'(k);
 
   logic [8:0] step_start [3];
 
@@ -127,7 +150,12 @@ module jd_factor_control
   logic [LANES-1:0]       current_valid;
   logic [LANES-1:0]       next_valid;
   logic [8:0] task_row [2][LANES];
-  logic [8:0] task_column [2][LANES];
+  logic [4:0] task_offset [2][LANES];      // row - column
+  logic       task_parity [2][LANES];      // column mod 2
+  logic       task_low [2][LANES];         // the column is low
+  logic [4:0] task_last_step [2][LANES];
+  logic [3:0] task_last_read [2][LANES];   // step div 2 of the read of L(i, j - 1)
+  logic       task_waits [2][LANES];       // L(i, j - 1) is not yet written
   logic [4:0] task_step [2][LANES];
   logic [4:0] task_terms [2][LANES];
   logic [2:0] task_bank [2][LANES];
@@ -149,17 +177,23 @@ module jd_factor_control
   logic [LANES-1:0]       act_valid;
   logic [LANES-1:0]       act_slot;
   logic [8:0] act_row [LANES];
-  logic [8:0] act_column [LANES];
+  logic [4:0] act_offset [LANES];
+  logic       act_low [LANES];
   logic [4:0] act_step [LANES];
   logic [4:0] act_terms [LANES];
   logic [2:0] act_bank [LANES];
   logic [LANES-1:0]       act_stalled;
   logic [LANES-1:0]       free_view;
+  logic [LANES-1:0]       free_held;        // free_view of the last cycle
   logic [LANES-1:0]       idle_view;
   logic [4:0] lane_banks [LANES];          // banks a lane holds for the dispatch
+  logic [4:0] lane_banks_held [LANES];     // the same, a cycle old
   logic [LANES-1:0]       staged_valid;
-  logic [2:0] staged_bank [LANES];
-  logic [2:0] staged_slot [LANES];        // (row div 5) mod 8, for the base lookup
+  logic [4:0]             staged_offset;    // row - column
+  logic                   staged_high;      // column low + 1
+  logic [5:0]             staged_relative;  // row - low
+  logic [2:0]             staged_bank;
+  logic [2:0]             staged_carry;     // (low mod 5 + relative) div 5
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -168,18 +202,16 @@ module jd_factor_control
       act_valid[lane] = current_valid[lane] || next_valid[lane];
       act_slot[lane] = !current_valid[lane];
       act_row[lane] = task_row[act_slot[lane]][lane];
-      act_column[lane] = task_column[act_slot[lane]][lane];
+      act_offset[lane] = task_offset[act_slot[lane]][lane];
+      act_low[lane] = task_low[act_slot[lane]][lane];
       act_step[lane] = task_step[act_slot[lane]][lane];
       act_terms[lane] = task_terms[act_slot[lane]][lane];
       act_bank[lane] = task_bank[act_slot[lane]][lane];
 
-      // A task stalls before the read of the word that holds L(i, j - 1).
-      // Once column low + 1 is open every L of column low - 1 is written,
-      // and a bit of that parity may belong to column low + 1 already.
+      // A task stalls before the read of the word that holds L(i, j - 1)
+      // while that entry's write is outstanding.
       act_stalled[lane] = act_valid[lane] && (act_terms[lane] != 5'd0) && !act_step[lane][0]
-        && (act_step[lane][4:1] == 4'((act_terms[lane] - 5'd1) >> 1))
-        && pending[act_row[lane][5:0]][!act_column[lane][0]]
-        && !(act_column[lane] == low && ready_high);
+        && (act_step[lane][4:1] == task_last_read[act_slot[lane]][lane]) && task_waits[act_slot[lane]][lane];
 
       current_reads = words(6'(task_terms[0][lane])) - 5'((6'(task_step[0][lane]) + 6'd1) >> 1);
       current_left = ((task_terms[0][lane] == 5'd0) ? 6'd1 : 6'(task_terms[0][lane])) - 6'(task_step[0][lane]);
@@ -193,7 +225,7 @@ module jd_factor_control
         lane_banks[lane][task_bank[1][lane]] = 1'b1;
       end
       if (staged_valid[lane]) begin
-        lane_banks[lane][staged_bank[lane]] = 1'b1;
+        lane_banks[lane][staged_bank] = 1'b1;
       end
     end
   end
@@ -216,9 +248,10 @@ module jd_factor_control
 
   logic                   chosen_valid;      // chosen last cycle
   logic                   chosen_parity;
-  logic [4:0]             chosen_offset;
+  logic [5:0]             chosen_relative;   // row - low
   logic [8:0]             chosen_column;
-  logic [8:0]             chosen_row;
+  logic [5:0]             chosen_row;
+  logic [1:0][5:0]        column_relative;   // scale column - low, as of the next cycle
   logic [2:0]             chosen_bank;
   logic [9:0]             chosen_ring;
   logic [4:0]             chosen_step;
@@ -226,6 +259,7 @@ module jd_factor_control
 
   logic                   scale_valid;       // issued now
   logic [2:0]             scale_bank;
+  logic [4:0]             scale_bank_hot;    // the same, one-hot, for the port and lane checks
   logic [9:0]             scale_ring;
   logic [9:0]             scale_lower;       // word of L(i, j)
   logic [2:0]             scale_slot;
@@ -252,21 +286,30 @@ module jd_factor_control
     first_low = first_of_32(scale_waiting[0]);
     first_high = first_of_32(scale_waiting[1]);
     choose_offset = choose_parity ? first_high[4:0] : first_low[4:0];
+    for (int parity = 0; parity < 2; parity++) begin
+      column_relative[parity] = 6'(scale_column[parity] - low) - 6'(advance);
+    end
   end
 
   // words of the chosen entry
   always_comb begin
-    logic [5:0]  relative;
-    logic [1:0]  step;
-    logic [12:0] place;
-    chosen_row = chosen_column + 9'(chosen_offset);
-    relative = 6'(chosen_row - low);
-    step = block_step(relative, low_rem, k);
+    logic [1:0] step;
+    logic [5:0] place;
+    logic [6:0] q;
+    if (chosen_relative >= band_second) begin
+      step = 2'd2;
+    end else if (chosen_relative >= band_first) begin
+      step = 2'd1;
+    end else begin
+      step = 2'd0;
+    end
     chosen_step = 5'(chosen_column - step_start[step]);
-    place = window_place(relative, low_bank, low_q, low_q7);
-    chosen_bank = place[12:10];
-    chosen_ring = 10'({place[2:0], 4'b0000}) + 10'(chosen_step[4:1]);
-    chosen_slot = place[5:3];
+    chosen_row = 6'(low) + chosen_relative;
+    place = window_bank(chosen_relative, low_bank);
+    q = low_q + 7'(place[5:3]);
+    chosen_bank = place[2:0];
+    chosen_ring = {3'd0, ring_slot(low_q7, place[5:3]), chosen_step[4:1]};
+    chosen_slot = q[2:0];
   end
 
   // base(i) is looked up as the scale issues, for the L word in its tag
@@ -287,16 +330,17 @@ module jd_factor_control
   always_ff @(posedge clk) begin
     if (choose_valid) begin
       chosen_parity <= choose_parity;
-      chosen_offset <= choose_offset;
+      chosen_relative <= column_relative[choose_parity] + 6'(choose_offset);
       chosen_column <= scale_column[choose_parity];
     end
     if (chosen_valid) begin
       scale_bank <= chosen_bank;
+      scale_bank_hot <= 5'd1 << chosen_bank;
       scale_ring <= chosen_ring;
       scale_slot <= chosen_slot;
       scale_step <= chosen_step;
       scale_half <= chosen_step[0];
-      scale_row <= chosen_row[5:0];
+      scale_row <= chosen_row;
       scale_parity <= chosen_parity;
       scale_y1 <= reciprocal_y1_held[chosen_parity];
       scale_shift <= reciprocal_shift_held[chosen_parity];
@@ -343,7 +387,7 @@ module jd_factor_control
       logic needs_read;
       needs_read = (act_terms[lane] != 5'd0) && !act_step[lane][0];
       could_decide[lane] = running && act_valid[lane] && !scale_lane[lane] && !act_stalled[lane]
-        && !(needs_read && scale_valid && scale_bank == act_bank[lane]);
+        && !(needs_read && scale_valid && scale_bank_hot[act_bank[lane]]);
     end
   end
 
@@ -358,17 +402,15 @@ module jd_factor_control
       logic [4:0] step;
       logic [4:0] terms;
       logic [8:0] row;
-      logic [8:0] column;
       lane_op_t   op;
       lane_load_t load;
       step = act_step[lane];
       terms = act_terms[lane];
       row = act_row[lane];
-      column = act_column[lane];
       needs_read = (terms != 5'd0) && !step[0];
       wants_gram[lane] = (step == 5'd0);
       decide[lane] = could_decide[lane] && !(wants_gram[lane] && gram_taken);
-      finish[lane] = decide[lane] && ((terms == 5'd0) || (step + 5'd1 == terms));
+      finish[lane] = decide[lane] && (step == task_last_step[act_slot[lane]][lane]);
 
       op = '0;
       load = '0;
@@ -381,11 +423,11 @@ module jd_factor_control
         op.shift = 5'd13;
         op.init_mode = 2'd1;
         // U: bank, ring word, half, row, offset; D: bank and q of its column
-        if (row == column) begin
+        if (act_offset[lane] == 5'd0) begin
           op.tag = {KIND_UPPER, act_bank[lane], task_tag_place[act_slot[lane]][lane], 12'd0};
         end else begin
           op.tag = {KIND_UPPER, act_bank[lane], task_tag_place[act_slot[lane]][lane], terms[0], row[5:0],
-                               5'(row - column)};
+                    act_offset[lane]};
         end
         if (terms == 5'd0) begin
           op.a_select = A_ZERO;
@@ -433,13 +475,21 @@ module jd_factor_control
   // three steps of the end of its task, and reaches the lane's next slot a
   // cycle later. Column low comes first, then column low + 1, rows in
   // order, skipping rows in banks that other lanes hold.
+  // The winner is also taken one-hot, and the bank of its row and the
+  // carry of its q are picked by it from values that depend on low alone.
+  // Nothing in this cycle adds to the winner's offset, so the choice and
+  // the staging registers meet in one cycle.
   logic [2*WINDOW-1:0] candidate;
+  logic [2*WINDOW-1:0] winner;
   logic                dispatch_valid;
   logic                dispatch_high;
   logic [5:0]          dispatch_offset;
+  logic [2:0]          dispatch_bank;
+  logic [2:0]          dispatch_carry;
   logic [LANES-1:0]    dispatch_lane;
   logic [4:0]          busy_banks;
   logic [4:0]          busy_window;
+  logic [5:0]          place_of [WINDOW+1];  // carry and bank of row low + n
 
   function automatic logic [2:0] rotate_bank(input logic [2:0] bank, input int offset);
     return 3'((int'(bank) + offset) % 5);
@@ -450,16 +500,19 @@ module jd_factor_control
     logic [6:0] first;
     dispatch_lane = '0;
     found = 1'b0;
+    // A lane free a cycle ago is free now unless it was just given a task,
+    // and the banks that lanes held a cycle ago cover what they hold now,
+    // apart from the staged task. So both are taken from registers.
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!found && free_view[lane]) begin
+      if (!found && free_held[lane] && !staged_valid[lane]) begin
         dispatch_lane[lane] = 1'b1;
         found = 1'b1;
       end
     end
-    busy_banks = '0;
+    busy_banks = (|staged_valid) ? (5'd1 << staged_bank) : 5'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!dispatch_lane[lane]) begin
-        busy_banks = busy_banks | lane_banks[lane];
+        busy_banks = busy_banks | lane_banks_held[lane];
       end
     end
     // busy_window[n]: the bank of row low + n, for n mod 5, is busy
@@ -468,40 +521,42 @@ module jd_factor_control
     end
     for (int offset = 0; offset < WINDOW; offset++) begin
       logic earlier_done;
-      candidate[offset] = (6'(offset) <= last_low_offset) && !dispatched_low[offset]
-        && !busy_window[offset % 5];
+      candidate[offset] = band_low[offset] && !dispatched_low[offset] && !busy_window[offset % 5];
       // row low + 1 + offset of column low + 1 waits for its task of column low
       if (offset + 1 < WINDOW) begin
-        earlier_done = (6'(offset + 1) > last_low_offset) || dispatched_low[offset + 1];
+        earlier_done = !band_low[offset + 1] || dispatched_low[offset + 1];
       end else begin
         earlier_done = 1'b1;
       end
-      candidate[WINDOW + offset] = ready_high && high_exists && (6'(offset) <= last_high_offset)
+      candidate[WINDOW + offset] = ready_high && high_exists && band_high[offset]
         && !dispatched_high[offset] && !busy_window[(offset + 1) % 5] && earlier_done;
     end
     first = first_of_64(candidate);
+    winner = lowest_one(candidate);
     dispatch_high = first[5];
     dispatch_offset = {1'b0, first[4:0]};
-    dispatch_valid = running && first[6] && (|free_view);
+    // no dispatch as the window advances, so a staged task keeps its low
+    dispatch_valid = running && !advance && first[6] && found;
   end
 
-  // The chosen task waits a cycle in the staging registers of its lane.
-  logic [8:0] staged_row [LANES];
-  logic [8:0] staged_column [LANES];
-  logic [8:0]            dispatch_row;
-  logic [8:0]            dispatch_column;
-  logic [5:0]            dispatch_relative;
+  always_comb begin
+    logic [5:0] place;
+    for (int offset = 0; offset <= WINDOW; offset++) begin
+      place_of[offset] = window_bank(6'(offset), low_bank);
+    end
+    place = '0;
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      place = place | (place_of[offset] & {6{winner[offset]}}) | (place_of[offset + 1] & {6{winner[WINDOW + offset]}});
+    end
+    dispatch_bank = place[2:0];
+    dispatch_carry = place[5:3];
+  end
 
-  assign dispatch_relative = dispatch_offset + 6'(dispatch_high);
-
-  logic [12:0] dispatch_place;
-
-  assign dispatch_place = window_place(dispatch_relative, low_bank, low_q, low_q7);
-  assign dispatch_row = low + 9'(dispatch_relative);
-  assign dispatch_column = low + 9'(dispatch_high);
-
-  // parameters of a staged task, one lane at a time
+  // STAGED TASK
+  // The chosen task waits a cycle in the staging registers, and its
+  // parameters are worked out from its offset there.
   logic [LANES-1:0] staged_take;
+  logic             staged_lower;      // a row below the diagonal, so an L write follows
   logic [8:0]       new_row;
   logic [8:0]       new_column;
   logic [4:0]       new_terms;
@@ -513,82 +568,66 @@ module jd_factor_control
   logic [6:0]       new_place;
 
   always_comb begin
-    logic [5:0]  relative;
-    logic [5:0]  column_relative;
-    logic [1:0]  row_step;
-    logic [1:0]  column_step;
-    logic [8:0]  row_start;
-    logic [8:0]  column_start;
-    logic [12:0] row_place;
-    logic [12:0] column_place;
-    logic [4:0]  code_a;
-    logic [4:0]  code_b;
-    logic [6:0]  row_position;
-    logic [6:0]  column_position;
-    logic [4:0]  terms;
+    logic [1:0] row_step;
+    logic       column_step;
+    logic [8:0] row_start;
+    logic [8:0] column_start;
+    logic [6:0] row_q;
+    logic [6:0] row_position;
+    logic [5:0] column_position;
+    logic [4:0] code_a;
+    logic [4:0] code_b;
+    logic [4:0] terms;
 
     staged_take = staged_valid;
-    new_row = '0;
-    new_column = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (staged_valid[lane]) begin
-        new_row = staged_row[lane];
-        new_column = staged_column[lane];
-      end
+    staged_relative = 6'(staged_offset) + 6'(staged_high);
+    staged_lower = (|staged_valid) && (staged_offset != 5'd0);
+    new_row = low + 9'(staged_relative);
+    new_column = low + 9'(staged_high);
+    if (staged_relative >= band_second) begin
+      row_step = 2'd2;
+    end else if (staged_relative >= band_first) begin
+      row_step = 2'd1;
+    end else begin
+      row_step = 2'd0;
     end
-    relative = 6'(new_row - low);
-    column_relative = 6'(new_column - low);
-    row_step = block_step(relative, low_rem, k);
-    column_step = block_step(column_relative, low_rem, k);
+    column_step = staged_high && high_new_block;
     row_start = step_start[row_step];
-    column_start = step_start[column_step];
+    column_start = column_step ? start_1 : start_0;
     terms = 5'(new_column - row_start);
     new_terms = terms;
     new_pivot = {new_column[0], 5'(row_start - column_start)};
-    row_place = window_place(relative, low_bank, low_q, low_q7);
-    column_place = window_place(column_relative, low_bank, low_q, low_q7);
-    new_bank = row_place[12:10];
-    table_bank[0] = '0;
-    table_slot[0] = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (staged_valid[lane]) begin
-        table_bank[0] = staged_bank[lane];
-        table_slot[0] = staged_slot[lane];
-      end
-    end
+    new_bank = staged_bank;
+    row_q = low_q + 7'(staged_carry);
+    table_bank[0] = staged_bank;
+    table_slot[0] = row_q[2:0];
     new_base = table_base[0];
-    if (new_row == new_column) begin
-      new_place = column_place[9:3];
+    if (!staged_lower) begin
+      new_place = row_q;
     end else begin
-      new_place = 7'({row_place[2:0], 4'b0000}) + 7'(terms[4:1]);
+      new_place = {ring_slot(low_q7, staged_carry), terms[4:1]};
     end
-    row_position = 7'(low_rem) + 7'(relative);
-    column_position = 7'(low_rem) + 7'(column_relative);
-    code_a = 5'(row_position - 7'(row_step) * 7'(k));
-    code_b = 5'(column_position - 7'(column_step) * 7'(k));
-    new_gram = ((row_step == column_step) ? 8'd0 : 8'd128) + {code_a[3:0], 3'b000} + 8'(code_b[3:1]);
+    row_position = 7'(low_rem) + 7'(staged_relative);
+    column_position = 6'(low_rem) + 6'(staged_high);
+    code_a = 5'(row_position - ((row_step == 2'd2) ? 7'(2 * k) : ((row_step == 2'd1) ? 7'(k) : 7'd0)));
+    code_b = 5'(column_position - (column_step ? 6'(k) : 6'd0));
+    new_gram = {(row_step != {1'b0, column_step}), code_a[3:0], code_b[3:1]};
     new_gram_half = code_b[0];
   end
 
   // COLUMN STATE
   logic       finished_view;
-  logic       advance;
   logic [5:0] finish_low;
   logic [5:0] finish_high;
   logic       all_low_dispatched;
 
   always_comb begin
-    all_low_dispatched = 1'b1;
-    for (int offset = 0; offset < WINDOW; offset++) begin
-      if (6'(offset) <= last_low_offset && !dispatched_low[offset]) begin
-        all_low_dispatched = 1'b0;
-      end
-    end
+    all_low_dispatched = ((band_low & ~dispatched_low) == '0);
     finish_low = '0;
     finish_high = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (finish[lane]) begin
-        if (act_column[lane] == low) begin
+        if (act_low[lane]) begin
           finish_low = finish_low + 6'd1;
         end else begin
           finish_high = finish_high + 6'd1;
@@ -640,9 +679,12 @@ module jd_factor_control
       logic            scale_here;
       logic [ENTRY_WIDTH-1:0] entry;
       memory_request_t access;
-      scale_here = scale_valid && scale_bank == 3'(bank);
-      access = '0;
+      scale_here = scale_valid && scale_bank_hot[bank];
       entry = write_data[bank];
+      // the write's data go out whatever the port does, since a read ignores them
+      access = '0;
+      access.half = entry[ENTRY_WIDTH-11];
+      access.data = {32'd0, entry[ENTRY_WIDTH-12 -: 32]};
       slot_free[bank] = 1'b0;
       if (scale_here) begin
         access.valid = 1'b1;
@@ -661,8 +703,6 @@ module jd_factor_control
           access.valid = 1'b1;
           access.write = 1'b1;
           access.address = entry[ENTRY_WIDTH-1 -: 10];
-          access.half = entry[ENTRY_WIDTH-11];
-          access.data = {32'd0, entry[ENTRY_WIDTH-12 -: 32]};
         end
       end
       bank_request[bank] = access;
@@ -800,9 +840,9 @@ module jd_factor_control
     end
   end
 
+  // A staged task marks its L write pending. The next task of that row
+  // reads the mark at its own staging, a cycle later at the earliest.
   always_comb begin
-    logic dispatch_lower;
-    dispatch_lower = dispatch_valid && (dispatch_relative != 6'(dispatch_high));
     for (int row = 0; row < 64; row++) begin
       pending_next[row] = pending[row];
     end
@@ -811,8 +851,8 @@ module jd_factor_control
         pending_next[complete_row[bank]][complete_parity[bank]] = 1'b0;
       end
     end
-    if (dispatch_lower) begin
-      pending_next[dispatch_row[5:0]][dispatch_column[0]] = 1'b1;
+    if (staged_lower) begin
+      pending_next[new_row[5:0]][new_column[0]] = 1'b1;
     end
     for (int parity = 0; parity < 2; parity++) begin
       logic [5:0]        cleared;
@@ -833,7 +873,7 @@ module jd_factor_control
         waiting[choose_offset] = 1'b0;
       end
       scale_waiting_next[parity] = waiting;
-      outstanding_next[parity] = outstanding[parity] - cleared + 6'(dispatch_lower && (dispatch_column[0] == parity[0]));
+      outstanding_next[parity] = outstanding[parity] - cleared + 6'(staged_lower && (new_column[0] == parity[0]));
     end
     written_seen = '0;
     for (int bank = 0; bank < 5; bank++) begin
@@ -875,6 +915,7 @@ module jd_factor_control
   logic [7:0] results_due;
   logic [7:0] results_in;
   logic [7:0] results_out;
+  logic [7:0] results_issued;    // results_out of the last cycle
 
   always_comb begin
     results_in = '0;
@@ -904,6 +945,13 @@ module jd_factor_control
       start_2 <= '0;
       dispatched_low <= '0;
       dispatched_high <= '0;
+      band_low <= '0;
+      band_high <= '0;
+      high_exists <= 1'b0;
+      free_held <= '1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_banks_held[lane] <= '0;
+      end
       active_low <= '0;
       active_high <= '0;
       ready_high <= 1'b0;
@@ -923,6 +971,7 @@ module jd_factor_control
       written_next <= '0;
       reciprocal_pending <= 1'b0;
       results_due <= '0;
+      results_issued <= '0;
     end else if (abort || start) begin
       running <= !abort && start;
       low <= '0;
@@ -936,6 +985,14 @@ module jd_factor_control
       start_2 <= {4'd0, k};
       dispatched_low <= '0;
       dispatched_high <= '0;
+      // column 0 ends at row 2K - 1, column 1 at 2K - 1, or at 2 for K = 1
+      band_low <= band_mask(6'(2 * k) - 6'd1);
+      band_high <= band_mask((k == 5'd1) ? 6'd1 : 6'(2 * k) - 6'd2);
+      high_exists <= 1'b1;
+      free_held <= '1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_banks_held[lane] <= '0;
+      end
       active_low <= '0;
       active_high <= '0;
       ready_high <= 1'b0;
@@ -955,6 +1012,7 @@ module jd_factor_control
       written_next <= '0;
       reciprocal_pending <= 1'b0;
       results_due <= '0;
+      results_issued <= '0;
     end else if (running) begin
       // lane tasks
       for (int lane = 0; lane < LANES; lane++) begin
@@ -972,6 +1030,15 @@ module jd_factor_control
       end
 
       // columns
+      free_held <= free_view;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_banks_held[lane] <= lane_banks[lane];
+      end
+      if (advance) begin
+        band_low <= band_high;
+        band_high <= band_mask(after_high_offset);
+        high_exists <= (low + 9'd2 < rows);
+      end
       if (advance) begin
         low <= low + 9'd1;
         if (high_new_block) begin
@@ -988,18 +1055,16 @@ module jd_factor_control
           low_q <= low_q + 7'd1;
         end
         low_q7 <= high_q7;
-        dispatched_low <= dispatched_high | ((dispatch_valid && dispatch_high) ? (WINDOW'(1) << dispatch_offset) : '0);
+        dispatched_low <= dispatched_high;
         dispatched_high <= '0;
-        active_low <= active_high + 6'(dispatch_valid && dispatch_high) - finish_high;
+        active_low <= active_high - finish_high;
         active_high <= '0;
         ready_high <= 1'b0;
         prefetch_started <= 1'b0;
       end else begin
-        if (dispatch_valid && !dispatch_high) begin
-          dispatched_low[dispatch_offset] <= 1'b1;
-        end
-        if (dispatch_valid && dispatch_high) begin
-          dispatched_high[dispatch_offset] <= 1'b1;
+        if (dispatch_valid) begin
+          dispatched_low <= dispatched_low | winner[WINDOW-1:0];
+          dispatched_high <= dispatched_high | winner[2*WINDOW-1:WINDOW];
         end
         active_low <= active_low + 6'(dispatch_valid && !dispatch_high) - finish_low;
         active_high <= active_high + 6'(dispatch_valid && dispatch_high) - finish_high;
@@ -1048,9 +1113,50 @@ module jd_factor_control
         reciprocal_known[!low[0]] <= 1'b0;
       end
 
-      results_due <= results_due + results_out - results_in;
-      if (done) begin
+      // counted a cycle late, since no result returns within a cycle of its issue
+      results_issued <= results_out;
+      results_due <= results_due + results_issued - results_in;
+      if (complete) begin
         running <= 1'b0;
+      end
+    end
+  end
+
+  // A task of column j waits for the L(i, j - 1) write from its staging, and
+  // a completed write of its row and that parity clears it. Rows in flight
+  // span fewer than 64 rows, so six row bits name them. As the window
+  // advances every task left is of the new low column.
+  logic task_cleared [2][LANES];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        task_cleared[slot][lane] = 1'b0;
+        for (int bank = 0; bank < 5; bank++) begin
+          if (complete_valid[bank] && complete_kind[bank] == WRITE_LOWER && complete_row[bank] == task_row[slot][lane][5:0]
+              && complete_parity[bank] != task_parity[slot][lane]) begin
+            task_cleared[slot][lane] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!current_valid[lane] && next_valid[lane]) begin
+        task_waits[0][lane] <= task_waits[1][lane] && !task_cleared[1][lane];
+        task_low[0][lane] <= task_low[1][lane] || advance;
+      end else begin
+        task_waits[0][lane] <= task_waits[0][lane] && !task_cleared[0][lane];
+        task_low[0][lane] <= task_low[0][lane] || advance;
+      end
+      if (staged_take[lane]) begin
+        task_waits[1][lane] <= pending_next[new_row[5:0]][!new_column[0]];
+        task_low[1][lane] <= !staged_high || advance;
+      end else begin
+        task_waits[1][lane] <= task_waits[1][lane] && !task_cleared[1][lane];
+        task_low[1][lane] <= task_low[1][lane] || advance;
       end
     end
   end
@@ -1060,7 +1166,10 @@ module jd_factor_control
     for (int lane = 0; lane < LANES; lane++) begin
       if (!current_valid[lane] && next_valid[lane]) begin
         task_row[0][lane] <= task_row[1][lane];
-        task_column[0][lane] <= task_column[1][lane];
+        task_offset[0][lane] <= task_offset[1][lane];
+        task_parity[0][lane] <= task_parity[1][lane];
+        task_last_step[0][lane] <= task_last_step[1][lane];
+        task_last_read[0][lane] <= task_last_read[1][lane];
         task_step[0][lane] <= task_step[1][lane];
         task_terms[0][lane] <= task_terms[1][lane];
         task_bank[0][lane] <= task_bank[1][lane];
@@ -1075,7 +1184,10 @@ module jd_factor_control
       end
       if (staged_take[lane]) begin
         task_row[1][lane] <= new_row;
-        task_column[1][lane] <= new_column;
+        task_offset[1][lane] <= staged_offset;
+        task_parity[1][lane] <= new_column[0];
+        task_last_step[1][lane] <= (new_terms == 5'd0) ? 5'd0 : new_terms - 5'd1;
+        task_last_read[1][lane] <= 4'((new_terms - 5'd1) >> 1);
         task_step[1][lane] <= '0;
         task_terms[1][lane] <= new_terms;
         task_bank[1][lane] <= new_bank;
@@ -1085,15 +1197,15 @@ module jd_factor_control
         task_gram_half[1][lane] <= new_gram_half;
         task_tag_place[1][lane] <= new_place;
       end
-      if (dispatch_valid && dispatch_lane[lane]) begin
-        staged_row[lane] <= dispatch_row;
-        staged_column[lane] <= dispatch_column;
-        staged_bank[lane] <= dispatch_place[12:10];
-        staged_slot[lane] <= dispatch_place[5:3];
-      end
     end
     if (dispatch_valid) begin
-      scale_column[dispatch_column[0]] <= dispatch_column;
+      staged_offset <= dispatch_offset[4:0];
+      staged_high <= dispatch_high;
+      staged_bank <= dispatch_bank;
+      staged_carry <= dispatch_carry;
+    end
+    if (|staged_valid) begin
+      scale_column[new_column[0]] <= new_column;
     end
   end
 
@@ -1103,8 +1215,18 @@ module jd_factor_control
   logic all_empty;
 
   assign all_empty = writes_empty && (scale_waiting == '0) && !chosen_valid && !scale_valid && !reciprocal_pending
-    && (results_due == 8'd0) && !(|current_valid) && !(|next_valid) && !(|staged_valid);
-  assign done = running && (low == rows - 9'd1) && finished_view && all_empty;
+    && (results_due == 8'd0) && (results_issued == 8'd0) && !(|current_valid) && !(|next_valid) && !(|staged_valid);
+  // The unit stops as it completes, and the sequencer sees done a cycle
+  // later from a flop.
+  assign complete = running && (low == rows - 9'd1) && finished_view && all_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= complete && !abort && !start;
+    end
+  end
   assign busy = running;
 
   // CHECKS

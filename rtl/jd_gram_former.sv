@@ -52,7 +52,6 @@ module jd_gram_former
   logic               coarse_empty;
   logic               gram_complete;
   logic signed [15:0] prepass_top;
-  logic               queue_empty;
 
   // LANES
   logic [LANES-1:0]      lane_busy;
@@ -185,12 +184,11 @@ module jd_gram_former
     end
   end
 
-  // One job starts a cycle, so the variance bus serves the one lane that loads.
-  always_comb begin
-    init_variance = '0;
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (init_now[lane]) begin
-        init_variance = variance[user_map[active_a[lane]]];
+        assert (init_variance == variance[user_map[active_a[lane]]])
+          else $error("lane %0d loads the variance of another code", lane);
       end
     end
   end
@@ -223,6 +221,20 @@ module jd_gram_former
 
   assign last_code = 4'(k - 5'd1);
   assign job_taken = |take;
+
+  // One job takes a variance a cycle: a prepass job as it starts, with code
+  // next_a, or a diagonal T0 job at its second step, with the code noted as
+  // it started. The two never meet, so the code comes from registers and one
+  // lookup serves every lane.
+  logic [3:0] diagonal_code;
+
+  always_ff @(posedge clk) begin
+    if (job_taken && next_kind == JOB_T0 && next_a == next_b) begin
+      diagonal_code <= next_a;
+    end
+  end
+
+  assign init_variance = variance[user_map[(next_kind == JOB_PREPASS) ? next_a : diagonal_code]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,21 +369,25 @@ module jd_gram_former
     end
   end
 
-  jd_write_queue #(
-    .WIDTH   (ENTRY_WIDTH),
-    .DEPTH   (2),
-    .SOURCES (LANES)
-  ) u_gram_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (abort),
-    .push       (gram_result),
-    .push_data  (push_data),
-    .pop        (1'b1),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .empty      (queue_empty)
-  );
+  // Gram jobs keep the phases of their first takes, so at most one result
+  // arrives a cycle and the Gram RAM port takes it at once.
+  always_comb begin
+    head_valid = 1'b0;
+    head_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (gram_result[lane]) begin
+        head_valid = 1'b1;
+        head_data = push_data[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !abort) begin
+      assert ($countones(gram_result) <= 1)
+        else $error("%0d Gram results in one cycle", $countones(gram_result));
+    end
+  end
 
   always_comb begin
     gram_request = '0;
@@ -390,7 +406,7 @@ module jd_gram_former
   assign all_idle = !(|lane_busy) && !jobs_left && (outstanding == 8'd0);
   assign prepass_complete = (state == STATE_PREPASS) && all_idle;
   assign coarse_empty = !fine_pass && (prepass_top <= 16'sd0);
-  assign gram_complete = (state == STATE_GRAM) && all_idle && queue_empty;
+  assign gram_complete = (state == STATE_GRAM) && all_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -31,8 +31,6 @@ module jd_mac_lane #(
 
   logic                 operand_valid;
   logic                 operand_scale;
-  logic                 operand_conj;
-  logic                 operand_subtract;
   logic                 operand_first;
   logic                 operand_last;
   logic [4:0]           operand_shift;
@@ -43,6 +41,7 @@ module jd_mac_lane #(
   logic [1:0]           operand_init_mode;
   logic [31:0]          operand_init;
   logic [TAG_WIDTH-1:0] operand_tag;
+  logic [2:0]           operand_negate;     // product signs: a b, conj in the real part, in the imaginary part
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,8 +53,6 @@ module jd_mac_lane #(
 
   always_ff @(posedge clk) begin
     operand_scale <= op_scale;
-    operand_conj <= op_conj;
-    operand_subtract <= op_subtract;
     operand_first <= op_first;
     operand_last <= op_last;
     operand_shift <= op_shift;
@@ -66,6 +63,9 @@ module jd_mac_lane #(
     operand_init_mode <= op_init_mode;
     operand_init <= op_init;
     operand_tag <= op_tag;
+    operand_negate[0] <= op_subtract && !op_scale;
+    operand_negate[1] <= (op_subtract && !op_scale) ^ !op_conj;
+    operand_negate[2] <= (op_subtract && !op_scale) ^ op_conj;
   end
 
   // MULTIPLY STAGE 1
@@ -200,22 +200,21 @@ module jd_mac_lane #(
   tree_row_t          tree_initial [2];
   tree_row_t          tree_sum [2];
   tree_row_t          tree_carry [2];
-  logic               negate_total;
 
-  // parts: 0 real, 1 imaginary
-  assign negate_total = operand_subtract && !operand_scale;
+  // parts: 0 real, 1 imaginary. The signs are registered with the operands
+  // to keep them off the Booth rows' path.
   assign tree_multiplicand[0][0] = operand_a_re;
   assign tree_multiplier[0][0] = {operand_b_re, 1'b0};
-  assign tree_negate[0][0] = negate_total;
+  assign tree_negate[0][0] = operand_negate[0];
   assign tree_multiplicand[0][1] = operand_a_im;
   assign tree_multiplier[0][1] = {operand_b_im, 1'b0};
-  assign tree_negate[0][1] = negate_total ^ !operand_conj;
+  assign tree_negate[0][1] = operand_negate[1];
   assign tree_multiplicand[1][0] = operand_a_re;
   assign tree_multiplier[1][0] = {operand_b_im, 1'b0};
-  assign tree_negate[1][0] = negate_total;
+  assign tree_negate[1][0] = operand_negate[0];
   assign tree_multiplicand[1][1] = operand_a_im;
   assign tree_multiplier[1][1] = {operand_b_re, 1'b0};
-  assign tree_negate[1][1] = negate_total ^ operand_conj;
+  assign tree_negate[1][1] = operand_negate[2];
 
   always_comb begin
     tree_initial[0] = '0;
@@ -370,9 +369,9 @@ module jd_mac_lane #(
   // ACCUMULATE
 
   // The initial value is already in the term, and init +- p never reaches
-  // 40 bits, so a first term only clears the base.
-  logic signed [39:0] base_re;
-  logic signed [39:0] base_im;
+  // 40 bits, so a first term takes the term as it is. The first-term select
+  // comes after the adder and the clamp, which keeps its wide fanout off the
+  // carry path.
   logic signed [40:0] sum_re;
   logic signed [40:0] sum_im;
   logic signed [39:0] sum_saturated_re;
@@ -380,11 +379,8 @@ module jd_mac_lane #(
   logic signed [39:0] accumulator_re;
   logic signed [39:0] accumulator_im;
 
-  assign base_re = combine_first ? '0 : accumulator_re;
-  assign base_im = combine_first ? '0 : accumulator_im;
-
-  assign sum_re = 41'(base_re) + 41'(term_re);
-  assign sum_im = 41'(base_im) + 41'(term_im);
+  assign sum_re = 41'(accumulator_re) + 41'(term_re);
+  assign sum_im = 41'(accumulator_im) + 41'(term_im);
 
   // clamp to 40 bits
   always_comb begin
@@ -400,18 +396,19 @@ module jd_mac_lane #(
 
   always_ff @(posedge clk) begin
     if (combine_valid && !combine_scale) begin
-      accumulator_re <= sum_saturated_re;
-      accumulator_im <= sum_saturated_im;
+      accumulator_re <= combine_first ? 40'(term_re) : sum_saturated_re;
+      accumulator_im <= combine_first ? 40'(term_im) : sum_saturated_im;
     end
   end
 
-  // scale operations bypass the accumulator
-  logic                            round_valid;
-  logic                            round_scale;
-  logic [4:0]                      round_shift;
-  logic [TAG_WIDTH-1:0]            round_tag;
-  logic signed [PRODUCT_WIDTH-1:0] scale_product_re;
-  logic signed [PRODUCT_WIDTH-1:0] scale_product_im;
+  // The value to round is registered beside the accumulator: the new sum,
+  // or for a scale the product, which bypasses the accumulator. So the round
+  // stage starts from one register and no wide select.
+  logic                 round_valid;
+  logic [4:0]           round_shift;
+  logic [TAG_WIDTH-1:0] round_tag;
+  logic signed [39:0]   round_value_re;
+  logic signed [39:0]   round_value_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,11 +419,12 @@ module jd_mac_lane #(
   end
 
   always_ff @(posedge clk) begin
-    round_scale <= combine_scale;
     round_shift <= combine_shift;
     round_tag <= combine_tag;
-    scale_product_re <= term_re;
-    scale_product_im <= term_im;
+    if (combine_valid) begin
+      round_value_re <= (combine_scale || combine_first) ? 40'(term_re) : sum_saturated_re;
+      round_value_im <= (combine_scale || combine_first) ? 40'(term_im) : sum_saturated_im;
+    end
   end
 
   // ROUND AND SATURATE
@@ -436,8 +434,8 @@ module jd_mac_lane #(
   // away from zero. Whether the shifted value fits is read from the bits
   // above it, so no full-width adder is needed.
   logic signed [39:0] round_input [2];
-  logic [63:0]        round_sign_run [2];   // bits k and up equal the sign
-  logic [31:0]        round_below_any [2];  // a one below bit k
+  logic [47:0]        round_sign_run [2];   // bits k and up equal the sign
+  logic [31:0]        round_sticky_at [2];  // a one below bit s - 1, for a shift of s
   logic [40:0]        round_shifted [2];    // value and a zero below it, shifted
   logic               round_fits [2];
   logic               round_sticky [2];
@@ -445,18 +443,19 @@ module jd_mac_lane #(
   logic [15:0]        round_output [2];
   logic [1:0]         round_clamped;
 
-  assign round_input[0] = round_scale ? 40'(scale_product_re) : accumulator_re;
-  assign round_input[1] = round_scale ? 40'(scale_product_im) : accumulator_im;
+  assign round_input[0] = round_value_re;
+  assign round_input[1] = round_value_im;
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      round_sign_run[part] = '1;
-      for (int bit_index = 38; bit_index >= 0; bit_index--) begin
-        round_sign_run[part][bit_index] = round_sign_run[part][bit_index + 1] && (round_input[part][bit_index] == round_input[part][39]);
+      // suffix AND and prefix OR by doubling, six levels each
+      round_sign_run[part] = {8'hff, ~(round_input[part] ^ {40{round_input[part][39]}})};
+      for (int span = 1; span < 48; span = span * 2) begin
+        round_sign_run[part] = round_sign_run[part] & ~(~round_sign_run[part] >> span);
       end
-      round_below_any[part][0] = 1'b0;
-      for (int bit_index = 1; bit_index < 32; bit_index++) begin
-        round_below_any[part][bit_index] = round_below_any[part][bit_index - 1] || round_input[part][bit_index - 1];
+      round_sticky_at[part] = {round_input[part][29:0], 2'b00};
+      for (int span = 1; span < 32; span = span * 2) begin
+        round_sticky_at[part] = round_sticky_at[part] | (round_sticky_at[part] << span);
       end
       // largest step first, so each step feeds fewer bits to the next
       round_shifted[part] = {round_input[part], 1'b0};
@@ -466,7 +465,7 @@ module jd_mac_lane #(
         end
       end
       round_fits[part] = round_sign_run[part][6'd16 + 6'(round_shift)];
-      round_sticky[part] = (round_shift > 5'd1) && round_below_any[part][round_shift - 5'd1];
+      round_sticky[part] = round_sticky_at[part][round_shift];
       round_sum[part] = round_shifted[part][17:1] + 17'(round_shifted[part][0] && (!round_input[part][39] || round_sticky[part]));
       round_output[part] = round_sum[part][15:0];
       round_clamped[part] = 1'b0;

@@ -9,6 +9,7 @@ module jd_operand_network
   input  memory_request_t [7:0]      request,          // decided this cycle, presented in the next
   output logic [7:0]                 memory_enable,
   output logic [7:0]                 memory_write,
+  output logic [7:0]                 memory_read,
   output logic [7:0][9:0]            memory_address,
   output logic [7:0][63:0]           memory_write_data,
   output logic [7:0][63:0]           memory_write_mask,
@@ -25,16 +26,18 @@ module jd_operand_network
 );
 
   // MEMORY REQUESTS
-  // Registered here, beside the macros. The write mask is expanded from
-  // two flops, so only an OR gate lies between these flops and the pins.
+  // Registered here, beside the macros. Every macro input comes straight
+  // from a flop, because the macro clocks arrive early and leave these
+  // paths less than a cycle. The write mask is two flops a macro.
   logic [7:0] read_last;
-  logic [7:0] write_whole;
-  logic [7:0] write_half;
+  logic [7:0] mask_high;
+  logic [7:0] mask_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable <= '0;
       memory_write <= '0;
+      memory_read <= '1;
       read_last <= '0;
     end else begin
       for (int memory = 0; memory < 8; memory++) begin
@@ -42,8 +45,9 @@ module jd_operand_network
         access = request[memory];
         memory_enable[memory] <= access.valid;
         memory_write[memory] <= access.valid && access.write;
+        memory_read[memory] <= !(access.valid && access.write);
       end
-      read_last <= memory_enable & ~memory_write;
+      read_last <= memory_enable & memory_read;
     end
   end
 
@@ -53,8 +57,8 @@ module jd_operand_network
       access = request[memory];
       if (access.valid) begin
         memory_address[memory] <= access.address;
-        write_whole[memory] <= access.whole;
-        write_half[memory] <= access.half;
+        mask_high[memory] <= access.whole || access.half;
+        mask_low[memory] <= access.whole || !access.half;
         if (access.whole) begin
           memory_write_data[memory] <= access.data;
         end else begin
@@ -66,7 +70,7 @@ module jd_operand_network
 
   always_comb begin
     for (int memory = 0; memory < 8; memory++) begin
-      memory_write_mask[memory] = {{32{write_whole[memory] || write_half[memory]}}, {32{write_whole[memory] || !write_half[memory]}}};
+      memory_write_mask[memory] = {{32{mask_high[memory]}}, {32{mask_low[memory]}}};
     end
   end
 
@@ -82,6 +86,21 @@ module jd_operand_network
   logic [31:0] x_high [LANES];
   logic [31:0] init [LANES];
 
+  // A lane word comes from a factor bank, and for lane 0 also from the
+  // response RAM, so the load is an AND-OR over those sources alone.
+  function automatic logic [63:0] lane_source(input logic [7:0][63:0] data, input logic [2:0] memory,
+                                              input logic response);
+    logic [63:0] value;
+    value = '0;
+    for (int bank = 0; bank < 5; bank++) begin
+      value = value | (data[bank] & {64{memory == 3'(bank)}});
+    end
+    if (response) begin
+      value = value | (data[MEMORY_RESPONSE] & {64{memory == MEMORY_RESPONSE}});
+    end
+    return value;
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_load_t  load;
@@ -94,10 +113,10 @@ module jd_operand_network
       gram_word = memory_read_data[MEMORY_GRAM];
       x_high[lane] <= x_value[63:32];
       if (load.word_load) begin
-        word[lane] <= memory_read_data[load.word_memory];
+        word[lane] <= lane_source(memory_read_data, load.word_memory, lane == 0);
       end
       if (load.x_load) begin
-        x_word[lane] <= memory_read_data[load.x_memory];
+        x_word[lane] <= lane_source(memory_read_data, load.x_memory, lane == 0);
       end
       if (init_now[lane]) begin
         init[lane] <= {2'b00, init_variance};
@@ -107,6 +126,21 @@ module jd_operand_network
         end else begin
           init[lane] <= load.init_half ? gram_word[63:32] : gram_word[31:0];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_load_t load;
+      load = lane_load[lane];
+      if (load.word_load) begin
+        assert (load.word_memory < 3'd5 || (lane == 0 && load.word_memory == MEMORY_RESPONSE))
+          else $error("lane %0d loads a word from memory %0d", lane, load.word_memory);
+      end
+      if (load.x_load) begin
+        assert (load.x_memory < 3'd5 || (lane == 0 && load.x_memory == MEMORY_RESPONSE))
+          else $error("lane %0d loads x from memory %0d", lane, load.x_memory);
       end
     end
   end

@@ -6,7 +6,7 @@ module jd_pivot_buffer #(
   input  logic                   write,             // a prefetched ring word or a pair's two solutions
   input  logic [4:0]             write_word,
   input  logic [63:0]            write_data,
-  input  logic [LANES-1:0][5:0]  read_index,
+  input  logic [LANES-1:0][5:0]  read_index,        // a cycle ahead of the read
   output logic [LANES-1:0][31:0] read_data
 );
 
@@ -30,17 +30,31 @@ module jd_pivot_buffer #(
   end
 
   // READ PORTS
+  // The index arrives a cycle early and is registered as a one-hot word
+  // select, so each select bit drives one word and not the whole store. The
+  // bypass of the write that lands in the read cycle is found then too.
+  logic [31:0] read_select [LANES];
+  logic        read_half [LANES];
+  logic        read_bypass [LANES];
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [5:0]  index;
-      logic [63:0] word;
+      logic [5:0] index;
       index = read_index[lane];
-      if (held_write && held_word == index[5:1]) begin
-        word = held_data;
-      end else begin
-        word = words[index[5:1]];
+      read_bypass[lane] <= write && write_word == index[5:1];
+      read_select[lane] <= (write && write_word == index[5:1]) ? 32'd0 : (32'd1 << index[5:1]);
+      read_half[lane] <= index[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [63:0] word;
+      word = read_bypass[lane] ? held_data : 64'd0;
+      for (int entry = 0; entry < 32; entry++) begin
+        word = word | (words[entry] & {64{read_select[lane][entry]}});
       end
-      read_data[lane] <= index[0] ? word[63:32] : word[31:0];
+      read_data[lane] <= read_half[lane] ? word[63:32] : word[31:0];
     end
   end
 

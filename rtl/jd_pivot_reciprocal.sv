@@ -14,29 +14,49 @@ module jd_pivot_reciprocal (
 
   // NORMALIZE AND SEED
 
+  // The normalize works on d as it is, and a raised pivot (D = 1) takes its
+  // constants later, so the compare is off the normalize path. The seed
+  // table is read in the second stage, ahead of the multiplier.
   logic        raised;
-  logic [14:0] pivot;
   logic [3:0]  leading_zeros;
   logic [14:0] normalized;
-  logic [14:0] seed;
 
   assign raised = (d <= 16'sd0);
-  assign pivot = raised ? 15'd1 : d[14:0];
 
   always_comb begin
     leading_zeros = 4'd0;
     for (int bit_index = 0; bit_index < 15; bit_index++) begin
-      if (pivot[bit_index]) begin
+      if (d[bit_index]) begin
         leading_zeros = 4'(14 - bit_index);
       end
     end
   end
 
-  assign normalized = pivot << leading_zeros;
+  assign normalized = d[14:0] << leading_zeros;
+
+  logic        seed_valid;
+  logic [14:0] seed_normalized;
+  logic [4:0]  seed_shift;
+  logic        seed_raised;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_valid <= 1'b0;
+    end else begin
+      seed_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seed_normalized <= normalized;
+    seed_shift <= raised ? 5'd2 : 5'd16 - 5'(leading_zeros);
+    seed_raised <= raised;
+  end
 
   // min(32767, (2^30 div (16384 + 256 idx + 128) + 1) div 2)
-  always_comb begin
-    case (normalized[13:8])
+  function automatic logic [14:0] seed_entry(input logic [5:0] index);
+    logic [14:0] seed;
+    case (index)
       6'd0:  seed = 15'd32514;
       6'd1:  seed = 15'd32018;
       6'd2:  seed = 15'd31536;
@@ -102,28 +122,29 @@ module jd_pivot_reciprocal (
       6'd62: seed = 15'd16578;
       default: seed = 15'd16448;
     endcase
-  end
+    return seed;
+  endfunction
 
-  logic        seed_valid;
-  logic [14:0] seed_normalized;
-  logic [14:0] seed_value;
-  logic [4:0]  seed_shift;
-  logic        seed_raised;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seed_valid <= 1'b0;
-    end else begin
-      seed_valid <= d_valid;
+  function automatic logic [63:0][14:0] seed_table();
+    logic [63:0][14:0] entries;
+    for (int index = 0; index < 64; index++) begin
+      entries[index] = seed_entry(6'(index));
     end
-  end
+    return entries;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    seed_normalized <= normalized;
-    seed_value <= seed;
-    seed_shift <= 5'd16 - 5'(leading_zeros);
-    seed_raised <= raised;
-  end
+  localparam logic [63:0][14:0] SEED_TABLE = seed_table();
+
+  logic [14:0] seed;
+  logic [5:0]  seed_index;
+  logic [14:0] seed_pivot;    // Dn
+
+  // A raised pivot is Dn = 2^14, whose index is 0. The select before the
+  // table also keeps synthesis from folding the stage register into a ROM
+  // read, which would pull the table back into the first stage.
+  assign seed_index = seed_raised ? 6'd0 : seed_normalized[13:8];
+  assign seed_pivot = seed_raised ? 15'd16384 : seed_normalized;
+  assign seed = SEED_TABLE[seed_index];
 
   // ERROR TERM
 
@@ -131,14 +152,17 @@ module jd_pivot_reciprocal (
   // bits give t exactly, and errs = (2^30 - t) >> 14 lies within 2^8 of
   // 2^15. Only the offset of errs from 2^15 is kept, which is
   // floor((2^29 - t) / 2^14). The exhaustive unit test covers every input.
+  // The offset is ~t[23:14], plus one when t[13:0] is zero, and that one is
+  // added in the next stage as one more term of its product.
   logic [23:0]       estimate_low;
-  logic signed [9:0] offset;
+  logic [9:0]        offset_base;
 
-  assign estimate_low = 24'(seed_normalized * seed_value);
-  assign offset = $signed(~estimate_low[23:14]) + 10'(estimate_low[13:0] == 14'd0);
+  assign estimate_low = 24'(seed_pivot * seed);
+  assign offset_base = ~estimate_low[23:14];
 
   logic              error_valid;
-  logic signed [9:0] error_offset;
+  logic [15:0]       error_factor;   // 2^15 + offset, less the carry
+  logic              error_carry;
   logic [14:0]       error_seed;
   logic [4:0]        error_shift;
   logic              error_raised;
@@ -152,20 +176,22 @@ module jd_pivot_reciprocal (
   end
 
   always_ff @(posedge clk) begin
-    error_offset <= offset;
-    error_seed <= seed_value;
+    error_factor <= {!offset_base[9], {5{offset_base[9]}}, offset_base};
+    error_carry <= (estimate_low[13:0] == 14'd0);
+    error_seed <= seed;
     error_shift <= seed_shift;
     error_raised <= seed_raised;
   end
 
   // NEWTON STEP
 
-  // (y0 errs + 2^14) >> 15 is y0 + ((y0 offset + 2^14) >> 15)
-  logic signed [25:0] correction;
-  logic signed [16:0] newton;
+  // (y0 errs + 2^14) >> 15 is y0 + ((y0 offset + 2^14) >> 15), which is
+  // (y0 (2^15 + offset) + 2^14) >> 15, one product with no adder behind it
+  logic [30:0] product;
+  logic [15:0] newton;
 
-  assign correction = $signed({1'b0, error_seed}) * error_offset + 26'sd16384;
-  assign newton = $signed({2'b0, error_seed}) + 17'(correction >>> 15);
+  assign product = 31'(error_seed) * 31'(error_factor) + (error_carry ? 31'(error_seed) : 31'd0) + 31'd16384;
+  assign newton = product[30:15];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,7 +202,7 @@ module jd_pivot_reciprocal (
   end
 
   always_ff @(posedge clk) begin
-    r_y1 <= (newton > 17'sd32767) ? 15'd32767 : newton[14:0];
+    r_y1 <= newton[15] ? 15'd32767 : newton[14:0];
     r_shift <= error_shift;
     r_raised <= error_raised;
   end

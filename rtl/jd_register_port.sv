@@ -4,7 +4,7 @@ module jd_register_port #(
 ) (
   input  logic              clk_cfg,
   input  logic              rst_cfg_n,
-  input  logic              rst_both_cfg_n,
+  input  logic              rst_n_async,   // rst_n as it arrives at the pin
   input  logic              cfg_req,
   input  logic              cfg_write,
   input  logic [7:0]        cfg_addr,
@@ -13,7 +13,6 @@ module jd_register_port #(
   output logic [31:0]       cfg_rdata,
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              rst_both_n,
   input  logic              scan_mode,
   input  logic              packet_first,
   output logic              config_valid,
@@ -81,15 +80,16 @@ module jd_register_port #(
   endfunction
 
   // clk_cfg side
+  logic        compute_running;   // rst_n released, as seen in clk_cfg
   config_set_t shadow_set;
   config_set_t transfer_set;   // held until the clk side has taken it
-  logic        request_seen;   // cfg_req high at the last edge
+  logic        request_seen;   // cfg_req acknowledged and still high
   logic        k_refused;
-  logic        apply_ignored;
-  logic        apply_pending;
+  logic        apply_pending;  // an APPLY started and not yet taken by the clk side
   logic        apply_done;     // an apply taken since both resets
   logic        apply_request;
   logic        apply_acknowledge_synced;
+  logic        apply_armed_synced;
   logic        status_request_synced;
   logic        status_acknowledge;
   status_t     status_copy;
@@ -98,6 +98,7 @@ module jd_register_port #(
   config_set_t active_set;
   config_set_t pending_set;     // newest set taken
   logic        apply_request_synced;
+  logic        apply_armed;     // the request was seen low since rst_n
   logic        apply_acknowledge;
   logic        status_request;
   logic        status_acknowledge_synced;
@@ -110,51 +111,57 @@ module jd_register_port #(
   logic [15:0] held_saturations;
 
   // REQUEST DECODE
+  logic        apply_access;
   logic        request_accept;
   logic        write_accept;
   logic        read_accept;
   logic        config_write;
   logic        user_map0_write;
   logic        user_map1_write;
-  logic        apply_write;
   logic        errors_write;
   logic        k_valid;
   logic [31:0] read_data;
   logic        config_valid_seen;
+  logic        apply_start;
+  logic        apply_complete;
+  logic        apply_taken;
 
-  // An APPLY waits while the clk_cfg end of the apply handshake is still in reset, so that an
-  // APPLY in the first cycles after rst_n is released is taken and not acknowledged and lost.
-  logic        apply_blocked;
-
-  assign apply_blocked = cfg_write & (cfg_addr == ADDRESS_APPLY) & ~rst_both_cfg_n;
-  assign request_accept = cfg_req & ~request_seen & ~apply_blocked;
+  // Every access but an APPLY is acknowledged in the cycle after it is first seen. An APPLY is
+  // acknowledged only once the clk side has taken its set. While rst_n holds the clk_cfg end it is
+  // not started, and an APPLY that rst_n cuts short is started again after the reset, so the
+  // requester sees exactly one acknowledge and never one for a set that rst_n erased before it was
+  // taken.
+  assign apply_access = cfg_req & cfg_write & (cfg_addr == ADDRESS_APPLY);
+  assign request_accept = cfg_req & ~request_seen & ~apply_access;
   assign write_accept = request_accept & cfg_write;
   assign read_accept = request_accept & ~cfg_write;
+
+  assign apply_start = apply_access & ~request_seen & ~apply_pending & compute_running;
+  assign apply_complete = apply_access & ~request_seen & apply_taken & compute_running;
 
   assign config_write = write_accept & (cfg_addr == ADDRESS_CONFIG);
   assign user_map0_write = write_accept & (cfg_addr == ADDRESS_USER_MAP0);
   assign user_map1_write = write_accept & (cfg_addr == ADDRESS_USER_MAP1);
-  assign apply_write = write_accept & (cfg_addr == ADDRESS_APPLY);
   assign errors_write = write_accept & (cfg_addr == ADDRESS_ERRORS);
 
   assign k_valid = (cfg_wdata[4:0] != 5'd0) & (cfg_wdata[4:0] <= 5'd16);
 
   // REQUEST AND ACKNOWLEDGE
-  // A request is taken once, and cfg_req must be seen low before the next.
+  // A request is acknowledged once, and cfg_req must be seen low before the next.
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request_seen <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      request_seen <= cfg_req & (request_seen | request_accept);
-      cfg_ack <= request_accept;
+      request_seen <= cfg_req & (request_seen | request_accept | apply_complete);
+      cfg_ack <= request_accept | apply_complete;
       cfg_rdata <= read_accept ? read_data : '0;
     end
   end
 
   // READ DATA
-  // An apply shows in STATUS bit 1 in the same cycle as bit 2 falls, ahead of the status copy.
+  // An apply shows in STATUS bit 1 from its acknowledge, ahead of the status copy.
   assign config_valid_seen = apply_done | status_copy.config_valid;
 
   always_comb begin
@@ -162,8 +169,8 @@ module jd_register_port #(
       ADDRESS_CONFIG:      read_data = {19'd0, shadow_set.out_shift, 3'd0, shadow_set.k};
       ADDRESS_USER_MAP0:   read_data = map_word(shadow_set.user_map[7:0]);
       ADDRESS_USER_MAP1:   read_data = map_word(shadow_set.user_map[15:8]);
-      ADDRESS_STATUS:      read_data = {29'd0, apply_pending, config_valid_seen, status_copy.busy};
-      ADDRESS_ERRORS:      read_data = {16'd0, status_copy.packet_errors, 6'd0, apply_ignored, k_refused};
+      ADDRESS_STATUS:      read_data = {30'd0, config_valid_seen, status_copy.busy};
+      ADDRESS_ERRORS:      read_data = {16'd0, status_copy.packet_errors, 7'd0, k_refused};
       ADDRESS_TIMESLOTS:   read_data = {16'd0, status_copy.timeslots};
       ADDRESS_EXPONENT:    read_data = {27'd0, status_copy.exponent};
       ADDRESS_CYCLES:      read_data = {16'd0, status_copy.cycles};
@@ -194,83 +201,123 @@ module jd_register_port #(
     end
   end
 
-  // ERROR FLAGS
+  // ERROR FLAG
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       k_refused <= 1'b0;
-      apply_ignored <= 1'b0;
     end else begin
       if (config_write & ~k_valid) begin
         k_refused <= 1'b1;
       end else if (errors_write & cfg_wdata[0]) begin
         k_refused <= 1'b0;
       end
-
-      if (apply_write & apply_pending) begin
-        apply_ignored <= 1'b1;
-      end else if (errors_write & cfg_wdata[1]) begin
-        apply_ignored <= 1'b0;
-      end
     end
   end
 
+  // RESET OF THE OTHER DOMAIN
+  // Each handshake end is reset asynchronously by its own domain's reset only. rst_n reaches the
+  // clk_cfg ends as a synchronised level that clears them at a clk_cfg edge, so no clk_cfg register
+  // sees rst_n inside its setup window. rst_cfg_n needs nothing of the kind in clk: the clk ends
+  // finish or drop the request that it withdraws, which keeps the applied set whole.
+  jd_sync #(
+    .WIDTH (1)
+  ) u_compute_reset_sync (
+    .clk   (clk_cfg),
+    .rst_n (1'b1),
+    .d     (rst_n_async),
+    .q     (compute_running)
+  );
+
   // APPLY HANDSHAKE, CLK_CFG END
-  // The request rises only once the acknowledge of the last apply has fallen.
-  logic apply_accept;
-  logic apply_taken;
+  // The request rises only once the acknowledge of the last apply has fallen and the clk end is
+  // armed. The acknowledge synchroniser resets high, so after rst_cfg_n the request waits for the
+  // clk end's own low level. Waiting for the armed clk end keeps a request raised soon after rst_n
+  // from being taken for one raised before it.
+  logic apply_load;      // the started set enters the transfer register
   logic apply_pending_next;
 
   jd_sync #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
   ) u_apply_acknowledge_sync (
     .clk   (clk_cfg),
-    .rst_n (rst_both_cfg_n),
+    .rst_n (rst_cfg_n),
     .d     (apply_acknowledge),
     .q     (apply_acknowledge_synced)
   );
 
-  assign apply_accept = apply_write & ~apply_pending;
-  assign apply_taken = apply_request & apply_acknowledge_synced;
-  assign apply_pending_next = (apply_pending & ~apply_taken) | apply_accept;
+  jd_sync #(
+    .WIDTH (1)
+  ) u_apply_armed_sync (
+    .clk   (clk_cfg),
+    .rst_n (rst_cfg_n),
+    .d     (apply_armed),
+    .q     (apply_armed_synced)
+  );
 
-  always_ff @(posedge clk_cfg or negedge rst_both_cfg_n) begin
-    if (!rst_both_cfg_n) begin
+  assign apply_taken = apply_request & apply_acknowledge_synced;
+  assign apply_pending_next = (apply_pending & ~apply_taken) | apply_start;
+
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      apply_load <= 1'b0;
+    end else begin
+      apply_load <= apply_start;
+    end
+  end
+
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      apply_pending <= 1'b0;
+      apply_done <= 1'b0;
+      apply_request <= 1'b0;
+    end else if (!compute_running) begin
       apply_pending <= 1'b0;
       apply_done <= 1'b0;
       apply_request <= 1'b0;
     end else begin
       apply_pending <= apply_pending_next;
       apply_done <= apply_done | apply_taken;
-      apply_request <= apply_pending_next & ~apply_acknowledge_synced;
+      apply_request <= apply_pending_next & ~apply_acknowledge_synced & (apply_request | apply_armed_synced) &
+                       ~apply_start & ~apply_load;
     end
   end
 
-  // Left without reset, so a reset of one side can never hand the other a cleared set.
+  // Left without reset, so a reset of one side can never hand the other a cleared set. It is loaded
+  // from a register one cycle after the start, and the request rises one cycle after the load, so
+  // neither rst_cfg_n's assertion nor its hold can change it under a request. The clk end finishes
+  // with a request that the reset withdrew within three clk cycles, well inside the reset's 40 ns.
   always_ff @(posedge clk_cfg) begin
-    if (apply_accept) begin
+    if (apply_load) begin
       transfer_set <= shadow_set;
     end
   end
 
   // APPLY HANDSHAKE, CLK END
+  // After rst_n the clk end takes nothing until it has seen the request low. A request raised before
+  // the reset stays high until the clk_cfg end sees rst_n, and that APPLY is then started again. The
+  // request synchroniser resets high, so only a sampled low arms the end.
   logic apply_take;
 
   jd_sync #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
   ) u_apply_request_sync (
     .clk   (clk),
-    .rst_n (rst_both_n),
+    .rst_n (rst_n),
     .d     (apply_request),
     .q     (apply_request_synced)
   );
 
-  assign apply_take = apply_request_synced & ~apply_acknowledge;
+  assign apply_take = apply_request_synced & apply_armed & ~apply_acknowledge;
 
-  always_ff @(posedge clk or negedge rst_both_n) begin
-    if (!rst_both_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_armed <= 1'b0;
       apply_acknowledge <= 1'b0;
     end else begin
-      apply_acknowledge <= apply_request_synced;
+      apply_armed <= apply_armed | ~apply_request_synced;
+      apply_acknowledge <= apply_request_synced & apply_armed;
     end
   end
 
@@ -325,22 +372,24 @@ module jd_register_port #(
   end
 
   // STATUS HANDSHAKE, CLK END
-  // The handshake repeats while both resets are released.
+  // The handshake repeats while both resets are released. The acknowledge synchroniser resets high,
+  // so the snapshot is not loaded in rst_n while the clk_cfg end may still be taking it.
   logic status_start;
 
   jd_sync #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
   ) u_status_acknowledge_sync (
     .clk   (clk),
-    .rst_n (rst_both_n),
+    .rst_n (rst_n),
     .d     (status_acknowledge),
     .q     (status_acknowledge_synced)
   );
 
   assign status_start = ~status_request & ~status_acknowledge_synced;
 
-  always_ff @(posedge clk or negedge rst_both_n) begin
-    if (!rst_both_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_request <= 1'b0;
     end else begin
       status_request <= ~status_acknowledge_synced;
@@ -367,15 +416,18 @@ module jd_register_port #(
     .WIDTH (1)
   ) u_status_request_sync (
     .clk   (clk_cfg),
-    .rst_n (rst_both_cfg_n),
+    .rst_n (rst_cfg_n),
     .d     (status_request),
     .q     (status_request_synced)
   );
 
   assign status_capture = status_request_synced & ~status_acknowledge;
 
-  always_ff @(posedge clk_cfg or negedge rst_both_cfg_n) begin
-    if (!rst_both_cfg_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      status_acknowledge <= 1'b0;
+      status_copy <= '0;
+    end else if (!compute_running) begin
       status_acknowledge <= 1'b0;
       status_copy <= '0;
     end else begin

@@ -14,15 +14,19 @@ module jd_row_table (
 
   localparam logic [9:0] ROW_BASE = 10'd183;
 
-  function automatic logic [2:0] mod5(input logic [8:0] value);
-    return 3'(value % 9'd5);
+  // bank and q of row 22 K - 41 for every K, as a table of constants
+  function automatic logic [31:0][9:0] down_rows();
+    logic [31:0][9:0] entries;
+    for (int kk = 0; kk < 32; kk++) begin
+      int row;
+      row = 22 * kk - 41;
+      row = (row < 0) ? 0 : row;
+      entries[kk] = {7'(row / 5), 3'(row % 5)};
+    end
+    return entries;
   endfunction
 
-  function automatic logic [2:0] slot(input logic [8:0] value);
-    logic [6:0] q;
-    q = 7'(value / 9'd5);
-    return q[2:0];
-  endfunction
+  localparam logic [31:0][9:0] DOWN_ROW = down_rows();
 
   // entry [i mod 5][(i div 5) mod 8]
   logic [9:0] base [5][8];
@@ -41,6 +45,8 @@ module jd_row_table (
   logic [9:0]      above_base;     // descending: base of row fill_row + 5
   logic [4:0]      down_rem;       // (N - 41) mod K, kept on the way up
   logic [4:0]      down_block;
+  logic [2:0]      down_bank;      // bank and slot of row N - 41, from N alone
+  logic [2:0]      down_slot;
 
   assign fill_length = 6'(fill_rem) + ((fill_block != 5'd0) ? 6'(k) : 6'd0);
   assign fill_words = 5'((fill_length + 6'd1) >> 1);
@@ -84,8 +90,8 @@ module jd_row_table (
       fill_row <= rows - 9'd41;
       fill_rem <= down_rem;
       fill_block <= down_block;
-      fill_bank <= mod5(rows - 9'd41);
-      fill_slot <= slot(rows - 9'd41);
+      fill_bank <= down_bank;
+      fill_slot <= down_slot;
     end else if (fill_on) begin
       if (going_down) begin
         running <= (fill_row != 9'd0);
@@ -122,6 +128,8 @@ module jd_row_table (
   end
 
   always_ff @(posedge clk) begin
+    down_bank <= DOWN_ROW[k][2:0];
+    down_slot <= DOWN_ROW[k][5:3];
     if (fill_on && !going_down && fill_row + 9'd41 == rows) begin
       down_rem <= fill_rem;
       down_block <= fill_block;

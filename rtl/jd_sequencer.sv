@@ -56,7 +56,7 @@ module jd_sequencer
   output memory_request_t [7:0]           request,
   output lane_load_t [LANES-1:0]          stage_load,        // three cycles after the decision
   output lane_op_t   [LANES-1:0]          stage_op,          // four cycles after the decision
-  output logic [LANES-1:0][5:0]           pivot_index,       // read in the cycle of stage_load
+  output logic [LANES-1:0][5:0]           pivot_index,       // read by the buffer a cycle later, with stage_load
 
   // lane results, for the status
   input  logic [LANES-1:0]                result_valid,
@@ -341,7 +341,7 @@ module jd_sequencer
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pivot_index[lane] = op_stage[2][lane].pivot_index;
+      pivot_index[lane] = op_stage[1][lane].pivot_index;
     end
   end
 

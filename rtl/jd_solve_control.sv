@@ -34,16 +34,10 @@ module jd_solve_control
   localparam logic [9:0] ROW_BASE = 10'd183;
   localparam int READY_DELAY = 6;
 
-  function automatic logic [2:0] mod5(input logic [8:0] value);
-    return 3'(value % 9'd5);
-  endfunction
-
-  function automatic logic [6:0] div5(input logic [8:0] value);
-    return 7'(value / 9'd5);
-  endfunction
-
   logic [8:0] k9;
   logic       running;
+  logic       priming;           // first cycle of a pass: no row is taken
+  logic       complete;          // every row solved and written
 
   assign k9 = {4'd0, k};
 
@@ -65,16 +59,75 @@ module jd_solve_control
   logic [8:0] next_upper;        // first row of the block after next_row's
   logic [4:0] next_terms;
 
-  // colstart, last row, its bank and slot, and the next block's first row
-  // for rows of the block that starts at row begin
-  function automatic logic [32:0] band(input logic [8:0] begin_row, input logic [8:0] kk, input logic [8:0] total);
-    logic [8:0] start_row;
-    logic [8:0] band_end;
-    logic [8:0] last;
-    start_row = (begin_row >= kk) ? begin_row - kk : 9'd0;
-    band_end = begin_row + kk + kk;
-    last = ((band_end < total) ? band_end : total) - 9'd1;
-    return {start_row, last, mod5(last), 3'(div5(last)), begin_row + kk};
+  // BAND OF THE NEXT BLOCK
+  // Block b ends its band at row (b + 2) K - 1, held to N - 1 for the last
+  // block. That row steps by K from block to block, so its bank and slot
+  // step by K mod 5 and K div 5 with a carry, and no division is made
+  // as rows are taken.
+  logic [2:0] k_bank;             // K mod 5
+  logic [1:0] k_slot;             // K div 5
+  logic [8:0] top_row;            // N - 1, its bank and q
+  logic [2:0] top_bank;
+  logic [6:0] top_q;
+  logic [8:0] first_end_row;      // 2K - 1, the end of block 0, and its bank and slot
+  logic [2:0] first_end_bank;
+  logic [2:0] first_end_slot;
+  logic [8:0] final_end_row;      // 23K - 1, past the end of block 21, and its bank and slot
+  logic [2:0] final_end_bank;
+  logic [2:0] final_end_slot;
+  logic [4:0] next_block;         // next_row div K
+  logic [8:0] end_row;            // (next_block + 2) K - 1, its bank and slot
+  logic [2:0] end_bank;
+  logic [2:0] end_slot;
+
+  // Row m K + offset, and its q and bank, for every K, as a table that the
+  // tools build from constants: {row, q, bank}
+  function automatic logic [31:0][18:0] row_table(input int multiple, input int offset);
+    logic [31:0][18:0] entries;
+    for (int kk = 0; kk < 32; kk++) begin
+      int row;
+      row = multiple * kk + offset;
+      row = (row < 0) ? 0 : row;
+      entries[kk] = {9'(row), 7'(row / 5), 3'(row % 5)};
+    end
+    return entries;
+  endfunction
+
+  localparam logic [31:0][18:0] K_ROW = row_table(1, 0);
+  localparam logic [31:0][18:0] TOP_ROW = row_table(22, -1);
+  localparam logic [31:0][18:0] FIRST_END_ROW = row_table(2, -1);
+  localparam logic [31:0][18:0] FINAL_END_ROW = row_table(23, -1);
+
+  // K is fixed through a timeslot, so these are registered
+  always_ff @(posedge clk) begin
+    k_bank <= K_ROW[k][2:0];
+    k_slot <= K_ROW[k][4:3];
+    top_row <= TOP_ROW[k][18:10];
+    top_bank <= TOP_ROW[k][2:0];
+    top_q <= TOP_ROW[k][9:3];
+    first_end_row <= FIRST_END_ROW[k][18:10];
+    first_end_bank <= FIRST_END_ROW[k][2:0];
+    first_end_slot <= FIRST_END_ROW[k][5:3];
+    final_end_row <= FINAL_END_ROW[k][18:10];
+    final_end_bank <= FINAL_END_ROW[k][2:0];
+    final_end_slot <= FINAL_END_ROW[k][5:3];
+  end
+
+  // the end row one block up or down
+  function automatic logic [14:0] end_step(input logic [8:0] row, input logic [2:0] bank, input logic [2:0] slot,
+                                           input logic [8:0] kk, input logic [2:0] kk_bank, input logic [1:0] kk_slot,
+                                           input logic down);
+    logic [3:0] bank_sum;
+    logic       carry;
+    if (down) begin
+      carry = (bank < kk_bank);
+      bank_sum = carry ? 4'(bank) + 4'd5 - 4'(kk_bank) : 4'(bank) - 4'(kk_bank);
+      return {row - kk, bank_sum[2:0], slot - 3'(kk_slot) - 3'(carry)};
+    end
+    bank_sum = 4'(bank) + 4'(kk_bank);
+    carry = (bank_sum >= 4'd5);
+    bank_sum = carry ? bank_sum - 4'd5 : bank_sum;
+    return {row + kk, bank_sum[2:0], slot + 3'(kk_slot) + 3'(carry)};
   endfunction
 
   // the row before a row, with its bank and slot
@@ -84,6 +137,12 @@ module jd_solve_control
     end
     return {row - 9'd1, bank - 3'd1, slot};
   endfunction
+
+  logic [14:0] end_up;
+  logic [14:0] end_down;
+
+  assign end_up = end_step(end_row, end_bank, end_slot, k9, k_bank, k_slot, 1'b0);
+  assign end_down = end_step(end_row, end_bank, end_slot, k9, k_bank, k_slot, 1'b1);
 
   always_comb begin
     if (backward) begin
@@ -196,6 +255,16 @@ module jd_solve_control
       lane_load_t  load;
       lane_load_t  load_half;
 
+      // every local starts defined, so no value is carried round the loop
+      ready = 1'b0;
+      offset = '0;
+      term_start = '0;
+      blocked = 1'b0;
+      term_value = '0;
+      op = '0;
+      op_half = '0;
+      load = '0;
+      load_half = '0;
       take[pair] = 1'b0;
       pair_scale[pair] = 1'b0;
       pair_decide[pair] = 1'b0;
@@ -234,7 +303,7 @@ module jd_solve_control
         end
       end
 
-      take[pair] = running && !task_valid[pair] && rows_left && !taken && (scale_count[pair] != 2'd2);
+      take[pair] = running && !priming && !task_valid[pair] && rows_left && !taken && (scale_count[pair] != 2'd2);
       taken = taken || take[pair];
       act_valid[pair] = task_valid[pair] || take[pair];
       act_row[pair] = task_valid[pair] ? task_row[pair] : next_row;
@@ -393,13 +462,14 @@ module jd_solve_control
       end
     end
     vector_pop = vector_head_valid && !vector_taken;
+    // the head's data go out whatever the port does, since a read ignores them
     vector_request = vector_read;
+    vector_request.whole = 1'b1;
+    vector_request.data = vector_head[63:0];
     if (vector_pop) begin
       vector_request.valid = 1'b1;
       vector_request.write = 1'b1;
-      vector_request.whole = 1'b1;
       vector_request.address = {1'b0, vector_head[ENTRY_WIDTH-1 -: 9]};
-      vector_request.data = vector_head[63:0];
     end
   end
 
@@ -447,6 +517,7 @@ module jd_solve_control
   logic [7:0] results_due;
   logic [7:0] results_in;
   logic [7:0] results_out;
+  logic [7:0] results_issued;    // results_out of the last cycle
   logic       last_decided;
 
   always_comb begin
@@ -465,6 +536,7 @@ module jd_solve_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      priming <= 1'b0;
       task_valid <= '0;
       scale_count <= '0;
       slot_toggle <= '0;
@@ -472,6 +544,7 @@ module jd_solve_control
       ready_count <= '0;
       ready_line <= '0;
       results_due <= '0;
+      results_issued <= '0;
       rows_left <= 1'b0;
       backward <= 1'b0;
       next_start <= '0;
@@ -484,6 +557,10 @@ module jd_solve_control
       next_block_start <= '0;
       next_bank <= '0;
       next_q <= '0;
+      next_block <= '0;
+      end_row <= '0;
+      end_bank <= '0;
+      end_slot <= '0;
       for (int bank = 0; bank < 5; bank++) begin
         forward_base[bank] <= ROW_BASE;
       end
@@ -496,27 +573,46 @@ module jd_solve_control
       ready_count <= '0;
       ready_line <= '0;
       results_due <= '0;
+      results_issued <= '0;
       rows_left <= 1'b1;
       backward <= backward_start;
+      priming <= 1'b1;
       if (backward_start) begin
         next_row <= rows - 9'd1;
         next_rem <= 5'(k - 5'd1);
         next_block_start <= rows - k9;
-        {next_start, next_last, next_last_bank, next_last_slot, next_upper} <= band(rows - k9, k9, rows);
-        next_bank <= mod5(rows - 9'd1);
-        next_q <= div5(rows - 9'd1);
+        next_block <= 5'd21;
+        next_start <= rows - k9 - k9;
+        next_upper <= rows;
       end else begin
         next_row <= '0;
         next_rem <= '0;
         next_block_start <= '0;
-        {next_start, next_last, next_last_bank, next_last_slot, next_upper} <= band(9'd0, k9, rows);
-        next_bank <= '0;
-        next_q <= '0;
+        next_block <= '0;
+        next_start <= '0;
+        next_upper <= k9;
         for (int bank = 0; bank < 5; bank++) begin
           forward_base[bank] <= ROW_BASE;
         end
       end
     end else if (running) begin
+      // The constants of K are taken on the start edge, when this unit's
+      // clock opens, so the band of the first block is loaded a cycle later.
+      priming <= 1'b0;
+      if (priming) begin
+        if (backward) begin
+          {end_row, end_bank, end_slot} <= {final_end_row, final_end_bank, final_end_slot};
+          {next_last, next_last_bank, next_last_slot} <= {top_row, top_bank, top_q[2:0]};
+          next_bank <= top_bank;
+          next_q <= top_q;
+        end else begin
+          {end_row, end_bank, end_slot} <= {first_end_row, first_end_bank, first_end_slot};
+          {next_last, next_last_bank, next_last_slot} <= {first_end_row, first_end_bank, first_end_slot};
+          next_bank <= '0;
+          next_q <= '0;
+        end
+      end
+
       // next row
       if (|take) begin
         if (backward) begin
@@ -525,7 +621,11 @@ module jd_solve_control
           if (next_rem == 5'd0) begin
             next_rem <= 5'(k - 5'd1);
             next_block_start <= next_block_start - k9;
-            {next_start, next_last, next_last_bank, next_last_slot, next_upper} <= band(next_block_start - k9, k9, rows);
+            next_block <= next_block - 5'd1;
+            {end_row, end_bank, end_slot} <= end_down;
+            {next_last, next_last_bank, next_last_slot} <= end_down;
+            next_start <= (next_start >= k9) ? next_start - k9 : 9'd0;
+            next_upper <= next_block_start;
           end else begin
             next_rem <= next_rem - 5'd1;
           end
@@ -541,7 +641,15 @@ module jd_solve_control
           if (next_rem == 5'(k - 5'd1)) begin
             next_rem <= '0;
             next_block_start <= next_block_start + k9;
-            {next_start, next_last, next_last_bank, next_last_slot, next_upper} <= band(next_block_start + k9, k9, rows);
+            next_block <= next_block + 5'd1;
+            {end_row, end_bank, end_slot} <= end_up;
+            if (next_block == 5'd20) begin
+              {next_last, next_last_bank, next_last_slot} <= {top_row, top_bank, top_q[2:0]};
+            end else begin
+              {next_last, next_last_bank, next_last_slot} <= end_up;
+            end
+            next_start <= next_block_start;
+            next_upper <= next_upper + k9;
           end else begin
             next_rem <= next_rem + 5'd1;
           end
@@ -571,8 +679,10 @@ module jd_solve_control
       ready_line <= {ready_line[READY_DELAY-2:0], last_decided};
       ready_count <= ready_count + 9'(ready_line[READY_DELAY-1]);
 
-      results_due <= results_due + results_out - results_in;
-      if (done) begin
+      // counted a cycle late, since no result returns within a cycle of its issue
+      results_issued <= results_out;
+      results_due <= results_due + results_issued - results_in;
+      if (complete) begin
         running <= 1'b0;
       end
     end
@@ -672,8 +782,18 @@ module jd_solve_control
   assign window = backward ? next_row : rows - 9'd1;
 
   // DONE
-  assign done = running && !rows_left && !(|task_valid) && (results_due == 8'd0) && vector_empty
+  // The unit stops as it completes, and the sequencer sees done a cycle
+  // later from a flop.
+  assign complete = running && !rows_left && !(|task_valid) && (results_due == 8'd0) && (results_issued == 8'd0) && vector_empty
     && (scale_count == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= complete && !abort && !start;
+    end
+  end
   assign busy = running;
 
   // CHECKS

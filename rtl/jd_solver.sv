@@ -34,8 +34,6 @@ module jd_solver
   // RESETS
   logic rst_core_n;           // rst_n in clk
   logic rst_config_n;         // rst_cfg_n in clk_cfg
-  logic rst_both_n;           // either reset, clk end of the handshakes
-  logic rst_both_cfg_n;       // either reset, clk_cfg end
 
   jd_reset_sync u_reset_core (
     .clk        (clk),
@@ -51,22 +49,6 @@ module jd_solver
     .rst_b_n    (1'b1),
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_config_n)
-  );
-
-  jd_reset_sync u_reset_both (
-    .clk        (clk),
-    .rst_a_n    (rst_n),
-    .rst_b_n    (rst_cfg_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (rst_both_n)
-  );
-
-  jd_reset_sync u_reset_both_config (
-    .clk        (clk_cfg),
-    .rst_a_n    (rst_n),
-    .rst_b_n    (rst_cfg_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (rst_both_cfg_n)
   );
 
   // REGISTER PORT
@@ -92,7 +74,7 @@ module jd_solver
   ) u_register_port (
     .clk_cfg          (clk_cfg),
     .rst_cfg_n        (rst_config_n),
-    .rst_both_cfg_n   (rst_both_cfg_n),
+    .rst_n_async      (rst_n),
     .cfg_req          (cfg_req),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),
@@ -101,7 +83,6 @@ module jd_solver
     .cfg_rdata        (cfg_rdata),
     .clk              (clk),
     .rst_n            (rst_core_n),
-    .rst_both_n       (rst_both_n),
     .scan_mode        (scan_mode),
     .packet_first     (packet_first),
     .config_valid     (config_valid),
@@ -474,6 +455,7 @@ module jd_solver
   // OPERAND NETWORK AND PIVOT BUFFER
   logic [7:0]             memory_enable;
   logic [7:0]             memory_write;
+  logic [7:0]             memory_read;
   logic [7:0][9:0]        memory_address;
   logic [7:0][63:0]       memory_write_data;
   logic [7:0][63:0]       memory_write_mask;
@@ -490,6 +472,7 @@ module jd_solver
     .request             (request),
     .memory_enable       (memory_enable),
     .memory_write        (memory_write),
+    .memory_read         (memory_read),
     .memory_address      (memory_address),
     .memory_write_data   (memory_write_data),
     .memory_write_mask   (memory_write_mask),
@@ -568,6 +551,7 @@ module jd_solver
     .clk        (clk_memory[0]),
     .enable     (memory_enable[0]),
     .write      (memory_write[0]),
+    .read       (memory_read[0]),
     .address    (memory_address[0]),
     .write_data (memory_write_data[0]),
     .write_mask (memory_write_mask[0]),
@@ -580,6 +564,7 @@ module jd_solver
     .clk        (clk_memory[1]),
     .enable     (memory_enable[1]),
     .write      (memory_write[1]),
+    .read       (memory_read[1]),
     .address    (memory_address[1]),
     .write_data (memory_write_data[1]),
     .write_mask (memory_write_mask[1]),
@@ -592,6 +577,7 @@ module jd_solver
     .clk        (clk_memory[2]),
     .enable     (memory_enable[2]),
     .write      (memory_write[2]),
+    .read       (memory_read[2]),
     .address    (memory_address[2]),
     .write_data (memory_write_data[2]),
     .write_mask (memory_write_mask[2]),
@@ -604,6 +590,7 @@ module jd_solver
     .clk        (clk_memory[3]),
     .enable     (memory_enable[3]),
     .write      (memory_write[3]),
+    .read       (memory_read[3]),
     .address    (memory_address[3]),
     .write_data (memory_write_data[3]),
     .write_mask (memory_write_mask[3]),
@@ -616,6 +603,7 @@ module jd_solver
     .clk        (clk_memory[4]),
     .enable     (memory_enable[4]),
     .write      (memory_write[4]),
+    .read       (memory_read[4]),
     .address    (memory_address[4]),
     .write_data (memory_write_data[4]),
     .write_mask (memory_write_mask[4]),
@@ -626,6 +614,7 @@ module jd_solver
     .clk        (clk_memory[MEMORY_VECTOR]),
     .enable     (memory_enable[MEMORY_VECTOR]),
     .write      (memory_write[MEMORY_VECTOR]),
+    .read       (memory_read[MEMORY_VECTOR]),
     .address    (memory_address[MEMORY_VECTOR][8:0]),
     .write_data (memory_write_data[MEMORY_VECTOR]),
     .write_mask (memory_write_mask[MEMORY_VECTOR]),
@@ -636,6 +625,7 @@ module jd_solver
     .clk        (clk_memory[MEMORY_RESPONSE]),
     .enable     (memory_enable[MEMORY_RESPONSE]),
     .write      (memory_write[MEMORY_RESPONSE]),
+    .read       (memory_read[MEMORY_RESPONSE]),
     .address    (memory_address[MEMORY_RESPONSE][7:0]),
     .write_data (memory_write_data[MEMORY_RESPONSE]),
     .write_mask (memory_write_mask[MEMORY_RESPONSE]),
@@ -646,6 +636,7 @@ module jd_solver
     .clk        (clk_memory[MEMORY_GRAM]),
     .enable     (memory_enable[MEMORY_GRAM]),
     .write      (memory_write[MEMORY_GRAM]),
+    .read       (memory_read[MEMORY_GRAM]),
     .address    (memory_address[MEMORY_GRAM][7:0]),
     .write_data (memory_write_data[MEMORY_GRAM]),
     .write_mask (memory_write_mask[MEMORY_GRAM]),

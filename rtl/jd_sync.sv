@@ -1,6 +1,7 @@
 // Two-flop synchroniser for signals from another clock domain.
 module jd_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +14,8 @@ module jd_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sync_stage1 <= '0;
-      sync_stage2 <= '0;
+      sync_stage1 <= RESET_VALUE;
+      sync_stage2 <= RESET_VALUE;
     end else begin
       sync_stage1 <= d;
       sync_stage2 <= sync_stage1;

@@ -27,6 +27,7 @@ module jd_write_buffer #(
   logic [POINTER_WIDTH-1:0]                read_pointer [5];
   logic [POINTER_WIDTH-1:0]                write_pointer [5];
   logic [COUNT_WIDTH-1:0]                  count [5];
+  logic [SLOT_WIDTH-1:0]                   head_slot [5];   // queue[bank][read_pointer[bank]], kept as a register
 
   function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
     return (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + POINTER_WIDTH'(1);
@@ -43,9 +44,9 @@ module jd_write_buffer #(
     for (int bank = 0; bank < 5; bank++) begin
       head_stored[bank] = (count[bank] != '0);
       write_valid[bank] = head_stored[bank];
-      write_data[bank] = store[queue[bank][read_pointer[bank]]];
+      write_data[bank] = store[head_slot[bank]];
       if (head_stored[bank] && slot_free[bank]) begin
-        released[queue[bank][read_pointer[bank]]] = 1'b1;
+        released[head_slot[bank]] = 1'b1;
       end
     end
   end
@@ -54,12 +55,15 @@ module jd_write_buffer #(
   // Each push takes a free slot, in source order.
   logic [SOURCES-1:0]                 allocate;
   logic [SOURCES-1:0][SLOT_WIDTH-1:0] slot;
+  logic [SOURCES-1:0][SLOTS-1:0]      slot_hot;
   logic [SLOTS-1:0]                   claimed;
   logic                               full;
 
   // The free slots come from registers alone, so only the rank of each
-  // push among this cycle's pushes waits for the lanes.
+  // push among this cycle's pushes waits for the lanes. Each rank's slot is
+  // also kept one-hot, and the store's write selects are built from those.
   logic [SOURCES-1:0][SLOT_WIDTH-1:0] free_slot;
+  logic [SOURCES-1:0][SLOTS-1:0]      free_hot;
   logic [SOURCES-1:0]                 free_found;
 
   always_comb begin
@@ -69,16 +73,16 @@ module jd_write_buffer #(
       logic found;
       found = 1'b0;
       free_slot[rank] = '0;
+      free_hot[rank] = '0;
       for (int index = 0; index < SLOTS; index++) begin
         if (!found && !stored[index] && !taken[index]) begin
           found = 1'b1;
           free_slot[rank] = SLOT_WIDTH'(index);
+          free_hot[rank][index] = 1'b1;
         end
       end
       free_found[rank] = found;
-      if (found) begin
-        taken[free_slot[rank]] = 1'b1;
-      end
+      taken = taken | free_hot[rank];
     end
   end
 
@@ -90,10 +94,10 @@ module jd_write_buffer #(
     for (int source = 0; source < SOURCES; source++) begin
       allocate[source] = push[source];
       slot[source] = free_slot[rank];
+      slot_hot[source] = push[source] ? free_hot[rank] : '0;
+      claimed = claimed | slot_hot[source];
       if (push[source]) begin
-        if (free_found[rank]) begin
-          claimed[free_slot[rank]] = 1'b1;
-        end else begin
+        if (!free_found[rank]) begin
           full = 1'b1;
         end
         rank = rank + 3'd1;
@@ -140,10 +144,39 @@ module jd_write_buffer #(
     end
   end
 
+  // The head after this cycle is the next queued slot, or the first slot
+  // pushed now when the queue holds no other.
   always_ff @(posedge clk) begin
-    for (int source = 0; source < SOURCES; source++) begin
-      if (allocate[source]) begin
-        store[slot[source]] <= push_data[source];
+    for (int bank = 0; bank < 5; bank++) begin
+      logic                  pop;
+      logic                  pushed;
+      logic [SLOT_WIDTH-1:0] first_slot;
+      pop = head_stored[bank] && slot_free[bank];
+      pushed = 1'b0;
+      first_slot = '0;
+      for (int source = SOURCES - 1; source >= 0; source--) begin
+        if (allocate[source] && push_bank[source] == 3'(bank)) begin
+          pushed = 1'b1;
+          first_slot = slot[source];
+        end
+      end
+      if (pop && count[bank] >= COUNT_WIDTH'(2)) begin
+        head_slot[bank] <= queue[bank][step(read_pointer[bank])];
+      end else if ((pop || count[bank] == '0) && pushed) begin
+        head_slot[bank] <= first_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SLOTS; index++) begin
+      logic [WIDTH-1:0] data;
+      data = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        data = data | (push_data[source] & {WIDTH{slot_hot[source][index]}});
+      end
+      if (claimed[index]) begin
+        store[index] <= data;
       end
     end
     for (int bank = 0; bank < 5; bank++) begin

@@ -97,3 +97,80 @@ records beside this table give the cause, the fix and the reports.
      - not run
      - 56.4%
      - placement_trials.rst
+   * - place-H
+     - control units restructured, LANES = 3
+     - detailed placement
+     - 79,053
+     - -1.96
+     - -469
+     - -0.66 (fast, ideal clocks)
+     - not run
+     - not run
+     - 55%
+     - placement_trials.rst
+   * - place-I
+     - stall flags, one-hot selects, LANES = 3
+     - detailed placement
+     - 72,640
+     - -0.79
+     - -59.7
+     - -0.68 (fast, ideal clocks)
+     - not run
+     - not run
+     - 55%
+     - placement_trials.rst
+   * - place-J
+     - first-term select after the adder, LANES = 3
+     - detailed placement, global-route estimate failed
+     - 73,414
+     - -1.25
+     - -97.9
+     - -0.68 (fast, ideal clocks)
+     - GRT-0229
+     - not run
+     - 55%
+     - placement_trials.rst
+   * - place-K
+     - seed table behind a select, LANES = 3
+     - detailed placement
+     - 73,499
+     - -1.39
+     - -31.0
+     - -0.68 (fast, ideal clocks)
+     - not run
+     - not run
+     - 55%
+     - placement_trials.rst
+   * - place-L
+     - one-hot scale bank, LANES = 3
+     - detailed placement
+     - 73,716
+     - -1.19
+     - -36.7
+     - -0.68 (fast, ideal clocks)
+     - not run
+     - not run
+     - 55%
+     - placement_trials.rst
+   * - place-M
+     - value to round registered, LANES = 3
+     - detailed placement
+     - 73,699
+     - -1.68
+     - -97.2
+     - -0.67 (fast, ideal clocks)
+     - not run
+     - not run
+     - 55%
+     - placement_trials.rst
+   * - place-N
+     - vector write data off the decisions, LANES = 3
+     - detailed placement
+     - 73,873
+     - -0.85
+     - -24.2
+     - -0.68 (fast, ideal clocks)
+     - not run
+     - not run
+     - 55%
+     - placement_trials.rst

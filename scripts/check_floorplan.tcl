@@ -246,7 +246,10 @@ foreach net [$block getNets] {
 judge [expr {$top_metal2 == 0}] layers/top_metal2 "$top_metal2 shapes on TopMetal2 (left to the chip)"
 
 # SCAN CHAINS
-# Each chain is traced from its scan_in port through the scan inputs to its scan_out port.
+# Each chain is traced from its scan_in port through the scan inputs to its scan_out port. Every
+# change of clock along a chain, in either direction, needs a lockup latch that is open while the
+# launching flop's clock is low and whose reset is tied off, so shifting holds for any skew between
+# the clk and clk_cfg ports.
 # Loads and ports of a net, through the buffers that repair put on it
 proc buffered_loads {net} {
     set iterms {}
@@ -300,6 +303,25 @@ proc clock_port {net} {
     return ""
 }
 
+# A net driven by a tie-high cell, directly or through buffers
+proc tied_high {net} {
+    while {$net ne "NULL"} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "sg13g2_tiehi"} {
+                return 1
+            }
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
 set all_flops [lmap inst $cells {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     set inst
@@ -326,12 +348,19 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set last ""
     set domain ""
     set end ""
+    set latch_clock ""
     while {$net ne "NULL"} {
         set load [next_scan_load $net]
         if {$load eq ""} break
         set inst [$load getInst]
         if {[string match sg13g2_dl* [[$inst getMaster] getName]]} {
             set latched 1
+            set latch_clock ""
+            set gate [$inst findITerm GATE_N]
+            set reset [$inst findITerm RESET_B]
+            if {$gate ne "NULL" && $reset ne "NULL" && [tied_high [$reset getNet]]} {
+                set latch_clock [clock_port [$gate getNet]]
+            }
             set net [[$inst findITerm Q] getNet]
             continue
         }
@@ -343,7 +372,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set clock [clock_port [[$inst findITerm CLK] getNet]]
         if {$domain ne "" && $clock ne $domain} {
             incr changes
-            if {![info exists latched] || !$latched} {
+            if {![info exists latched] || !$latched || $latch_clock ne $domain} {
                 incr unlocked
             }
         }
@@ -363,7 +392,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend lengths $length
     set ends_on_first_stage [expr {$last ne "" && [string match *sync_stage1* [$last getName]]}]
     judge [expr {$end eq "scan_out\[$index\]" && $unlocked == 0 && !$ends_on_first_stage}] scan/chain$index \
-        "$length flops from scan_in\[$index\] to [expr {$end eq "" ? "no port" : $end}], $changes clock changes, $unlocked without a lockup latch, last [expr {$last eq "" ? "-" : [$last getName]}]"
+        "$length flops from scan_in\[$index\] to [expr {$end eq "" ? "no port" : $end}], $changes clock changes, $unlocked without a lockup latch on the launching clock, last [expr {$last eq "" ? "-" : [$last getName]}]"
 }
 if {[llength $lengths] == $chain_count} {
     set longest [tcl::mathfunc::max {*}$lengths]

@@ -43,7 +43,6 @@ module jd_solver_tb;
   localparam logic [31:0] ID_BASE = 32'h4A44_0000;
   localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_VALID = 32'h2;
-  localparam logic [31:0] STATUS_PENDING = 32'h4;
 
   // PACKET OUTCOMES
   localparam int EXPECT_ACCEPT = 0;
@@ -235,9 +234,14 @@ module jd_solver_tb;
   end
 
   // REGISTER PORT MONITOR
+  // The clk_cfg end sees rst_n through a two-flop synchroniser, so an APPLY acknowledge raised at an
+  // edge needs rst_n high at the edge two before it. Here cfg_ack is read before the edge's update,
+  // so that is three edges back.
   logic ack_before = 1'b0;
+  logic [3:0] rst_n_at_edge = 4'b0;
 
   always @(posedge clk_cfg) begin
+    rst_n_at_edge = {rst_n_at_edge[2:0], rst_n};
     if (monitors_on) begin
       if (cfg_rdata != 32'h0 && !(cfg_ack && !cfg_write))
         monitor_fail($sformatf("cfg_rdata 0x%08h outside a read acknowledge", cfg_rdata));
@@ -247,6 +251,8 @@ module jd_solver_tb;
         monitor_fail("cfg_ack with no request");
       if (cfg_ack && !rst_cfg_n)
         monitor_fail("cfg_ack while rst_cfg_n is asserted");
+      if (cfg_ack && cfg_write && cfg_addr == ADDRESS_APPLY && !rst_n_at_edge[3])
+        monitor_fail("APPLY acknowledged while the clk_cfg end sees rst_n");
       ack_before <= cfg_ack;
     end
   end

@@ -246,6 +246,7 @@
   bit register_port_taken = 1'b0;
   bit register_abort = 1'b0;
   real register_seen_ns = 0.0;      // edge at which the last request was first seen
+  real register_ack_ns = 0.0;       // edge at which its cfg_ack rose
   bit request_write = 1'b0;
   logic [7:0] request_address = '0;
   logic [31:0] request_data = '0;
@@ -273,8 +274,20 @@
     register_port_taken = 1'b0;
   endtask
 
-  // An APPLY waits while the clk_cfg end of the apply handshake is in reset, which lasts from rst_n
-  // asserted to two clk_cfg edges after its release (interface, register port).
+  // The clk_cfg side sees rst_n at the third clk_cfg edge after it falls (interface, Resets).
+  localparam int COMPUTE_RESET_SEEN_EDGE = 3;
+
+  // An APPLY is acknowledged once the clk side has taken its set, 5 + ceil(3 clk / clk_cfg) cycles
+  // after the edge at which it is first seen, which is 7 at the nominal clocks (interface, Register
+  // port). Other accesses take one cycle.
+  function automatic int apply_ack_cycles();
+    return 5 + int'($ceil(3.0 * clk_period_ns / cfg_period_ns - 0.001));
+  endfunction
+
+  // An APPLY held through rst_n is acknowledged at most this many clk_cfg edges after the release
+  // (interface, Resets).
+  localparam int APPLY_RELEASE_EDGES = 10;
+
   realtime compute_reset_fall_ns = -1.0;
   realtime compute_reset_rise_ns = -1.0;
 
@@ -284,12 +297,24 @@
   always @(posedge rst_n)
     compute_reset_rise_ns = $realtime;
 
+  // clk_cfg edges from the first one after an instant up to a later edge, counting both
+  function automatic int cfg_edge_index(input real after_ns, input real edge_ns);
+    return int'($floor((edge_ns - next_cfg_rise(after_ns)) / cfg_period_ns + 0.5)) + 1;
+  endfunction
+
+  // rst_n fell shortly before the APPLY was seen or while it was crossing, so its acknowledge may
+  // come after the release instead
   function automatic bit apply_held_by_reset(bit write, logic [7:0] address, realtime seen_ns);
     if (!write || address != ADDRESS_APPLY || compute_reset_fall_ns < 0.0)
       return 1'b0;
-    if (seen_ns < compute_reset_fall_ns)
-      return 1'b0;
-    return compute_reset_rise_ns < compute_reset_fall_ns || seen_ns <= compute_reset_rise_ns + 3.0 * cfg_period_ns;
+    return compute_reset_fall_ns > seen_ns - 20.0 * cfg_period_ns;
+  endfunction
+
+  // An APPLY whose acknowledge rises at ack_ns leaves its set in force, unless rst_n fell after
+  // the clk_cfg edge two before that edge. The clk side had then taken the set before the fall,
+  // and rst_n cleared it (interface, Resets).
+  function automatic bit apply_cleared(input real fall_ns, input real ack_ns);
+    return fall_ns >= 0.0 && fall_ns > ack_ns - 2.0 * cfg_period_ns;
   endfunction
 
   initial begin
@@ -322,6 +347,7 @@
         acked = cfg_ack;
       end
       request_result = cfg_rdata;
+      register_ack_ns = $realtime - cfg_period_ns;
 
       if (register_abort) begin
         cfg_req = 1'b0;
@@ -330,9 +356,10 @@
         if (!acked)
           stop_run($sformatf("no cfg_ack for %s of 0x%02h within 4000 cycles", request_write ? "write" : "read",
                              request_address));
-        else if (request_strict && edges != 2 && !apply_held_by_reset(request_write, request_address, register_seen_ns))
-          fail($sformatf("cfg_ack for 0x%02h %0d cycles after the request was seen, expected 1", request_address,
-                         edges - 1));
+        else if (request_strict && !apply_held_by_reset(request_write, request_address, register_seen_ns) &&
+                 edges != 1 + (request_write && request_address == ADDRESS_APPLY ? apply_ack_cycles() : 1))
+          fail($sformatf("cfg_ack for 0x%02h %0d cycles after the request was seen, expected %0d", request_address,
+                         edges - 1, request_write && request_address == ADDRESS_APPLY ? apply_ack_cycles() : 1));
         if (acked && request_write)
           model_register_write(request_address, request_data);
 
@@ -394,7 +421,7 @@
   int applies_made = 0;
   int applies_done = 0;
 
-  // polls STATUS until the apply pending bit falls, unless a reset comes first
+  // reads STATUS after the APPLY acknowledge, unless a reset comes first
   task automatic wait_apply_taken(input string what);
     while (apply_taken)
       @(negedge clk_cfg);
@@ -428,7 +455,6 @@
 
   initial begin
     logic [31:0] status;
-    int polls;
     int resets_before;
     forever begin
       wait (applies_made > applies_done);
@@ -439,14 +465,9 @@
         write_register(ADDRESS_APPLY, 32'h1);
       end
       resets_before = reset_events;
-      polls = 0;
       read_register(ADDRESS_STATUS, status);
-      while ((status & STATUS_PENDING) != 0 && polls < 100 && reset_events == resets_before) begin
-        read_register(ADDRESS_STATUS, status);
-        polls++;
-      end
       if (reset_events == resets_before) begin
-        check((status & STATUS_PENDING) == 0, $sformatf("%s: STATUS apply pending falls", apply_what));
+        check((status & STATUS_VALID) != 0, $sformatf("%s: STATUS configuration valid after the APPLY", apply_what));
         config_valid = 1'b1;
       end
       applies_done++;
@@ -798,7 +819,7 @@
 
   function automatic void model_compute_reset();
     reset_events++;
-    apply_requested = 1'b0;
+    apply_requested = cfg_req && cfg_write && cfg_addr == ADDRESS_APPLY;   // held and started again
     stream_abort = 1'b1;
     timeslots_abandoned = timeslots_accepted - timeslots_finished;
     config_valid = 1'b0;
@@ -818,11 +839,11 @@
     sticky_errors = 2'b00;
   endfunction
 
-  // each pulse starts now and lasts the minimum length
-  task automatic pulse_compute_reset();
+  // each pulse starts now and lasts the minimum length unless told
+  task automatic pulse_compute_reset(input real length_ns = RESET_LENGTH_NS);
     rst_n = 1'b0;
     model_compute_reset();
-    #(RESET_LENGTH_NS);
+    #(length_ns);
     rst_n = 1'b1;
   endtask
 

@@ -5,27 +5,36 @@
   // request is first seen at the third edge and cfg_ack follows that edge.
   localparam int HELD_REQUEST_EDGE = 3;
 
+  // An APPLY held through rst_n is raised after the third clk_cfg edge after the fall, so that the
+  // clk_cfg end has seen the reset, in a pulse longer than the minimum. It waits for the clk side
+  // to leave reset and take the set, and is acknowledged within APPLY_RELEASE_EDGES of the release.
   task automatic check_held_request(input bit compute, input bit write, input logic [7:0] address,
                                     input logic [31:0] data, input string what);
     logic [31:0] value;
     int edges;
     int first_ack;
+    int last_edge;
+    real length_ns;
+    real raise_ns;
+    length_ns = compute ? RESET_LENGTH_NS + 3.0 * cfg_period_ns : RESET_LENGTH_NS;
+    raise_ns = compute ? (COMPUTE_RESET_SEEN_EDGE + 0.5) * cfg_period_ns : RESET_LENGTH_NS / 2.0;
+    last_edge = compute ? APPLY_RELEASE_EDGES + 2 : HELD_REQUEST_EDGE + 2;
     wait_clear_instant(cfg_period_ns);
     fork
       begin
         if (compute)
-          pulse_compute_reset();
+          pulse_compute_reset(length_ns);
         else
           pulse_config_reset(1'b0);
       end
       begin
-        #(RESET_LENGTH_NS / 2.0);
+        #(raise_ns);
         register_access(write, address, data, value, $realtime, 1'b0);
       end
       begin
-        #(RESET_LENGTH_NS);
+        #(length_ns);
         first_ack = -1;
-        for (edges = 1; edges <= HELD_REQUEST_EDGE + 2; edges++) begin
+        for (edges = 1; edges <= last_edge; edges++) begin
           @(posedge clk_cfg);
           @(negedge clk_cfg);
           if (cfg_ack && first_ack < 0)
@@ -33,7 +42,14 @@
         end
       end
     join
-    check_equal(first_ack, HELD_REQUEST_EDGE, $sformatf("%s: clk_cfg edge after the release that cfg_ack follows", what));
+    if (compute) begin
+      $display("%s: acknowledged after clk_cfg edge %0d after the release", what, first_ack);
+      check(first_ack > HELD_REQUEST_EDGE && first_ack <= APPLY_RELEASE_EDGES,
+            $sformatf("%s: clk_cfg edge after the release that cfg_ack follows, %0d, is within %0d to %0d", what,
+                      first_ack, HELD_REQUEST_EDGE + 1, APPLY_RELEASE_EDGES));
+    end else begin
+      check_equal(first_ack, HELD_REQUEST_EDGE, $sformatf("%s: clk_cfg edge after the release that cfg_ack follows", what));
+    end
     if (!write)
       check_equal(value, expected_register(address), $sformatf("%s: read data", what));
   endtask
@@ -134,10 +150,122 @@
           pulse_compute_reset();
         end
       join
-      wait_apply_taken($sformatf("reset_compute: apply cut by rst_n %0d cycles after it", offset));
-      config_valid = 1'b0;
-      check_registers($sformatf("reset_compute, rst_n %0d cycles into an apply", offset));
-      run_case(slot_one, $sformatf("reset_compute, after rst_n %0d cycles into an apply", offset));
+      check_apply_outcome(slot_one, register_ack_ns, $sformatf("reset_compute, rst_n %0d clk cycles into an apply", offset));
+    end
+
+    apply_meets_compute_reset(slot_one, slot_five);
+    read_meets_compute_reset(slot_one);
+  endtask
+
+  // The state an APPLY acknowledged at ack_ns leaves after the last fall of rst_n: its set in force
+  // unless the clk side took it before the fall (interface, Where requests meet). A packet of the
+  // case shows which set the clk side holds.
+  task automatic check_apply_outcome(input int slot, input real ack_ns, input string what);
+    logic [31:0] status;
+
+    // a read seen up to the third clk_cfg edge after the fall still returns the old value
+    wait_until(compute_reset_fall_ns + 4.0 * cfg_period_ns);
+    read_register(ADDRESS_STATUS, status);
+    config_valid = !apply_cleared(compute_reset_fall_ns, ack_ns);
+    check_equal(status & STATUS_VALID, config_valid ? STATUS_VALID : 32'h0,
+                $sformatf("%s: STATUS bit 1 after the APPLY acknowledge", what));
+    apply_requested = config_valid;
+    $display("%s: APPLY acknowledged %0.0f ns after the fall of rst_n, %s", what, ack_ns - compute_reset_fall_ns,
+             config_valid ? "set in force" : "set taken before the fall and cleared");
+    check_registers(what);
+    wait_clk(4);
+    check(s_axis_tready == config_valid, $sformatf("%s: s_axis_tready", what));
+    if (config_valid)
+      run_again(slot, what);
+    else
+      run_case(slot, what);
+  endtask
+
+  // rst_n falls in each clk_cfg cycle around an APPLY: from seven cycles after the edge at which it
+  // is first seen (after its acknowledge) to five before it (an APPLY written while rst_n is low).
+  // The APPLY moves a set other than the one in force, and is acknowledged exactly once and never
+  // while the clk_cfg end sees rst_n (register port monitor).
+  task automatic apply_meets_compute_reset(input int slot, input int other_slot);
+    real fall_ns;
+    real seen_ns;
+    real edge_ns;
+    real ack_ns;
+    int acks;
+    string what;
+    logic [31:0] value;
+    for (int edge_index = -7; edge_index <= 5; edge_index++) begin
+      apply_case(other_slot);
+      write_register(ADDRESS_CONFIG, case_config(slot));
+      write_register(ADDRESS_USER_MAP0, meta_word[slot][META_USER_MAP0]);
+      write_register(ADDRESS_USER_MAP1, meta_word[slot][META_USER_MAP1]);
+      wait_cfg(2);
+      wait_clear_instant(cfg_period_ns);
+      fall_ns = $realtime + 10.0 * cfg_period_ns;
+      seen_ns = next_cfg_rise(fall_ns) + (edge_index - 1) * cfg_period_ns;
+      acks = 0;
+      ack_ns = -1.0;
+      fork
+        begin
+          wait_until(fall_ns);
+          pulse_compute_reset(RESET_LENGTH_NS + 3.0 * cfg_period_ns);
+        end
+        register_access(1'b1, ADDRESS_APPLY, 32'h1, value, seen_ns - cfg_period_ns / 2.0, 1'b0);
+        begin
+          while (acks == 0 || $realtime < seen_ns + 20.0 * cfg_period_ns) begin
+            @(posedge clk_cfg);
+            edge_ns = $realtime;
+            #0.1;
+            if (cfg_ack) begin
+              acks++;
+              if (ack_ns < 0.0)
+                ack_ns = edge_ns;
+            end
+            if ($realtime > seen_ns + 400.0 * cfg_period_ns)
+              break;
+          end
+        end
+      join
+      what = $sformatf("reset_compute, APPLY seen %0d clk_cfg edges after the fall of rst_n", edge_index);
+      check_equal(acks, 1, {what, ": acknowledges"});
+      if (edge_index < -6)
+        check_equal(cfg_edge_index(seen_ns, ack_ns) + 1, apply_ack_cycles(), {what, ": acknowledge cycles"});
+      if (ack_ns > compute_reset_fall_ns && ack_ns < compute_reset_rise_ns)
+        check(cfg_edge_index(seen_ns, ack_ns) + 1 >= apply_ack_cycles(),
+              {what, ": acknowledged in rst_n only for a set taken before the fall"});
+      check(cfg_edge_index(seen_ns, ack_ns) + 1 >= apply_ack_cycles(), {what, ": acknowledged after the crossing"});
+      if (edge_index >= COMPUTE_RESET_SEEN_EDGE)
+        check(ack_ns > compute_reset_rise_ns, {what, ": acknowledged after the release"});
+      check_apply_outcome(slot, ack_ns, what);
+    end
+  endtask
+
+  // A read of TIMESLOTS first seen at each clk_cfg edge from one before the fall of rst_n to five
+  // after it. It is acknowledged in the next cycle and returns the count from before the reset up to
+  // the third edge and zero from the fourth.
+  task automatic read_meets_compute_reset(input int slot);
+    real fall_ns;
+    real seen_ns;
+    int count_before;
+    logic [31:0] value;
+    for (int edge_index = 0; edge_index <= 6; edge_index++) begin
+      apply_case(slot);
+      run_case(slot, "reset_compute, a timeslot to count");
+      wait_cfg(CROSSING_CYCLES);
+      count_before = timeslots_sent;
+      check(count_before > 0, "reset_compute: timeslots counted before the read");
+      wait_clear_instant(cfg_period_ns);
+      fall_ns = $realtime + 2.0 * cfg_period_ns;
+      seen_ns = next_cfg_rise(fall_ns) + (edge_index - 1) * cfg_period_ns;
+      fork
+        begin
+          wait_until(fall_ns);
+          pulse_compute_reset();
+        end
+        register_access(1'b0, ADDRESS_TIMESLOTS, 32'h0, value, seen_ns - cfg_period_ns / 2.0);
+      join
+      check_equal(value, edge_index <= COMPUTE_RESET_SEEN_EDGE ? count_before : 0,
+                  $sformatf("reset_compute: TIMESLOTS read seen at edge %0d of rst_n", edge_index));
+      check_registers($sformatf("reset_compute, TIMESLOTS read seen at edge %0d of rst_n", edge_index));
     end
   endtask
 
@@ -169,7 +297,6 @@
     write_register(ADDRESS_CONFIG, 32'h0);
     write_register(ADDRESS_APPLY, 32'h1);
     write_register(ADDRESS_APPLY, 32'h1);
-    sticky_errors[1] = 1'b1;
     wait_apply_taken("reset_config: double apply before the reset");
     write_register(ADDRESS_CONFIG, case_config(slot_two));
     write_register(ADDRESS_USER_MAP0, meta_word[slot_two][META_USER_MAP0]);

@@ -584,18 +584,21 @@
     wait_apply_taken("registers: apply after a refused K");
     run_again(slot_two, "registers, set applied after K = 17");
 
-    // second APPLY before the first is taken
+    // A second APPLY while the first set waits for a packet replaces it, with no flag. Each
+    // acknowledge comes after the clk side has the set, so STATUS shows it valid at once.
     write_register(ADDRESS_ERRORS, 32'h3);
+    write_register(ADDRESS_CONFIG, case_config(slot_one));
+    write_register(ADDRESS_USER_MAP0, meta_word[slot_one][META_USER_MAP0]);
+    write_register(ADDRESS_USER_MAP1, meta_word[slot_one][META_USER_MAP1]);
     write_register(ADDRESS_APPLY, 32'h1);
-    write_register(ADDRESS_APPLY, 32'h1);
-    sticky_errors[1] = 1'b1;
-    expect_register(ADDRESS_ERRORS, 32'h2, "registers: second APPLY flagged");
-    wait_apply_taken("registers: double apply");
+    write_register(ADDRESS_CONFIG, case_config(slot_two));
+    write_register(ADDRESS_USER_MAP0, meta_word[slot_two][META_USER_MAP0]);
+    write_register(ADDRESS_USER_MAP1, meta_word[slot_two][META_USER_MAP1]);
     write_register(ADDRESS_APPLY, 32'h1);
     read_register(ADDRESS_STATUS, status);
-    check((status & STATUS_PENDING) != 0, "registers: STATUS apply pending right after APPLY");
-    wait_apply_taken("registers: single apply");
-    write_register(ADDRESS_ERRORS, 32'h2);
+    check_equal(status, STATUS_VALID, "registers: STATUS right after the second APPLY");
+    expect_register(ADDRESS_ERRORS, 32'h0, "registers: second APPLY not flagged");
+    wait_apply_taken("registers: second apply");
     run_again(slot_two, "registers, after two APPLY writes");
 
     // shadow write while a set is in flight

@@ -42,13 +42,17 @@ module jd_register_port_tb;
   end
 
   // RESETS
-  // Both resets enter each domain through a reset synchroniser, as at the top level.
+  // Each reset enters its own domain through a reset synchroniser, as at the top level, and rst_n
+  // also reaches the port as it arrives at the pin.
   logic rst_n_raw = 1'b1;
   logic rst_cfg_n_raw = 1'b1;
   logic rst_n;
-  logic rst_both_n;
   logic rst_cfg_n;
-  logic rst_both_cfg_n;
+  logic rst_n_async;
+  logic cfg_end_released;   // the clk_cfg end out of both resets
+
+  assign rst_n_async = rst_n_raw;
+  assign cfg_end_released = rst_cfg_n & dut.compute_running;
 
   jd_reset_sync u_reset_clk (
     .clk        (clk),
@@ -58,28 +62,12 @@ module jd_register_port_tb;
     .rst_sync_n (rst_n)
   );
 
-  jd_reset_sync u_reset_both_clk (
-    .clk        (clk),
-    .rst_a_n    (rst_n_raw),
-    .rst_b_n    (rst_cfg_n_raw),
-    .scan_mode  (1'b0),
-    .rst_sync_n (rst_both_n)
-  );
-
   jd_reset_sync u_reset_cfg (
     .clk        (clk_cfg),
     .rst_a_n    (rst_cfg_n_raw),
     .rst_b_n    (1'b1),
     .scan_mode  (1'b0),
     .rst_sync_n (rst_cfg_n)
-  );
-
-  jd_reset_sync u_reset_both_cfg (
-    .clk        (clk_cfg),
-    .rst_a_n    (rst_n_raw),
-    .rst_b_n    (rst_cfg_n_raw),
-    .scan_mode  (1'b0),
-    .rst_sync_n (rst_both_cfg_n)
   );
 
   // DUT
@@ -148,7 +136,6 @@ module jd_register_port_tb;
 
   config_set_t shadow = DEFAULT_SET;
   bit          k_refused = 1'b0;
-  bit          apply_ignored = 1'b0;
   int          timeslots = 0;
   int          packet_errors = 0;
   logic [4:0]  held_exponent = '0;
@@ -184,13 +171,13 @@ module jd_register_port_tb;
   endfunction
 
   // Expected read value with every crossing settled
-  function automatic logic [31:0] expected_read(input logic [7:0] address, input bit pending);
+  function automatic logic [31:0] expected_read(input logic [7:0] address);
     case (address)
       8'h00: return {19'd0, shadow.out_shift, 3'd0, shadow.k};
       8'h04: return map_word(shadow, 0);
       8'h08: return map_word(shadow, 1);
-      8'h10: return {29'd0, pending, config_valid, busy};
-      8'h14: return {16'd0, 8'(packet_errors), 6'd0, apply_ignored, k_refused};
+      8'h10: return {30'd0, config_valid, busy};
+      8'h14: return {16'd0, 8'(packet_errors), 7'd0, k_refused};
       8'h18: return {16'd0, 16'(timeslots)};
       8'h1C: return {27'd0, held_exponent};
       8'h20: return {16'd0, held_cycles};
@@ -202,33 +189,48 @@ module jd_register_port_tb;
   endfunction
 
   // PROTOCOL MONITOR
-  // cfg_ack is high exactly in the cycle after the first edge that sees cfg_req, outside reset.
-  // It starts once the first reset has acted on the random start values.
-  bit request_seen = 1'b0;
-  bit expect_ack = 1'b0;
-  bit monitors_on = 1'b0;
-  int acknowledges = 0;
+  // cfg_ack is high exactly in the cycle after the first edge that sees cfg_req, outside reset,
+  // except for an APPLY. That is acknowledged once, with its set in the pending set, and never
+  // while the clk_cfg end sees rst_n, which it does through two flops, so three edges back here.
+  // The monitor starts once the first reset has acted on the random start values.
+  bit       request_seen = 1'b0;
+  bit       expect_ack = 1'b0;
+  bit       apply_waiting = 1'b0;
+  bit       monitors_on = 1'b0;
+  int       acknowledges = 0;
+  logic [3:0] rst_n_at_edge = '0;
 
   always @(posedge clk_cfg) begin
+    rst_n_at_edge = {rst_n_at_edge[2:0], rst_n_raw};
     if (monitors_on) begin
-      check(cfg_ack == expect_ack, $sformatf("cfg_ack is %0d", cfg_ack));
+      if (!apply_waiting) begin
+        check(cfg_ack == expect_ack, $sformatf("cfg_ack is %0d", cfg_ack));
+      end else if (cfg_ack) begin
+        check(rst_n_at_edge[3], "APPLY acknowledged while the clk_cfg end sees rst_n");
+        check(!(&rst_n_at_edge) || (config_valid && dut.pending_set == dut.transfer_set), "APPLY acknowledged with its set in clk");
+      end
       check(cfg_ack || cfg_rdata == '0, "cfg_rdata zero without cfg_ack");
-    end
-    if (cfg_ack) begin
-      acknowledges++;
     end
     if (!rst_cfg_n) begin
       expect_ack = 1'b0;
       request_seen = 1'b0;
+      apply_waiting = 1'b0;
     end else begin
-      expect_ack = cfg_req && !request_seen;
-      request_seen = cfg_req;
+      apply_waiting = cfg_req && cfg_write && cfg_addr == 8'h0C && !(request_seen || cfg_ack);
+      expect_ack = cfg_req && !(request_seen || cfg_ack) && !apply_waiting;
+      request_seen = cfg_req && (request_seen || cfg_ack || !apply_waiting);
     end
+  end
+
+  // counted as it rises, since rst_cfg_n can cut it short
+  always @(posedge cfg_ack) begin
+    acknowledges++;
   end
 
   always @(negedge rst_cfg_n) begin
     expect_ack = 1'b0;
     request_seen = 1'b0;
+    apply_waiting = 1'b0;
   end
 
   // ACTIVE SET MONITOR
@@ -250,13 +252,25 @@ module jd_register_port_tb;
     previous_reset = 1'b1;
   end
 
+  // PENDING SET MONITOR
+  // Outside rst_n the pending set changes only to the whole transfer register.
+  config_set_t previous_pending = '0;
+
+  always @(posedge clk) begin
+    #0.01;
+    if (monitors_on && rst_n && dut.pending_set != previous_pending) begin
+      check(dut.pending_set == dut.transfer_set, "pending set taken whole from the transfer register");
+    end
+    previous_pending = dut.pending_set;
+  end
+
   // STATUS LAG
   // The largest delay from a new timeslot count to its clk_cfg copy, in clk_cfg cycles
   int     lag_worst = 0;
   longint lag_start = -1;
 
   always @(posedge clk_cfg) begin
-    if (lag_start >= 0 && rst_both_cfg_n && int'(dut.status_copy.timeslots) == (timeslots % 65536)) begin
+    if (lag_start >= 0 && cfg_end_released && int'(dut.status_copy.timeslots) == (timeslots % 65536)) begin
       if (int'(cfg_edges - lag_start) > lag_worst) begin
         lag_worst = int'(cfg_edges - lag_start);
       end
@@ -266,6 +280,7 @@ module jd_register_port_tb;
 
   // REGISTER ACCESS
   int ack_wait = 0;
+  int requester_acks = 0;   // acknowledges that the requester saw at an edge
 
   task automatic raise_request(input bit write, input logic [7:0] address, input logic [31:0] data);
     cfg_req = 1'b1;
@@ -281,6 +296,9 @@ module jd_register_port_tb;
       ack_wait++;
     end while (!cfg_ack && ack_wait < 200);
     check(cfg_ack, "request acknowledged");
+    if (cfg_ack) begin
+      requester_acks++;
+    end
     value = cfg_rdata;
     @(negedge clk_cfg);
     cfg_req = 1'b0;
@@ -296,10 +314,26 @@ module jd_register_port_tb;
     finish_request(value);
   endtask
 
+  // An APPLY on an idle handshake is acknowledged after the clk side has the set: in cycle
+  // 5 + ceil(3 clk / clk_cfg) at most, which is 7 at the nominal clocks, and exactly that there.
+  function automatic int apply_wait_most();
+    return 5 + int'($ceil(3.0 * clk_period / 20.0 - 0.001));
+  endfunction
+
+  function automatic int apply_wait_least();
+    return 6 + int'($floor(2.0 * clk_period / 20.0 + 0.001));
+  endfunction
+
   task automatic write_register(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] unused;
     access(1'b1, address, data, unused);
-    check(ack_wait == 1, "write acknowledged in the next cycle");
+    if (address != 8'h0C) begin
+      check(ack_wait == 1, "write acknowledged in the next cycle");
+    end else if (clk_period == 10.0) begin
+      check(ack_wait == apply_wait_most(), $sformatf("APPLY acknowledged in cycle %0d, not %0d", apply_wait_most(), ack_wait));
+    end else begin
+      check(ack_wait >= apply_wait_least(), $sformatf("APPLY acknowledged in cycle %0d, not before %0d", ack_wait, apply_wait_least()));
+    end
     if (address == 8'h00) begin
       if (data[4:0] >= 5'd1 && data[4:0] <= 5'd16) begin
         shadow.k = data[4:0];
@@ -318,7 +352,6 @@ module jd_register_port_tb;
     end
     if (address == 8'h14) begin
       k_refused = k_refused && !data[0];
-      apply_ignored = apply_ignored && !data[1];
     end
   endtask
 
@@ -327,11 +360,11 @@ module jd_register_port_tb;
     check(ack_wait == 1, "read acknowledged in the next cycle");
   endtask
 
-  task automatic expect_register(input logic [7:0] address, input bit pending);
+  task automatic expect_register(input logic [7:0] address);
     logic [31:0] value;
     logic [31:0] want;
     read_register(address, value);
-    want = expected_read(address, pending);
+    want = expected_read(address);
     check(value == want, $sformatf("read %02h gave %08h, want %08h", address, value, want));
   endtask
 
@@ -349,23 +382,19 @@ module jd_register_port_tb;
     end
   endtask
 
-  task automatic expect_all(input bit pending);
+  task automatic expect_all();
     settle();
     for (int address = 8'h00; address <= 8'h2C; address += 4) begin
-      expect_register(8'(address), pending);
+      expect_register(8'(address));
     end
   endtask
 
+  // the APPLY acknowledge comes after the clk side has taken the set
   task automatic wait_apply_done();
     logic [31:0] value;
-    int polls;
-    polls = 0;
-    do begin
-      read_register(8'h10, value);
-      polls++;
-    end while (value[2] && polls < 40);
-    check(!value[2], "STATUS bit 2 falls");
-    check(value[1], "STATUS bit 1 high once bit 2 has fallen");
+    read_register(8'h10, value);
+    check(value[1] && !value[2], "STATUS bit 1 high and bit 2 low after the APPLY acknowledge");
+    check(config_valid, "set in clk after the APPLY acknowledge");
     repeat (20) @(posedge clk);
   endtask
 
@@ -442,11 +471,10 @@ module jd_register_port_tb;
   task automatic cfg_side_reset_model();
     shadow = DEFAULT_SET;
     k_refused = 1'b0;
-    apply_ignored = 1'b0;
   endtask
 
   task automatic wait_released();
-    while (!(rst_n && rst_both_n && rst_cfg_n && rst_both_cfg_n)) begin
+    while (!(rst_n && rst_cfg_n && cfg_end_released)) begin
       @(posedge clk);
     end
   endtask
@@ -454,10 +482,10 @@ module jd_register_port_tb;
   // TESTS
   task automatic test_reset_values();
     logic [31:0] value;
-    expect_all(1'b0);
+    expect_all();
     for (int address = 0; address < 256; address++) begin
       read_register(8'(address), value);
-      check(value == ((address % 4 == 0) ? expected_read(8'(address), 1'b0) : 32'd0),
+      check(value == ((address % 4 == 0) ? expected_read(8'(address)) : 32'd0),
             $sformatf("read %02h gave %08h", address, value));
     end
     check(!config_valid && start_k == 5'd0 && active_set() == '0, "configuration invalid after reset");
@@ -474,10 +502,10 @@ module jd_register_port_tb;
         data[4:0] = 5'(random_range(1, 16));
       end
       write_register(address, data);
-      expect_register(8'h00, 1'b0);
-      expect_register(8'h04, 1'b0);
-      expect_register(8'h08, 1'b0);
-      expect_register(8'h14, 1'b0);
+      expect_register(8'h00);
+      expect_register(8'h04);
+      expect_register(8'h08);
+      expect_register(8'h14);
     end
 
     // Read-only and unmapped addresses ignore writes
@@ -491,7 +519,7 @@ module jd_register_port_tb;
         write_register(8'(address), random());
       end
     end
-    expect_all(1'b0);
+    expect_all();
     check(!config_valid, "no apply from other addresses");
   endtask
 
@@ -505,7 +533,7 @@ module jd_register_port_tb;
         kept_set = shadow;
         write_register(8'h00, {19'(random()), 5'(random()), 3'(random()), 5'(k)});
         check(shadow == kept_set, "model keeps CONFIG");
-        expect_register(8'h00, 1'b0);
+        expect_register(8'h00);
         read_register(8'h14, value);
         check(value[0], $sformatf("K %0d refused", k));
         write_register(8'h14, 32'h0000_FF02);
@@ -518,8 +546,8 @@ module jd_register_port_tb;
     end
     for (int k = 1; k <= 16; k++) begin
       write_register(8'h00, {19'd0, 5'(k), 3'd0, 5'(k)});
-      expect_register(8'h00, 1'b0);
-      expect_register(8'h14, 1'b0);
+      expect_register(8'h00);
+      expect_register(8'h14);
     end
   endtask
 
@@ -533,12 +561,11 @@ module jd_register_port_tb;
     first_set = random_set();
     write_set(first_set);
     write_register(8'h0C, random());
-    read_register(8'h10, value);
-    check(value[2], "STATUS bit 2 high after APPLY");
+    check(start_k == first_set.k, "set in clk at the APPLY acknowledge");
     wait_apply_done();
     check(config_valid && start_k == first_set.k && active_set() == '0, "first set pending");
     change_edge = cfg_edges;
-    expect_all(1'b0);
+    expect_all();
     repeat (30) @(posedge clk);
     check(active_set() == '0, "pending set waits for packet_first");
     pulse_first();
@@ -551,47 +578,42 @@ module jd_register_port_tb;
     write_register(8'h0C, random());
     write_register(8'h00, {19'd0, third_set.out_shift, 3'd0, third_set.k});
     wait_apply_done();
-    expect_register(8'h00, 1'b0);
+    expect_register(8'h00);
     check(start_k == second_set.k, "set in flight unchanged by a later shadow write");
     pulse_first();
     check(active_set() == second_set, "second set active");
 
-    // A second APPLY right after the first is ignored and flagged
+    // A second APPLY before packet_first replaces the pending set, with no flag
+    write_set(first_set);
+    write_register(8'h0C, random());
     write_set(third_set);
     write_register(8'h0C, random());
-    write_register(8'h0C, random());
-    apply_ignored = 1'b1;
     wait_apply_done();
-    expect_register(8'h14, 1'b0);
-    check(start_k == third_set.k, "set in flight after an ignored APPLY");
+    expect_register(8'h14);
+    check(start_k == third_set.k, "second APPLY replaces the pending set");
     pulse_first();
     check(active_set() == third_set, "third set active");
     write_register(8'h14, 32'h1);
-    expect_register(8'h14, 1'b0);
+    expect_register(8'h14);
     write_register(8'h14, 32'h2);
-    expect_register(8'h14, 1'b0);
+    expect_register(8'h14);
 
-    // An APPLY right after bit 2 falls waits for the handshake to return to idle
-    // The next set goes into the shadows while the first is in flight, so the second APPLY
-    // follows the fall of bit 2 as closely as the port allows.
+    // An APPLY right after the acknowledge of another meets the handshake on its way back to idle.
     for (int round = 0; round < 20; round++) begin
       first_set = random_set();
       write_set(first_set);
       write_register(8'h0C, random());
       second_set = first_set;
       second_set.k = (first_set.k == 5'd15) ? 5'd1 : first_set.k + 5'd1;
-      write_register(8'h00, {19'd0, second_set.out_shift, 3'd0, second_set.k});
-      do begin
-        read_register(8'h10, value);
-      end while (value[2]);
       check(start_k == first_set.k, "first set taken before the next apply");
+      write_register(8'h00, {19'd0, second_set.out_shift, 3'd0, second_set.k});
       write_register(8'h0C, random());
       wait_apply_done();
       check(start_k == second_set.k, "apply during the return to idle");
       pulse_first();
       check(active_set() == second_set, "apply during the return to idle, whole set");
     end
-    expect_register(8'h14, 1'b0);
+    expect_register(8'h14);
   endtask
 
   // An apply against a first word at every clk offset
@@ -674,7 +696,7 @@ module jd_register_port_tb;
         pulse_error();
       end
       set_busy(random_range(0, 1) == 1);
-      expect_all(1'b0);
+      expect_all();
     end
 
     // Values change only at timeslot_done
@@ -682,14 +704,14 @@ module jd_register_port_tb;
     last_exponent = 5'(random());
     last_cycles = 16'(random());
     change_edge = cfg_edges;
-    expect_all(1'b0);
+    expect_all();
 
     // Packet errors held at 255
     for (int pulse = 0; pulse < 300; pulse++) begin
       pulse_error();
     end
     settle();
-    expect_register(8'h14, 1'b0);
+    expect_register(8'h14);
 
     // Timeslot count wraps
     while (timeslots % 65536 != 65530) begin
@@ -701,12 +723,12 @@ module jd_register_port_tb;
     end
     change_edge = cfg_edges;
     settle();
-    expect_register(8'h18, 1'b0);
+    expect_register(8'h18);
     for (int pulse = 0; pulse < 10; pulse++) begin
       pulse_timeslot();
     end
     timeslots = timeslots % 65536;
-    expect_all(1'b0);
+    expect_all();
     set_busy(1'b0);
   endtask
 
@@ -728,26 +750,23 @@ module jd_register_port_tb;
         if (compute_reset) begin
           @(posedge rst_n);
         end else begin
-          @(posedge rst_both_n);
+          @(posedge rst_cfg_n);
         end
         pulse_timeslot();
       end
       begin
         if (cfg_access) begin
-          if (compute_reset) begin
-            @(posedge rst_both_cfg_n);
-          end else begin
-            @(posedge rst_cfg_n);
-          end
+          @(posedge cfg_end_released);
           @(negedge clk_cfg);
           raise_request(1'b1 & apply_write, apply_write ? 8'h0C : 8'h2C, random());
           finish_request(value);
-          check(ack_wait == 1, "request at the first edge after the release acknowledged at once");
+          check(ack_wait == 1 || (apply_write && ack_wait <= 2 * apply_wait_most()),
+                "request at the first edge after the release acknowledged at once, or an APPLY once its set is in clk");
           check(apply_write || value == 32'h4A44_0004, "read at the first edge after the release");
         end
       end
       begin
-        @(posedge rst_both_cfg_n);
+        @(posedge cfg_end_released);
         release_edge = cfg_edges;
       end
     join
@@ -758,10 +777,12 @@ module jd_register_port_tb;
 
   // rst_n alone or rst_cfg_n alone at each clk offset of an apply handshake
   realtime ack_seen_time = 0;
-  int      cfg_reset_taken = 0;
-  int      cfg_reset_dropped = 0;
+  int      cfg_reset_acknowledged = 0;
+  int      cfg_reset_taken_replayed = 0;
   int      cfg_reset_replayed = 0;
   bit      request_finished = 1'b0;
+  bit      took_settled = 1'b0;
+  bit      took_window = 1'b0;
 
   task automatic test_reset_in_apply(input bit compute_reset);
     config_set_t old_set;
@@ -770,6 +791,7 @@ module jd_register_port_tb;
     for (int offset = 0; offset < 32; offset++) begin
       bit      took;
       bit      replayed;
+      int      acknowledges_before;
       realtime reset_time;
       old_set = random_set();
       apply(old_set);
@@ -781,6 +803,7 @@ module jd_register_port_tb;
       write_set(new_set);
       phase_step = random_range(0, 9999) / 1000.0;
       @(negedge clk_cfg);
+      acknowledges_before = requester_acks;
       raise_request(1'b1, 8'h0C, random());
       @(posedge clk_cfg);
       took = 1'b0;
@@ -815,19 +838,28 @@ module jd_register_port_tb;
       end else begin
         check(config_valid && start_k == (took ? new_set.k : old_set.k), "rst_cfg_n leaves the clk side");
       end
+      // The clk end may still take a set that was in its synchroniser, within three clk cycles.
+      took_settled = 1'b0;
+      fork
+        begin
+          #(3.0 * clk_period);
+          took_window = (start_k == new_set.k);
+          took_settled = 1'b1;
+        end
+      join_none
       #39.9;
       rst_n_raw = 1'b1;
       rst_cfg_n_raw = 1'b1;
 
-      // A request that was not acknowledged before rst_cfg_n is acknowledged and executed after it.
-      replayed = cfg_req;
+      // An APPLY not acknowledged before the reset is held and started again after it.
+      replayed = requester_acks == acknowledges_before;
       if (!compute_reset) begin
-        if (replayed) begin
-          cfg_reset_replayed++;
+        if (!replayed) begin
+          cfg_reset_acknowledged++;
         end else if (took) begin
-          cfg_reset_taken++;
+          cfg_reset_taken_replayed++;
         end else begin
-          cfg_reset_dropped++;
+          cfg_reset_replayed++;
         end
       end
       if (compute_reset) begin
@@ -835,14 +867,19 @@ module jd_register_port_tb;
       end else begin
         cfg_side_reset_model();
       end
-      first_edge_accesses(compute_reset, !replayed, compute_reset);
+      first_edge_accesses(compute_reset, !cfg_req, compute_reset);
       while (!request_finished) begin
         @(negedge clk_cfg);
       end
       wait_released();
       if (compute_reset) begin
+        // an APPLY acknowledged just after the fall reports a set that rst_n then cleared
+        if (!config_valid) begin
+          check(ack_seen_time < reset_time + 5 * 20.0, "APPLY acknowledged with a cleared set only just after the fall");
+          access(1'b1, 8'h0C, random(), value);
+        end
         wait_apply_done();
-        check(config_valid && start_k == new_set.k && active_set() == '0, "apply at the first edge after rst_n");
+        check(config_valid && start_k == new_set.k && active_set() == '0, "apply held through rst_n or at the first edge after it");
         pulse_first();
         check(active_set() == new_set, "set kept in the shadows through rst_n");
       end else if (replayed) begin
@@ -851,15 +888,16 @@ module jd_register_port_tb;
         pulse_first();
         check(active_set() == DEFAULT_SET, "held APPLY moves the reset shadows");
       end else begin
+        wait (took_settled);
         repeat (40) @(posedge clk);
-        check(config_valid && start_k == (took ? new_set.k : old_set.k), "no late take after rst_cfg_n");
+        check(took && config_valid && start_k == new_set.k, "APPLY acknowledged before rst_cfg_n was taken");
         check(active_set() == old_set, "active set kept through rst_cfg_n");
         pulse_first();
-        check(active_set() == (took ? new_set : old_set), "set after rst_cfg_n is whole");
+        check(active_set() == new_set, "set after rst_cfg_n is whole");
       end
       read_register(8'h10, value);
-      check(!value[2], "STATUS bit 2 low after the reset");
-      expect_all(1'b0);
+      check(value[1] && !value[2], "STATUS bit 1 high and bit 2 low after the reset");
+      expect_all();
       write_register(8'h14, 32'h3);
     end
   endtask
@@ -871,7 +909,7 @@ module jd_register_port_tb;
       pulse_first();
       pulse_timeslot();
       pulse_error();
-      expect_all(1'b0);
+      expect_all();
       phase_step = random_range(0, 9999) / 1000.0;
       @(posedge dut.status_request);
       #(offset * clk_period + random_range(100, 9900) / 1000.0);
@@ -890,7 +928,7 @@ module jd_register_port_tb;
       end
       first_edge_accesses(compute_reset, 1'b1, 1'b0);
       wait_released();
-      expect_all(1'b0);
+      expect_all();
       if (compute_reset) begin
         check(!config_valid, "configuration invalid after rst_n");
       end else begin
@@ -930,7 +968,7 @@ module jd_register_port_tb;
       check(ack_wait == 1 && value == 32'd0, "read at the first edge after both resets");
       wait_released();
       change_edge = cfg_edges;
-      expect_all(1'b0);
+      expect_all();
       check(!config_valid && active_set() == '0, "configuration invalid after both resets");
     end
   endtask
@@ -958,7 +996,7 @@ module jd_register_port_tb;
     check(acknowledges == count + 1, "one acknowledge for a request held high");
     shadow.k = 5'd3;
     shadow.out_shift = 5'd2;
-    expect_register(8'h00, 1'b0);
+    expect_register(8'h00);
   endtask
 
   // MAIN
@@ -993,12 +1031,13 @@ module jd_register_port_tb;
     test_held_requests();
 
     check(lag_worst > 0 && (lag_worst <= 16 || clk_period > 10.0), $sformatf("status lag at most %0d clk_cfg cycles", lag_worst));
-    check(cfg_reset_taken > 0 && cfg_reset_dropped > 0 && cfg_reset_replayed > 0, "every outcome of rst_cfg_n in an apply");
+    check(cfg_reset_acknowledged > 0 && (cfg_reset_taken_replayed > 0 || clk_period > 10.0) && cfg_reset_replayed > 0,
+          "every outcome of rst_cfg_n in an apply");
     $display("status lag at most %0d clk_cfg cycles", lag_worst);
     $display("apply against a first word: before the take %0d, same edge %0d, after %0d",
              first_before, first_same, first_after);
-    $display("rst_cfg_n in an apply: set taken %0d, dropped %0d, request replayed %0d",
-             cfg_reset_taken, cfg_reset_dropped, cfg_reset_replayed);
+    $display("rst_cfg_n in an apply: acknowledged before it %0d, taken and started again %0d, started again %0d",
+             cfg_reset_acknowledged, cfg_reset_taken_replayed, cfg_reset_replayed);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "%0d passed, %0d failed", passed, failed);

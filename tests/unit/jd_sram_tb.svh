@@ -8,10 +8,13 @@ module `SRAM_TB;
   logic                     clk = 1'b0;
   logic                     enable = 1'b0;
   logic                     write = 1'b0;
+  logic                     read;
   logic [ADDRESS_WIDTH-1:0] address = '0;
   logic [63:0]              write_data = '0;
   logic [63:0]              write_mask = '0;
   logic [63:0]              read_data;
+
+  assign read = !write;
 
   `SRAM_DUT
 
