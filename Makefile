@@ -19,14 +19,14 @@ export RTL_FILES
 settings = $(foreach name,$(1),$(name)=$($(name)))
 stamp = scripts/stamp.sh $@ "$(call settings,$(1))"
 
-.PHONY: all synth floorplan scan pdn global_place place place-report cts route final sources ci-flow early check-floorplan ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn global_place place place-report sources ci-flow early check-floorplan ci signoff clean-flow FORCE
 all: place
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.stamp: FORCE
-	@$(call stamp,$(COMMON_VARS) $(SYNTH_VARS)) $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl scripts/cell_count.py
+	@$(call stamp,$(COMMON_VARS) $(SYNTH_VARS) RTL_FILES) $(RTL_FILES) flow/synth.tcl scripts/cell_count.py
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	mkdir -p $(BUILD)
@@ -73,7 +73,7 @@ $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	mkdir -p $(BUILD)/reports
 	$(OPENROAD) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place.log; exit 1; }
 
-place: $(PLACED_ODB) $(BUILD)/place.png
+place: $(PLACED_ODB) $(BUILD)/place.png signoff/jd_solver.sources.toml
 
 $(BUILD)/place.stamp: FORCE | $(BUILD)/global_place.odb
 	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS)) $(BUILD)/global_place.odb $(FUNC_SDC) flow/place.tcl scripts/libraries.tcl
@@ -84,16 +84,16 @@ $(PLACED_ODB): $(BUILD)/place.stamp
 # Congestion at global route, timing and pictures of the placed design
 place-report: $(BUILD)/place.png
 
-$(BUILD)/place.png: $(PLACED_ODB) scripts/place_report.tcl
+$(BUILD)/place.png: $(PLACED_ODB) scripts/place_report.tcl flow/settings.mk
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/place_report.tcl > $(BUILD)/place_report.log 2>&1 \
 		|| { tail -20 $(BUILD)/place_report.log; exit 1; }
 	grep -A10 "GRT-0096" $(BUILD)/place_report.log
 	grep -A2 "parasitics" $(BUILD)/place_report.log
 
 # LATER STAGES
-cts route final:
-	@echo "$@: not written yet; the flow ends at placement" >&2
-	@exit 1
+# Clock tree, routing, fill and GDS, and the project's own checks on the results
+include flow/backend.mk
+include flow/checks.mk
 
 # SUPPLY FEEDS
 # The static drop is fed where the block's TopMetal1 straps cross the chip's TopMetal2 grid.
@@ -107,6 +107,9 @@ CHECKED_ODB ?= $(PLACED_ODB)
 export CHECKED_ODB
 
 ci-flow: $(BUILD)/global_place.odb
+	python3 scripts/check_reset_domains.py $(BUILD)/synth.json > $(BUILD)/check_reset_domains.log 2>&1 \
+		|| { cat $(BUILD)/check_reset_domains.log; exit 1; }
+	grep -E "^(pass|FAIL)" $(BUILD)/check_reset_domains.log
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 		CHECKED_ODB=$(BUILD)/global_place.odb CHECKED_SDC=$$sdc $(OPENROAD) scripts/check_flow.tcl > $(BUILD)/check_flow_$$(basename $$sdc .sdc).log 2>&1 \
 			|| { grep -E "^(pass|FAIL)|failed|Error" $(BUILD)/check_flow_$$(basename $$sdc .sdc).log; exit 1; }; \
@@ -122,11 +125,20 @@ early: $(EARLY_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB)
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	for test in scripts/run_lanes.sh scripts/xprop_reset.sh; do if [ -f $$test ]; then bash $$test; fi; done
+	for test in scripts/run_lanes.sh scripts/xprop_reset.sh scripts/test_reset_domains.sh; do bash $$test; done
+
+# SIGN-OFF
+# From a clean checkout to GDS, the own checks on the final database and the whole signoff run. Every
+# step runs, and the target fails if any of them failed.
+signoff: gds
+	status=0; \
+	for check in insertion-delay checks; do $(MAKE) $$check || status=1; done; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

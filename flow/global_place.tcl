@@ -14,6 +14,9 @@ set options [list -density $::env(PLACE_DENSITY)]
 if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend options -timing_driven
 }
+if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
+    lappend options -routability_driven
+}
 global_placement {*}$options
 
 # SCAN CHAINS

@@ -12,7 +12,8 @@ SRAM_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist 
 ASYNCHRONOUS_INPUTS := rst_n rst_cfg_n
 FUNC_SDC := flow/constraints/jd_solver_func.sdc
 SHIFT_SDC := flow/constraints/jd_solver_shift.sdc
-COMMON_VARS := DESIGN THREADS STDCELL_SLOW_LIB STDCELL_FAST_LIB TECH_LEF STDCELL_LEF SRAM_DIR SRAM_MACROS
+# The thread count changes no result, so it is left out of the stage hashes
+COMMON_VARS := DESIGN STDCELL_SLOW_LIB STDCELL_FAST_LIB TECH_LEF STDCELL_LEF SRAM_DIR SRAM_MACROS
 
 # SYNTHESIS
 # Cells that synthesis must not pick: scan flops, gates and latches come from later stages, the
@@ -48,10 +49,65 @@ PDN_VARS := STRAP_TM1_WIDTH STRAP_TM1_PITCH
 # PLACEMENT
 PLACE_DENSITY := 0.60
 PLACE_TIMING_DRIVEN := 1
-LAYER_ADJUSTMENT := Metal2=0.65 Metal3=0.5 Metal4=0.15 Metal5=0.15
+PLACE_ROUTABILITY_DRIVEN := 0
 # Repair picks no hold, latch, fill or bus cells here
 REPAIR_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl* \
 	sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
-PLACE_VARS := PLACE_DENSITY PLACE_TIMING_DRIVEN LAYER_ADJUSTMENT REPAIR_DONT_USE
+PLACE_VARS := PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN REPAIR_DONT_USE
 
-export $(COMMON_VARS) $(SYNTH_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(PDN_VARS) $(PLACE_VARS) FUNC_SDC SHIFT_SDC CHIP_GRID_PITCH ASYNCHRONOUS_INPUTS
+# PLACEMENT REPORT
+# Global-route capacity left on each layer for the congestion estimate
+LAYER_ADJUSTMENT := Metal2=0.65 Metal3=0.5 Metal4=0.15 Metal5=0.15
+
+export $(COMMON_VARS) $(SYNTH_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(PDN_VARS) $(PLACE_VARS) FUNC_SDC SHIFT_SDC CHIP_GRID_PITCH ASYNCHRONOUS_INPUTS THREADS LAYER_ADJUSTMENT
+
+# CLOCK TREE
+# A trunk of large buffers from the west pin to the core centre, then trees with a fanout of at most
+# 8 at every level, the limit of the kit's Liberty. Clock nets take the upper signal layers.
+CLOCK_ROUTING_LAYERS := Metal4-Metal5
+CTS_TRUNK_BUFFER := sg13g2_buf_16
+CTS_TRUNK_SPACING := 850
+CTS_TREE_BUFFER := sg13g2_buf_16
+CTS_LEAF_BUFFER := sg13g2_buf_8
+CLOCK_SLEW_TARGET := 0.15
+# Delay buffers that balance the gated branches and set the SRAM clocks' lead, about 0.14 ns
+# each. The step is taken long, so that no group passes the latest one.
+CTS_DELAY_BUFFER := sg13g2_buf_4
+CTS_DELAY_STEP := 0.17
+CTS_BALANCE_ROUNDS := 4
+SRAM_CLOCK_LEAD := 0.9
+SRAM_CHAIN_SPACING := 500
+# Setup repair works on the worst endpoint only, for a bounded number of passes
+SETUP_REPAIR_TNS := 0
+SETUP_REPAIR_PASSES := 100
+HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+HOLD_MARGIN := 0.05
+HOLD_BUFFER_PERCENT := 10
+CTS_VARS := CLOCK_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TREE_BUFFER CTS_LEAF_BUFFER CLOCK_SLEW_TARGET \
+	CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_ROUNDS SRAM_CLOCK_LEAD SRAM_CHAIN_SPACING SETUP_REPAIR_TNS \
+	SETUP_REPAIR_PASSES HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
+
+# The specification's insertion limit at the slow corner, and the typical view in which signoff
+# reads the clock slew
+INSERTION_LIMIT := 2.7
+STDCELL_TYPICAL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# ROUTING
+# Global-route capacity taken off each layer. TopMetal1 and TopMetal2 carry no signals. At 0.3 on
+# every layer the horizontal layers overflowed (Metal3 110%, Metal5 87%) across the centre of the
+# band while Metal2 and Metal4 stayed near half full, so the horizontal layers keep more tracks and
+# Metal2 keeps room for pin access.
+ROUTE_LAYER_ADJUSTMENT := Metal2=0.5 Metal3=0.15 Metal4=0.3 Metal5=0.15
+ROUTE_CONGESTION_ITERATIONS := 10
+CONGESTION_TILE := 250
+ANTENNA_CELL := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+ROUTE_ITERATIONS := 64
+ROUTE_VARS := ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS CONGESTION_TILE ANTENNA_CELL ANTENNA_MARGIN ROUTE_ITERATIONS
+
+# FINAL
+# Filler cells without decap, since the kit's decap cells break Metal1 spacing in the gaps (M1.b)
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+FINAL_VARS := FILL_CELLS
+
+export $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS) INSERTION_LIMIT STDCELL_TYPICAL_LIB KIT

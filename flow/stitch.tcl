@@ -119,7 +119,7 @@ proc serpentine {items} {
         set column [expr {int($x / $::column_width)}]
         lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $item]
     }
-    return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 [lsort -real -index 1 $keyed]]] {lindex $entry 2}]
+    return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
 # Scan ports in the order of their pins from south to north, so each band takes the nearest pair.

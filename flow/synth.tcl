@@ -31,6 +31,7 @@ chformal -remove
 delete t:\$print
 
 # FINE
+# Kogge-Stone carry trees for the adders, Booth encoding for any multiply left as an operator
 synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
 
@@ -51,6 +52,8 @@ dfflibmap -liberty $liberty {*}$dont_use
 opt
 
 # LOGIC
+# The installed flow's area script maps for delay (dch, map, sizing) and gave faster logic on this kit
+# than the default script. The buffers that it adds for its own wire model are removed at the floorplan.
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER)"
 puts $constraints "set_load $::env(ABC_LOAD_PF)"

@@ -334,6 +334,9 @@ judge [expr {![llength $plain]}] scan/replaced "[llength $plain] flops without s
 
 set lengths {}
 set seen [dict create]
+set hop_total 0.0
+set hop_count 0
+set hop_longest 0.0
 set chain_count $::env(SCAN_CHAINS)
 for {set index 0} {$index < $chain_count} {incr index} {
     set term [$block findBTerm "scan_in\[$index\]"]
@@ -369,6 +372,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
             break
         }
         dict set seen $inst $index
+        lassign [$inst getLocation] x y
+        if {$last ne ""} {
+            lassign [$last getLocation] last_x last_y
+            set hop [expr {(abs($x - $last_x) + abs($y - $last_y)) / double([$block getDbUnitsPerMicron])}]
+            set hop_total [expr {$hop_total + $hop}]
+            incr hop_count
+            set hop_longest [expr {max($hop_longest, $hop)}]
+        }
         set clock [clock_port [[$inst findITerm CLK] getNet]]
         if {$domain ne "" && $clock ne $domain} {
             incr changes
@@ -400,6 +411,11 @@ if {[llength $lengths] == $chain_count} {
     set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
     judge [expr {$spread <= 10.0}] scan/balance [format "chains of %d to %d flops, %.1f%% apart (10%%)" $shortest $longest $spread]
 }
+# Chains stitched in placement order have short hops: a chain that jumps across the band fills the
+# horizontal layers with scan wiring.
+set hop_mean [expr {$hop_count ? $hop_total / $hop_count : 0.0}]
+judge [expr {$hop_count > 0 && $hop_mean <= 50.0}] scan/hops [format "mean flop-to-flop distance %.1f um (at most 50), longest %.0f um, %.2f m in all" \
+    $hop_mean $hop_longest [expr {$hop_total / 1e6}]]
 judge [expr {[dict size $seen] == [llength $all_flops]}] scan/coverage "[dict size $seen] of [llength $all_flops] scan flops on a chain"
 
 set unenabled 0

@@ -109,9 +109,16 @@ to_ns = "full_end_ns"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.apply_request", "u_register_port.apply_acknowledge", "u_register_port.status_request", "u_register_port.status_acknowledge"]
+from = ["u_register_port.apply_request", "u_register_port.apply_acknowledge", "u_register_port.apply_armed", "u_register_port.status_request", "u_register_port.status_acknowledge"]
 modes = ["func"]
-reason = "request and acknowledge of the apply and status handshakes, each through a two-flop jd_sync"
+reason = "request, acknowledge and armed bits of the apply and status handshakes, each through a two-flop jd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_register_port.u_compute_reset_sync.sync_stage1"]
+modes = ["func"]
+reason = "rst_n reaches clk_cfg only as a level through a two-flop jd_sync that clears the clk_cfg ends of the handshakes at a clk_cfg edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -131,13 +138,13 @@ reason = "the status snapshot is held in clk until the acknowledge returns and i
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a jd_reset_sync in each domain that it reaches"
+reason = "asserted asynchronously and released through a jd_reset_sync in clk, its own domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a jd_reset_sync in each domain that it reaches"
+reason = "asserted asynchronously and released through a jd_reset_sync in its own domain; it reaches clk only as a withdrawn handshake request"
 
 # FAULTS
 # The floorplan check is seen to fail on a placed database with a factor bank turned away from the
@@ -148,3 +155,29 @@ build = "DAMAGED_FROM=build/flow/place.odb DAMAGED_TO=build/flow/place.odb openr
 command = "make check-floorplan CHECKED_ODB=./build/flow/place.odb"
 says = "FAIL  macro/u_factor_bank_0.u_macro"
 needs = ["build/flow/place.odb"]
+
+# The chain check is seen to fail on a placed database with one lockup latch removed and another moved
+# onto the capturing clock.
+[[fault]]
+name = "lost_lockup"
+build = "DAMAGED_FROM=build/flow/place.odb DAMAGED_TO=build/flow/place.odb openroad -no_init -exit scripts/damage_scan_lockup.tcl"
+command = "make check-floorplan CHECKED_ODB=./build/flow/place.odb"
+says = "FAIL  scan/chain5"
+needs = ["build/flow/place.odb"]
+
+# The scan shift simulation is seen to fail on a placed database with the scan inputs of two flops in
+# different chains swapped.
+[[fault]]
+name = "swapped_scan_inputs"
+build = "DAMAGED_FROM=build/flow/place.odb DAMAGED_TO=build/flow/place.odb openroad -no_init -exit scripts/damage_scan_chain.tcl"
+command = "make scan-shift CHECKS_ODB=./build/flow/place.odb"
+says = "FAIL  scan shift"
+needs = ["build/flow/place.odb"]
+
+# The utilization check is seen to fail on a floorplan without the vector RAM.
+[[fault]]
+name = "lost_vector_ram"
+build = "DAMAGED_FROM=build/flow/floorplan.odb DAMAGED_TO=build/flow/floorplan.odb openroad -no_init -exit scripts/damage_utilization.tcl"
+command = "make utilization CHECKS_ODB=./build/flow/place.odb UTILIZATION_FLOORPLAN_ODB=./build/flow/floorplan.odb"
+says = "FAIL  utilization"
+needs = ["build/flow/floorplan.odb", "build/flow/place.odb"]

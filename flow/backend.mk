@@ -1,0 +1,63 @@
+# Clock tree, routing, fill and GDS
+.PHONY: cts route final gds insertion-delay
+
+# CLOCK TREE
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.stamp: FORCE | $(PLACED_ODB)
+	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS) ROUTING_LAYERS $(CTS_VARS)) $(PLACED_ODB) $(FUNC_SDC) flow/cts.tcl \
+		scripts/libraries.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	mkdir -p $(BUILD)/reports
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	grep -E "^(corner|hold cells|balance round)" $(BUILD)/cts.log
+
+# ROUTING
+# Global route, antenna diodes and detailed route. The stage stops after global route when that
+# overflows, with the overflow by tile in build/flow/reports/route_overflow_map.txt.
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.stamp: FORCE | $(BUILD)/cts.odb
+	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS $(ROUTE_VARS)) $(BUILD)/cts.odb $(FUNC_SDC) \
+		flow/route.tcl scripts/libraries.tcl
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 \
+		|| { grep -A10 "GRT-0096" $(BUILD)/route.log; tail -20 $(BUILD)/route.log; cat $(BUILD)/reports/route_overflow_map.txt; exit 1; }
+	grep -A10 "GRT-0096" $(BUILD)/route.log
+
+# FILL AND VIEWS
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.stamp: FORCE | $(BUILD)/route.odb
+	@$(call stamp,$(COMMON_VARS) $(FINAL_VARS)) $(BUILD)/route.odb $(FUNC_SDC) flow/final.tcl scripts/libraries.tcl
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 \
+		|| { tail -20 $(BUILD)/final.log; exit 1; }
+	grep -E "^corner" $(BUILD)/final.log
+
+# GDS
+# KLayout streams the DEF and merges the kit's cell and SRAM views, read in place.
+gds: $(BUILD)/final.gds
+
+$(BUILD)/gds.stamp: FORCE | $(BUILD)/final.odb
+	@$(call stamp,$(COMMON_VARS)) $(BUILD)/final.def flow/gds.py
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	$(PYTHON_EXE) flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	tail -1 $(BUILD)/gds.log
+
+# INSERTION DELAY
+# Latency from the clk port to every register and SRAM clock pin, one corner per run. Only the slow
+# corner has a limit.
+CLOCK_ODB ?= $(BUILD)/final.odb
+export CLOCK_ODB
+
+insertion-delay: $(if $(filter $(BUILD)/final.odb,$(CLOCK_ODB)),$(BUILD)/final.odb)
+	for corner in slow typical fast; do \
+		CLOCK_CORNER=$$corner $(OPENROAD) scripts/insertion_delay.tcl > $(BUILD)/insertion_delay_$$corner.log 2>&1 \
+			|| { grep -E "^(pass|FAIL|corner)|Error" $(BUILD)/insertion_delay_$$corner.log; exit 1; }; \
+		grep -E "^(pass|FAIL|corner)" $(BUILD)/insertion_delay_$$corner.log; \
+	done

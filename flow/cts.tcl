@@ -1,0 +1,505 @@
+source scripts/libraries.tcl
+read_db build/flow/place.odb
+read_sdc $::env(FUNC_SDC)
+
+# Wire parasitics before extraction, as correlated for the kit by the installed flow
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Clock nets are routed on Metal4 and Metal5 and estimated so, since on the lower layers a tree
+# across the die cannot meet the insertion limit.
+lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
+set_wire_rc -clock -layers [list $lowest $highest]
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_dont_use $::env(REPAIR_DONT_USE)
+file mkdir build/flow/reports
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+proc report_corners {} {
+    foreach name {slow fast} {
+        set scene [sta::find_scene $name]
+        puts [format "corner %s: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns, TNS %.3f ns" $name \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+}
+
+proc microns {box} {
+    return [list [expr {[$box xMin] / $::units}] [expr {[$box yMin] / $::units}] \
+        [expr {[$box xMax] / $::units}] [expr {[$box yMax] / $::units}]]
+}
+
+proc centre {inst} {
+    lassign [microns [$inst getBBox]] left bottom right top
+    return [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+}
+
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc loads {net} {
+    return [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+}
+
+proc sink_item {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $iterm [expr {$x / $::units}] [expr {$y / $::units}]]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc is_gate {inst} {
+    return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+
+# COUNT buffers from NET to LOADS (odb terminals), spread from one point to another
+proc buffer_chain {master net loads count from to name} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set pins [lmap iterm $loads {sta_pin $iterm}]
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {$count > 1 ? $index / double($count - 1) : 0.0}]
+        set x [expr {$from_x + $fraction * ($to_x - $from_x)}]
+        set y [expr {$from_y + $fraction * ($to_y - $from_y)}]
+        set options [list -buffer_cell $master -load_pins $pins -location [list $x $y] \
+            -buffer_name ${name}_$index -net_name ${name}_$index]
+        if {[llength $pins] > 1} {
+            lappend options -net [$net getName]
+        }
+        set buffer [insert_buffer {*}$options]
+        set net [driven_net [$::block findInst [get_full_name $buffer]]]
+    }
+    return $net
+}
+
+# SRAM CLOCK PINS
+# Each macro's clock pin is taken off its gate's net so that the trees leave it out. It gets
+# a chain of its own from the gate once the tree is built, sized so that the macro sees the clock
+# ahead of the registers, which covers most of its 1.05 ns input hold at the slow corner.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    lappend sram_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+}
+
+# TRUNK
+# Large buffers at most CTS_TRUNK_SPACING apart carry clk from its west pin to the core centre,
+# where the tree starts.
+lassign [microns [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_left pin_bottom pin_right pin_top
+lassign [microns [$block getCoreArea]] core_left core_bottom core_right core_top
+set start_x [expr {$core_left + 5.0}]
+set start_y [expr {($pin_bottom + $pin_top) / 2.0}]
+set centre_x [expr {($core_left + $core_right) / 2.0}]
+set centre_y [expr {($core_bottom + $core_top) / 2.0}]
+set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+set stages [expr {int(ceil($length / $::env(CTS_TRUNK_SPACING))) + 1}]
+
+set net [[$block findBTerm clk] getNet]
+set trunk_stages {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {$stage / double($stages - 1)}]
+    set x [expr {$start_x + $fraction * ($centre_x - $start_x)}]
+    set y [expr {$start_y + $fraction * ($centre_y - $start_y)}]
+    set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$net getName] -location [list $x $y] \
+        -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
+    set trunk [$block findInst [get_full_name $buffer]]
+    lappend trunk_stages $trunk
+    set net [driven_net $trunk]
+}
+set trunk_net $net
+puts "trunk of $stages $::env(CTS_TRUNK_BUFFER) over [format %.0f $length] um"
+
+# COARSE GATES
+# The unit gates (jd_clock_gate) sit at the trunk's end and are fed from it directly, at most 8 to
+# a feed buffer. Each SRAM's gate is fed from the trunk stage nearest to its macro instead, which
+# gives the macro's clock its lead. Leaf gates from synthesis stay beside their registers, and they
+# and the ungated registers take a tree of their own.
+proc nearest_stage {x y} {
+    set nearest ""
+    foreach stage $::trunk_stages {
+        lassign [centre $stage] stage_x stage_y
+        set distance [expr {abs($stage_x - $x) + abs($stage_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $stage
+            set nearest_distance $distance
+        }
+    }
+    return $nearest
+}
+
+proc pin_item {inst name} {
+    return [lrange [sink_item [$inst findITerm $name]] 1 2]
+}
+
+# Feeds GATES from STAGE through buffers of at most 8 loads each, with the gates beside them
+proc feed_gates {stage gates name} {
+    set row_height 3.78
+    set net [driven_net $stage]
+    lassign [centre $stage] x y
+    set feeds [expr {int(ceil([llength $gates] / 8.0))}]
+    for {set feed 0} {$feed < $feeds} {incr feed} {
+        set members [lrange $gates [expr {8 * $feed}] [expr {8 * $feed + 7}]]
+        set column 0
+        foreach inst $members {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            set gate_x [expr {$x + 20.0 + 12.0 * ($column / 4)}]
+            set gate_y [expr {$y + $row_height * ($column % 4 - 2 + 4 * $feed)}]
+            $inst setLocation [expr {round($gate_x * $::units)}] [expr {round($gate_y * $::units)}]
+            $inst setPlacementStatus PLACED
+            incr column
+        }
+        insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$net getName] \
+            -load_pins [lmap inst $members {sta_pin [$inst findITerm CLK]}] \
+            -location [list [expr {$x + 10.0}] [expr {$y + $row_height * 4 * $feed}]] \
+            -buffer_name ${name}_$feed -net_name ${name}_$feed
+    }
+}
+
+set unit_gates {}
+set memory_gates {}
+set others {}
+foreach iterm [loads $trunk_net] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && [string match u_gate*.u_cell [$inst getName]]} {
+        lappend unit_gates $inst
+    } elseif {[is_gate $inst] && [string match g_memory_gate*.u_cell [$inst getName]]} {
+        lappend memory_gates $inst
+    } else {
+        lappend others $iterm
+    }
+}
+feed_gates $trunk $unit_gates clk_unit_feed
+
+set by_stage [dict create]
+foreach entry $sram_clocks {
+    lassign $entry sram net
+    foreach gate $memory_gates {
+        if {[[$gate findITerm GCLK] getNet] eq $net} {
+            dict lappend by_stage [nearest_stage {*}[pin_item $sram A_CLK]] $gate
+        }
+    }
+}
+dict for {stage gates} $by_stage {
+    feed_gates $stage $gates clk_memory_feed_[$stage getId]
+}
+puts "gates fed from the trunk: [llength $unit_gates] unit gates at its end, [llength $memory_gates] SRAM gates from [dict size $by_stage] stages"
+
+# The ungated loads sit mostly in the west, so their tree starts from the trunk stage nearest to
+# their centre rather than from its end.
+set xs [lmap iterm $others {lindex [sink_item $iterm] 1}]
+set ys [lmap iterm $others {lindex [sink_item $iterm] 2}]
+set others_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set others_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+set nearest [nearest_stage $others_x $others_y]
+set tap [driven_net $nearest]
+foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $tap
+}
+set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$tap getName] \
+    -load_pins [lmap iterm $others {sta_pin $iterm}] -location [list $others_x $others_y] \
+    -buffer_name clk_ungated -net_name clk_ungated]
+set ungated_net [driven_net [$block findInst [get_full_name $buffer]]]
+puts "[llength $others] other loads on [$ungated_net getName]"
+detailed_placement
+
+# TREE
+# Every tree below a gate, below the ungated buffer and below the clk_cfg port is built here with a
+# fanout of at most 8 at every level, the limit of the kit's Liberty, which binds the clock too. The
+# sinks are cut at their medians into at most 8 parts of equal size, each part gets a buffer at its
+# centre, and so on down to leaf buffers of at most 8 sinks, so every sink of a tree sits at the same
+# depth. The last level always splits into up to 8 leaf buffers, which keeps the leaf nets short where registers
+# are sparse. Each gate drives one buffer beside it.
+proc split_items {items count} {
+    if {$count <= 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $items] * double($first) / $count))}]
+    return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_items [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc new_buffer {master name x y input} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $::units)}] [expr {round($y * $::units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    incr ::tree_buffers
+    return $output
+}
+
+proc build_tree {net items levels name} {
+    if {$levels == 0} {
+        foreach item $items {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return
+    }
+    set parts [expr {int(ceil([llength $items] / pow(8, $levels)))}]
+    if {$levels == 1} {
+        set parts [expr {min(8, [llength $items])}]
+    }
+    set master [expr {$levels == 1 ? $::env(CTS_LEAF_BUFFER) : $::env(CTS_TREE_BUFFER)}]
+    set index 0
+    foreach part [split_items $items $parts] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+        set output [new_buffer $master ${name}_$index $x $y $net]
+        build_tree $output $part [expr {$levels - 1}] ${name}_$index
+        incr index
+    }
+}
+
+proc depth_for {count} {
+    return [expr {max(0, int(ceil(log($count) / log(8) - 1e-9)) - 1)}]
+}
+
+set tree_buffers 0
+set clock_config_net [[$block findBTerm clk_cfg] getNet]
+set tree_roots [list [list $ungated_net 0] [list $clock_config_net 0]]
+foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+        lappend tree_roots [list [[$inst findITerm GCLK] getNet] 1]
+    }
+}
+# Registers and gates below one net get separate trees, so that each gate's own registers can be
+# balanced on their own.
+set index 0
+foreach entry $tree_roots {
+    lassign $entry net gated
+    set sinks [loads $net]
+    set gate_sinks [lmap iterm $sinks {
+        if {![is_gate [$iterm getInst]]} continue
+        set iterm
+    }]
+    set other_sinks [lmap iterm $sinks {
+        if {[is_gate [$iterm getInst]]} continue
+        set iterm
+    }]
+    foreach class [list $other_sinks $gate_sinks] {
+        if {![llength $class]} continue
+        set items [lmap iterm $class {sink_item $iterm}]
+        set name clk_tree_$index
+        if {$gated} {
+            lassign [centre [[lindex [lmap iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set iterm
+            }] 0] getInst]] x y
+            set root [new_buffer $::env(CTS_TREE_BUFFER) ${name}_root $x $y $net]
+            build_tree $root $items [depth_for [llength $items]] $name
+        } else {
+            build_tree $net $items [expr {max(1, [depth_for [llength $items]])}] $name
+        }
+        incr index
+    }
+}
+puts "clock trees below [llength $tree_roots] nets: $tree_buffers buffers"
+detailed_placement
+
+# SRAM CHAINS
+# A first chain of large buffers from each SRAM's gate to its clock pin
+set chain_ends {}
+foreach entry $sram_clocks {
+    lassign $entry sram net
+    set gate [[lindex [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+    }] 0] getInst]
+    [$sram findITerm A_CLK] connect $net
+    set start [centre $gate]
+    lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set end [list [expr {$pin_x / $units}] [expr {$pin_y / $units}]]
+    set distance [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    set count [expr {max(1, int(ceil($distance / $::env(SRAM_CHAIN_SPACING))))}]
+    buffer_chain $::env(CTS_TREE_BUFFER) $net [list [$sram findITerm A_CLK]] $count $start $end sram_clock_[$sram getName]
+}
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The SDC is read again with the tree in place, so clocks are propagated and the port budgets count
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# LEAF SLEW
+# A leaf buffer whose registers see more than CLOCK_SLEW_TARGET at the slow corner becomes a tree
+# buffer. signoff holds the clock pins to 150 ps at the typical corner, which the slow corner covers.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CTS_LEAF_BUFFER) || ![string match clk_tree_* [$inst getName]]} continue
+    set worst 0.0
+    foreach iterm [loads [driven_net $inst]] {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$worst > $::env(CLOCK_SLEW_TARGET)} {
+        replace_cell [get_cells [$inst getName]] $::env(CTS_TREE_BUFFER)
+        incr upsized
+    }
+}
+puts "leaf buffers enlarged for slew: $upsized"
+estimate_parasitics -placement
+
+# BALANCE
+# Registers are grouped by the gate, or the ungated tree, whose buffers reach them without another
+# gate between. Each group's mean arrival at the slow corner is brought up to the latest group's by
+# delay buffers at its root, and each SRAM's clock pin to SRAM_CLOCK_LEAD ahead of that. This takes
+# a few rounds, since a buffer's delay depends on what it drives.
+proc group_below {net} {
+    set roots {}
+    set pins {}
+    foreach root [loads $net] {
+        set found {}
+        set nets [list $root]
+        set gated 0
+        while {[llength $nets]} {
+            set nets [lassign $nets iterm]
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found [sta_pin $iterm]
+            } elseif {[string match sg13g2_buf_* $master] && [driven_net $inst] ne "NULL"} {
+                lappend nets {*}[loads [driven_net $inst]]
+            } elseif {[is_gate $inst] || [[$inst getMaster] isBlock]} {
+                set gated 1
+            }
+        }
+        if {[llength $found] && !$gated} {
+            lappend roots $root
+            lappend pins {*}$found
+        }
+    }
+    return [list $roots $pins]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+set sources [list $ungated_net]
+foreach inst [$block getInsts] {
+    if {[is_gate $inst] && [[[$inst findITerm CLK] getNet] getName] ne [[[$block findBTerm clk_cfg] getNet] getName]} {
+        lappend sources [[$inst findITerm GCLK] getNet]
+    }
+}
+set step $::env(CTS_DELAY_STEP)
+set lead $::env(SRAM_CLOCK_LEAD)
+set target ""
+for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    set groups {}
+    foreach source $sources {
+        lassign [group_below $source] roots pins
+        if {![llength $pins] || [get_full_name [get_property [lindex $pins 0] clocks]] ne "clk"} continue
+        lappend groups [list $source $roots [mean_arrival $pins] [llength $pins]]
+    }
+    set groups [lsort -real -decreasing -index 2 $groups]
+    if {$target eq ""} {
+        set target [lindex $groups 0 2]
+        foreach group [lrange $groups 0 4] {
+            lassign $group source roots mean size
+            puts [format "  latest groups: %-40s %4d registers, mean %.3f ns" [$source getName] $size $mean]
+        }
+    }
+
+    # Rounded down, so that no group passes the target
+    set padded 0
+    foreach group $groups {
+        lassign $group source roots mean
+        set count [expr {int(floor(($target - $mean) / $step))}]
+        if {$count > 0} {
+            lassign [centre [[lindex $roots 0] getInst]] x y
+            buffer_chain $::env(CTS_DELAY_BUFFER) $source $roots $count [list $x $y] [list $x $y] clk_balance_${round}_[$source getId]
+            incr padded $count
+        }
+    }
+    foreach entry $sram_clocks {
+        lassign $entry sram
+        set pin [$sram findITerm A_CLK]
+        set count [expr {int(floor(($target - $lead - [get_property [sta_pin $pin] arrival_max_rise]) / $step))}]
+        if {$count > 0} {
+            lassign [$pin getAvgXY] found x y
+            set point [list [expr {$x / $units}] [expr {$y / $units}]]
+            buffer_chain $::env(CTS_DELAY_BUFFER) [$pin getNet] [list $pin] $count $point $point clk_lead_${round}_[$sram getId]
+            incr padded $count
+        }
+    }
+    puts [format "balance round %d: %d groups from %.3f to %.3f ns, target %.3f ns, %d delay buffers" $round \
+        [llength $groups] [lindex $groups end 2] [lindex $groups 0 2] $target $padded]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+foreach entry $sram_clocks {
+    lassign $entry sram
+    set arrival [get_property [sta_pin [$sram findITerm A_CLK]] arrival_max_rise]
+    puts [format "  %-44s clock %.3f ns, lead %.3f ns" [$sram getName] $arrival [expr {$target - $arrival}]]
+}
+
+# SETUP REPAIR
+# The effort is bounded: with today's netlist the worst paths are logic depth that sizing and
+# buffering cannot recover, and an open-ended repair runs for hours.
+report_corners
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
+detailed_placement
+
+# HOLD REPAIR
+# Delay cells are allowed here and nowhere else. Both corners are loaded, so the fast corner's
+# hold is repaired too.
+unset_dont_use $::env(HOLD_CELLS)
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+detailed_placement
+check_placement -verbose
+
+# New buffers and hold cells join the supply nets
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+set report build/flow/reports/cts_timing.txt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $report
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 >> $report
+report_corners
+report_clock_skew -digits 3
+report_design_area
+puts "hold cells $hold_cells"
+
+write_db build/flow/cts.odb
