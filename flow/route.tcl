@@ -73,6 +73,7 @@ foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $value
 }
 utl::teeStringBegin
+file delete -force build/flow/reports/route_congestion.rpt
 global_route -allow_congestion -verbose -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
     -congestion_report_file build/flow/reports/route_congestion.rpt
 set messages [utl::teeStringEnd]
@@ -120,7 +121,11 @@ proc microns {box} {
         [expr {[$box xMax] / $::units}] [expr {[$box yMax] / $::units}]]
 }
 
-overflow_map build/flow/reports/route_congestion.rpt $::env(CONGESTION_TILE) build/flow/reports/route_overflow_map.txt
+# The router writes the congestion report only when some edge overflows
+file delete -force build/flow/reports/route_overflow_map.txt
+if {[file exists build/flow/reports/route_congestion.rpt]} {
+    overflow_map build/flow/reports/route_congestion.rpt $::env(CONGESTION_TILE) build/flow/reports/route_overflow_map.txt
+}
 save_image -width 2400 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} \
     build/flow/global_route.png
 

@@ -174,3 +174,25 @@ records beside this table give the cause, the fix and the reports.
      - not run
      - 55%
      - placement_trials.rst
+   * - place-O
+     - commit 701e616, LANES = 3
+     - detailed placement and global-route estimate
+     - 73,714
+     - -0.888
+     - -36.4
+     - -0.67 (fast, ideal clocks)
+     - 343,442
+     - not run
+     - 54.6%
+     - placement_trials.rst
+   * - place-P
+     - commit 701e616, chains stitched in placement order (f82ed26)
+     - detailed placement and global-route estimate
+     - 73,714
+     - -0.010
+     - -0.010
+     - -0.69 (fast, ideal clocks)
+     - 2
+     - not run
+     - 54.6%
+     - placement_trials.rst

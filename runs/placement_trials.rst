@@ -269,3 +269,45 @@ request registers beside the macros, where the wire across the band adds to
   the cone, but it moves every memory read a cycle later, and the lane
   pipelines, the pivot chain, the prefetch and the solve control's readiness
   delay would all have to move with it, so it was not tried.
+
+Runs O and P
+------------
+
+Run O placed the RTL of 701e616 (73,714 logic cells, 10,884 flops) on the
+same floorplan. The global-route estimate still overflowed by 343,442 tracks
+(Metal3 at 106%), although the logic was 11% smaller than in run E. A count
+of half-perimeter wire length by net showed 11.4 m of horizontal wire
+against 1.8 m of vertical, and most of the long nets had three pins, a flop
+output, a nearby load and the scan input of a flop up to 1.7 mm away::
+
+  net memory_write_data[378]
+    memory_write_data[378] Q      at x 1312.8 um
+    place35617 A                  at x 2113.4 um
+    memory_read_data[223] SCD     at x  435.2 um
+
+The serpentine order in flow/stitch.tcl sorted the flops of a band by column
+and then again by height alone, so the last sort undid the columns and each
+chain zigzagged across its 3 mm band. The scan wiring came to 8.02 m (mean
+hop 738 um), two thirds of the whole. Sorting by column and then by height
+within the column fixes it. make check-floorplan now judges the mean hop
+(at most 50 um) and fails on the database of run O.
+
+Run P is run O with the fixed stitch:
+
+=========================  ===========  =========
+figure                     run O        run P
+=========================  ===========  =========
+scan wiring                8.02 m       0.24 m
+mean scan hop              738 um       22 um
+overflow (estimate)        343,442      2
+Metal3 usage               106%         46%
+WNS, placement             -0.888 ns    -0.010 ns
+TNS, placement             -36.4 ns     -0.010 ns
+WNS, global route          -3.32 ns     -0.77 ns
+=========================  ===========  =========
+
+The band-wide congestion of every earlier run had the same cause, so the
+records above that tie it to the amount of logic are wrong on that point.
+Run P meets the stage's target (setup WNS no worse than -0.5 ns at placement
+with ideal clocks, 5% derates and 0.3 ns uncertainty).
+

@@ -181,3 +181,10 @@ build = "DAMAGED_FROM=build/flow/floorplan.odb DAMAGED_TO=build/flow/floorplan.o
 command = "make utilization CHECKS_ODB=./build/flow/place.odb UTILIZATION_FLOORPLAN_ODB=./build/flow/floorplan.odb"
 says = "FAIL  utilization"
 needs = ["build/flow/floorplan.odb", "build/flow/place.odb"]
+
+# The internal checkers are seen to catch a sequencer that keeps the lane clocks open while idle.
+[[fault]]
+name = "core_active_stuck"
+patch = "tests/faults/core_active_stuck.patch"
+command = "bash scripts/run_checkers.sh"
+says = "FAIL  checkers"
