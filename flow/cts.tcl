@@ -249,7 +249,8 @@ proc new_buffer {master name x y input} {
     $inst setLocation [expr {round($x * $::units)}] [expr {round($y * $::units)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    # A net may not share its buffer's name, or the Verilog netlist declares it twice
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     incr ::tree_buffers

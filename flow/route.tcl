@@ -146,15 +146,13 @@ global_connect
 write_db build/flow/global_route.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc build/flow/reports/route_drc.rpt -bottom_routing_layer Metal2 \
-    -top_routing_layer Metal5 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # Rerouted nets can break the antenna rule again: one more round of diodes and routing
 if {[check_antennas]} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1
     global_connect
-    detailed_route -output_drc build/flow/reports/route_drc.rpt -bottom_routing_layer Metal2 \
-        -top_routing_layer Metal5 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -verbose
 

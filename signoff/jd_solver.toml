@@ -188,3 +188,12 @@ name = "core_active_stuck"
 patch = "tests/faults/core_active_stuck.patch"
 command = "bash scripts/run_checkers.sh"
 says = "FAIL  checkers"
+
+# The insertion-delay check is seen to fail on a final database with a chain of buffers added at the
+# clock root.
+[[fault]]
+name = "long_clock_root"
+build = "DAMAGED_FROM=build/flow/final.odb DAMAGED_TO=build/flow/final.odb openroad -no_init -exit scripts/damage_clock.tcl"
+command = "make insertion-delay CLOCK_ODB=./build/flow/final.odb"
+says = "FAIL  insertion/slow"
+needs = ["build/flow/final.odb"]
