@@ -555,6 +555,19 @@ from an upper level, about 0.9 ns ahead of the registers, to cover most of the
 macros' 1.05 ns input hold at the slow corner. The insertion budget is 2.4 ns
 against the 2.7 ns limit.
 
+flow/cts.tcl builds this tree itself, because the installed tree builder
+went 9 to 12 levels deep and reached 4.8 to 5.5 ns. Three sg13g2_buf_16
+stages carry the trunk to the core centre, where the nine unit gates sit.
+Each SRAM gate is fed from the trunk stage nearest its macro and drives a
+delay chain set for the lead. Below every gate the sinks are split in halves
+by position until a group holds at most 8, one buffer a group, so every leaf
+gate drives one buffer. Rounds of delay buffers then bring the groups to one
+arrival. Clock nets are routed on Metal4 and Metal5 only.
+
+Scan wiring follows the placement. Each chain takes a horizontal band of
+the core and runs through it in 40 um columns, down one column and up the
+next, so neighbouring flops in a chain are a few microns apart.
+
 Test
 ----
 

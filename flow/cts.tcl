@@ -67,6 +67,27 @@ proc is_gate {inst} {
     return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
 }
 
+# Nets made by insert_buffer are signal nets, and the estimate gives them the signal wire RC, about
+# three times the resistance of Metal4 and Metal5. Every net from the clock ports down to the sinks
+# is marked a clock net before each estimate.
+proc estimate_clock_parasitics {} {
+    set nets [lmap name {clk clk_cfg} {[$::block findBTerm $name] getNet}]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        $net setSigType CLOCK
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [driven_net $inst]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    estimate_parasitics -placement
+}
+
 # COUNT buffers from NET to LOADS (odb terminals), spread from one point to another
 proc buffer_chain {master net loads count from to name} {
     lassign $from from_x from_y
@@ -257,7 +278,7 @@ proc new_buffer {master name x y input} {
     return $output
 }
 
-proc build_tree {net items levels name} {
+proc build_tree {net items levels name {capacity 8}} {
     if {$levels == 0} {
         foreach item $items {
             set iterm [lindex $item 0]
@@ -266,7 +287,7 @@ proc build_tree {net items levels name} {
         }
         return
     }
-    set parts [expr {int(ceil([llength $items] / pow(8, $levels)))}]
+    set parts [expr {int(ceil([llength $items] / ($capacity * pow(8, $levels - 1))))}]
     if {$levels == 1} {
         set parts [expr {min(8, [llength $items])}]
     }
@@ -276,13 +297,13 @@ proc build_tree {net items levels name} {
         set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
         set output [new_buffer $master ${name}_$index $x $y $net]
-        build_tree $output $part [expr {$levels - 1}] ${name}_$index
+        build_tree $output $part [expr {$levels - 1}] ${name}_$index $capacity
         incr index
     }
 }
 
-proc depth_for {count} {
-    return [expr {max(0, int(ceil(log($count) / log(8) - 1e-9)) - 1)}]
+proc depth_for {count {capacity 8}} {
+    return [expr {max(0, int(ceil(log($count / double($capacity)) / log(8) - 1e-9)))}]
 }
 
 set tree_buffers 0
@@ -296,6 +317,7 @@ foreach inst [$block getInsts] {
 # Registers and gates below one net get separate trees, so that each gate's own registers can be
 # balanced on their own.
 set index 0
+set spread_trees 0
 foreach entry $tree_roots {
     lassign $entry net gated
     set sinks [loads $net]
@@ -311,20 +333,31 @@ foreach entry $tree_roots {
         if {![llength $class]} continue
         set items [lmap iterm $class {sink_item $iterm}]
         set name clk_tree_$index
+
+        # Registers spread over much of the die get leaves of CTS_SPREAD_LEAF sinks, so that the
+        # long wires sit on the upper levels and no leaf net reaches a distant register.
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set capacity 8
+        if {$class eq $other_sinks && $spread > $::env(CTS_SPREAD_LIMIT)} {
+            set capacity $::env(CTS_SPREAD_LEAF)
+            incr spread_trees
+        }
         if {$gated} {
             lassign [centre [[lindex [lmap iterm [$net getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set iterm
             }] 0] getInst]] x y
             set root [new_buffer $::env(CTS_TREE_BUFFER) ${name}_root $x $y $net]
-            build_tree $root $items [depth_for [llength $items]] $name
+            build_tree $root $items [depth_for [llength $items] $capacity] $name $capacity
         } else {
-            build_tree $net $items [expr {max(1, [depth_for [llength $items]])}] $name
+            build_tree $net $items [expr {max(1, [depth_for [llength $items] $capacity])}] $name $capacity
         }
         incr index
     }
 }
-puts "clock trees below [llength $tree_roots] nets: $tree_buffers buffers"
+puts "clock trees below [llength $tree_roots] nets: $tree_buffers buffers, $spread_trees with leaves of $::env(CTS_SPREAD_LEAF)"
 detailed_placement
 
 # SRAM CHAINS
@@ -351,7 +384,7 @@ detailed_placement
 # from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # LEAF SLEW
 # A leaf buffer whose registers see more than CLOCK_SLEW_TARGET at the slow corner becomes a tree
@@ -369,7 +402,23 @@ foreach inst [$block getInsts] {
     }
 }
 puts "leaf buffers enlarged for slew: $upsized"
-estimate_parasitics -placement
+estimate_clock_parasitics
+
+# A register still over the target sits far from the rest of its leaf. It gets a leaf buffer of
+# its own beside it, which restores the slew at its clock pin for one more stage of delay.
+set slow_pins [lmap pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(CLOCK_SLEW_TARGET)} continue
+    set pin
+}]
+foreach pin $slow_pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [lrange [sink_item [$inst findITerm CLK]] 1 2] x y
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pin -location [list $x $y] \
+        -buffer_name clk_slew_[$inst getId] -net_name clk_slew_[$inst getId]
+}
+puts "registers given a leaf buffer of their own for slew: [llength $slow_pins]"
+detailed_placement
+estimate_clock_parasitics
 
 # BALANCE
 # Registers are grouped by the gate, or the ungated tree, whose buffers reach them without another
@@ -461,7 +510,7 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     puts [format "balance round %d: %d groups from %.3f to %.3f ns, target %.3f ns, %d delay buffers" $round \
         [llength $groups] [lindex $groups end 2] [lindex $groups 0 2] $target $padded]
     detailed_placement
-    estimate_parasitics -placement
+    estimate_clock_parasitics
 }
 
 foreach entry $sram_clocks {
@@ -482,7 +531,7 @@ detailed_placement
 # hold is repaired too.
 unset_dont_use $::env(HOLD_CELLS)
 set cells_before [llength [$block getInsts]]
-estimate_parasitics -placement
+estimate_clock_parasitics
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
@@ -492,7 +541,7 @@ check_placement -verbose
 global_connect
 
 # REPORTS
-estimate_parasitics -placement
+estimate_clock_parasitics
 set report build/flow/reports/cts_timing.txt
 report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $report

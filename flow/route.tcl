@@ -139,6 +139,24 @@ estimate_parasitics -global_routing
 puts "global route parasitics"
 report_corners
 
+# REPAIR ON GLOBAL ROUTES
+# Routed wires are longer than the placement estimate, so slews, loads and the paths they slow are
+# repaired on the global routes. The changed nets are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $::env(ROUTE_SETUP_REPAIR_TNS) -max_passes $::env(ROUTE_SETUP_REPAIR_PASSES) \
+    -skip_last_gasp
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+puts "global route parasitics after repair"
+report_corners
+
 # ANTENNA REPAIR
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose

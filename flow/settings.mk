@@ -69,6 +69,9 @@ CTS_TRUNK_BUFFER := sg13g2_buf_16
 CTS_TRUNK_SPACING := 850
 CTS_TREE_BUFFER := sg13g2_buf_16
 CTS_LEAF_BUFFER := sg13g2_buf_8
+# Registers of one gate spread over more than CTS_SPREAD_LIMIT um (width plus height) get smaller leaves
+CTS_SPREAD_LIMIT := 1500
+CTS_SPREAD_LEAF := 2
 CLOCK_SLEW_TARGET := 0.15
 # Delay buffers that balance the gated branches and set the SRAM clocks' lead, about 0.14 ns
 # each. The step is taken long, so that no group passes the latest one.
@@ -83,7 +86,7 @@ SETUP_REPAIR_PASSES := 100
 HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 HOLD_MARGIN := 0.05
 HOLD_BUFFER_PERCENT := 10
-CTS_VARS := CLOCK_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TREE_BUFFER CTS_LEAF_BUFFER CLOCK_SLEW_TARGET \
+CTS_VARS := CLOCK_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TREE_BUFFER CTS_LEAF_BUFFER CTS_SPREAD_LIMIT CTS_SPREAD_LEAF CLOCK_SLEW_TARGET \
 	CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_ROUNDS SRAM_CLOCK_LEAD SRAM_CHAIN_SPACING SETUP_REPAIR_TNS \
 	SETUP_REPAIR_PASSES HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
 
@@ -93,17 +96,20 @@ INSERTION_LIMIT := 2.7
 STDCELL_TYPICAL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # ROUTING
-# Global-route capacity taken off each layer. TopMetal1 and TopMetal2 carry no signals. At 0.3 on
-# every layer the horizontal layers overflowed (Metal3 110%, Metal5 87%) across the centre of the
-# band while Metal2 and Metal4 stayed near half full, so the horizontal layers keep more tracks and
-# Metal2 keeps room for pin access.
+# Global-route capacity taken off each layer. TopMetal1 and TopMetal2 carry no signals. The trials
+# on the placed design overflowed at 0.3 on every layer (Metal3 116%) and at 0.15 (191,093 tracks),
+# while Metal2 and Metal4 stayed about half full. The horizontal layers therefore keep the most
+# tracks, and Metal2 keeps room for pin access.
 ROUTE_LAYER_ADJUSTMENT := Metal2=0.5 Metal3=0.15 Metal4=0.3 Metal5=0.15
 ROUTE_CONGESTION_ITERATIONS := 10
 CONGESTION_TILE := 250
 ANTENNA_CELL := sg13g2_antennanp
 ANTENNA_MARGIN := 10
 ROUTE_ITERATIONS := 64
-ROUTE_VARS := ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS CONGESTION_TILE ANTENNA_CELL ANTENNA_MARGIN ROUTE_ITERATIONS
+# Repair on the global routes: the whole negative slack, in a bounded number of passes
+ROUTE_SETUP_REPAIR_TNS := 100
+ROUTE_SETUP_REPAIR_PASSES := 100
+ROUTE_VARS := ROUTE_SETUP_REPAIR_TNS ROUTE_SETUP_REPAIR_PASSES HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS CONGESTION_TILE ANTENNA_CELL ANTENNA_MARGIN ROUTE_ITERATIONS
 
 # FINAL
 # Filler cells without decap, since the kit's decap cells break Metal1 spacing in the gaps (M1.b)

@@ -54,7 +54,11 @@ proc annotate {path} {
 
 proc power_of {} {
     set groups [dict create]
-    foreach line [split [report_power -digits 6] \n] {
+    # report_power prints its table and returns nothing
+    sta::redirect_string_begin
+    report_power -digits 6
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
         if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)} \
             $line -> group internal switching leakage total]} {
             dict set groups $group $total

@@ -95,6 +95,16 @@ stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement; the RTL leaves scan_in unread and drives scan_out low"
 
 [[allow]]
+what = "constant_output"
+names = ["cfg_rdata[19]", "cfg_rdata[23]", "cfg_rdata[31]"]
+reason = "no register has these bits: the fourth bit of the user map fields and the top bit of the ID read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[15]", "cfg_wdata[19]", "cfg_wdata[23]", "cfg_wdata[27]", "cfg_wdata[31]"]
+reason = "bits that no register stores, which a write ignores (interface document, section Register port); among them the fourth bit of each user map field"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_cfg flops to clk flops"
@@ -162,7 +172,7 @@ needs = ["build/flow/place.odb"]
 name = "lost_lockup"
 build = "DAMAGED_FROM=build/flow/place.odb DAMAGED_TO=build/flow/place.odb openroad -no_init -exit scripts/damage_scan_lockup.tcl"
 command = "make check-floorplan CHECKED_ODB=./build/flow/place.odb"
-says = "FAIL  scan/chain5"
+says = "FAIL  scan/chain"
 needs = ["build/flow/place.odb"]
 
 # The scan shift simulation is seen to fail on a placed database with the scan inputs of two flops in
