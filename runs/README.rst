@@ -196,3 +196,25 @@ records beside this table give the cause, the fix and the reports.
      - not run
      - 54.6%
      - placement_trials.rst
+   * - full-1
+     - commit 701e616, flow b803098
+     - GDS and whole signoff run, both modes, three corners
+     - 73,714
+     - -3.08 (signoff, routed)
+     - -840.7
+     - -0.030 func fast, -1.87 shift slow
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 56.1%
+     - full_runs.rst
+   * - full-2
+     - commit 701e616, flow 7d8c7dc
+     - clock tree and global route repaired; detailed route not finished when recorded
+     - 73,714
+     - -0.131 (global route)
+     - -0.2
+     - +0.041 fast (global route)
+     - 0
+     - not run
+     - \-
+     - full_runs.rst
