@@ -33,11 +33,44 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set messages [utl::teeStringEnd]
 set findings [regexp -all -inline -line {^.*(?:unconstrained|no clock|loop|Warning).*$|^  \S+$} $messages]
 
-# The asynchronous inputs carry a set_max_delay bound in place of an input delay
+# The asynchronous inputs carry a set_max_delay bound in place of an input delay. check_setup counts
+# an endpoint that only such an input reaches as unconstrained, since the path has no launching
+# clock; it is bounded when the timer finds max-delay paths to it, every one starting at an
+# asynchronous input and with a finite slack.
+proc bounded_by_asynchronous_input {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        return 0
+    }
+    set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+    if {![llength $paths]} {
+        return 0
+    }
+    foreach path $paths {
+        if {[get_full_name [get_property $path startpoint]] ni $::env(ASYNCHRONOUS_INPUTS)} {
+            return 0
+        }
+        set required [get_property $path slack]
+        if {![string is double -strict $required] || abs($required) > 1e6} {
+            return 0
+        }
+    }
+    return 1
+}
+set bounded {}
 set findings [lmap line $findings {
     if {[string match "*missing set_input_delay*" $line] || [string trim $line] in $::env(ASYNCHRONOUS_INPUTS)} continue
+    if {[regexp {^  (\S+)$} $line -> name] && [bounded_by_asynchronous_input $name]} {
+        lappend bounded $name
+        continue
+    }
     set line
 }]
+set open_endpoints [llength [lsearch -all -regexp $findings {^  \S+$}]]
+if {[llength $bounded] && !$open_endpoints} {
+    set findings [lsearch -all -inline -not -regexp $findings {unconstrained endpoint}]
+}
+judge 1 sdc/bounded "[llength $bounded] endpoints reached only from asynchronous inputs under their set_max_delay: $bounded"
 judge [expr {![llength $findings]}] sdc/constrained "[llength $findings] findings of check_setup: [lrange $findings 0 4]"
 
 # MACROS
