@@ -117,8 +117,8 @@ Second review
 -------------
 
 A second reading of the plan and the requirements worked three cases by
-hand, without running anything. We wrote a check for each, ran it on the
-design as it stood before any change, and then changed the design where the
+hand, without running anything. A check was written for each and run on the
+design as it stood before any change, and the design was changed where the
 check failed. The first two replace the part of the R3 fix in which both
 ends of each handshake were reset by either reset.
 

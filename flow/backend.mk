@@ -1,5 +1,5 @@
 # Clock tree, routing, fill and GDS
-.PHONY: cts route final gds insertion-delay
+.PHONY: cts route eco final gds insertion-delay
 
 # CLOCK TREE
 cts: $(BUILD)/cts.odb
@@ -27,11 +27,24 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 		|| { grep -A10 "GRT-0096" $(BUILD)/route.log; tail -20 $(BUILD)/route.log; cat $(BUILD)/reports/route_overflow_map.txt; exit 1; }
 	grep -A10 "GRT-0096" $(BUILD)/route.log
 
+# REPAIR AFTER ROUTING
+# Slew, load, fanout, setup and hold repaired on extracted parasitics; only the nets that change are
+# routed again.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.stamp: FORCE | $(BUILD)/route.odb
+	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS $(ROUTE_VARS) $(ECO_VARS)) $(BUILD)/route.odb \
+		$(FUNC_SDC) flow/eco.tcl scripts/libraries.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	grep -E "^(corner|eco:|extracted)" $(BUILD)/eco.log
+
 # FILL AND VIEWS
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.stamp: FORCE | $(BUILD)/route.odb
-	@$(call stamp,$(COMMON_VARS) $(FINAL_VARS)) $(BUILD)/route.odb $(FUNC_SDC) flow/final.tcl scripts/libraries.tcl
+$(BUILD)/final.stamp: FORCE | $(BUILD)/eco.odb
+	@$(call stamp,$(COMMON_VARS) $(FINAL_VARS)) $(BUILD)/eco.odb $(FUNC_SDC) flow/final.tcl scripts/libraries.tcl
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 \

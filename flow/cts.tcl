@@ -302,6 +302,26 @@ proc build_tree {net items levels name {capacity 8}} {
     }
 }
 
+# A gate's registers can lie a millimetre or more from the gate, which sits near the trunk's end.
+# Run 2 fanned such a tree out at the gate: its root drove eight branches of 1.0 to 1.3 mm (0.65 pF)
+# and the next level's clock arrived 0.71 ns after the root once extracted, where the estimate had
+# far less. A chain of tree buffers, one every CTS_MAX_BRANCH um at most, now carries the clock from
+# the gate to the registers' centre, and the tree fans out from there.
+proc reach {net from to name} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set hops [expr {int(ceil($distance / double($::env(CTS_MAX_BRANCH))))}]
+    for {set hop 1} {$hop < $hops + 1 && $distance > $::env(CTS_MAX_BRANCH)} {incr hop} {
+        set fraction [expr {$hop / double($hops)}]
+        set net [new_buffer $::env(CTS_TREE_BUFFER) ${name}_$hop [expr {$from_x + $fraction * ($to_x - $from_x)}] \
+            [expr {$from_y + $fraction * ($to_y - $from_y)}] $net]
+        incr ::reach_buffers
+    }
+    return $net
+}
+set reach_buffers 0
+
 proc depth_for {count {capacity 8}} {
     return [expr {max(0, int(ceil(log($count / double($capacity)) / log(8) - 1e-9)))}]
 }
@@ -329,6 +349,10 @@ foreach entry $tree_roots {
         if {[is_gate [$iterm getInst]]} continue
         set iterm
     }]
+    # A net without a gate of its own that feeds both registers and gates gives each class a root
+    # buffer, since their two trees together would pass a fanout of 8 (run 2: 12 on the clk_cfg
+    # port, 9 on the ungated buffer).
+    set both [expr {!$gated && [llength $other_sinks] && [llength $gate_sinks]}]
     foreach class [list $other_sinks $gate_sinks] {
         if {![llength $class]} continue
         set items [lmap iterm $class {sink_item $iterm}]
@@ -344,12 +368,20 @@ foreach entry $tree_roots {
             set capacity $::env(CTS_SPREAD_LEAF)
             incr spread_trees
         }
-        if {$gated} {
+        if {$both} {
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set root [new_buffer $::env(CTS_TREE_BUFFER) ${name}_root $x $y $net]
+            build_tree $root $items [expr {max(1, [depth_for [llength $items] $capacity])}] $name $capacity
+        } elseif {$gated} {
             lassign [centre [[lindex [lmap iterm [$net getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set iterm
             }] 0] getInst]] x y
             set root [new_buffer $::env(CTS_TREE_BUFFER) ${name}_root $x $y $net]
+            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set root [reach $root [list $x $y] [list $cx $cy] ${name}_reach]
             build_tree $root $items [depth_for [llength $items] $capacity] $name $capacity
         } else {
             build_tree $net $items [expr {max(1, [depth_for [llength $items] $capacity])}] $name $capacity
@@ -357,7 +389,7 @@ foreach entry $tree_roots {
         incr index
     }
 }
-puts "clock trees below [llength $tree_roots] nets: $tree_buffers buffers, $spread_trees with leaves of $::env(CTS_SPREAD_LEAF)"
+puts "clock trees below [llength $tree_roots] nets: $tree_buffers buffers, $spread_trees with leaves of $::env(CTS_SPREAD_LEAF), $reach_buffers on chains from gates to their registers"
 detailed_placement
 
 # SRAM CHAINS

@@ -24,7 +24,8 @@ foreach port {scan_en scan_mode} {
 # mode, get their buffer trees. The functional case analysis is restored for the reports.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+    -max_wire_length $::env(REPAIR_MAX_WIRE)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose

@@ -142,10 +142,16 @@ report_corners
 # REPAIR ON GLOBAL ROUTES
 # Routed wires are longer than the placement estimate, so slews, loads and the paths they slow are
 # repaired on the global routes. The changed nets are routed again incrementally.
+# Setup repair removes buffers too, which joins their loads onto one driver (run 2 ended with
+# buffers driving 18 loads against the Liberty's 8), so slews, loads and fanouts are repaired once
+# more after it.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+    -max_wire_length $::env(REPAIR_MAX_WIRE)
 repair_timing -setup -repair_tns $::env(ROUTE_SETUP_REPAIR_TNS) -max_passes $::env(ROUTE_SETUP_REPAIR_PASSES) \
     -skip_last_gasp
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+    -max_wire_length $::env(REPAIR_MAX_WIRE)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)

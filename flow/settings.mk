@@ -53,7 +53,14 @@ PLACE_ROUTABILITY_DRIVEN := 0
 # Repair picks no hold, latch, fill or bus cells here
 REPAIR_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl* \
 	sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
-PLACE_VARS := PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN REPAIR_DONT_USE
+# Electrical repair works to tighter bounds than the Liberty's (2.51 ns slew, 0.3 pF): run 2 kept
+# slews of 3 to 4 ns on single wires of about a millimetre, each costing up to 3 ns of delay once
+# extracted, so nets are buffered by length and with margins on slew and load.
+REPAIR_SLEW_MARGIN := 50
+REPAIR_CAP_MARGIN := 40
+REPAIR_MAX_WIRE := 800
+PLACE_VARS := PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN REPAIR_DONT_USE REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
+	REPAIR_MAX_WIRE
 
 # PLACEMENT REPORT
 # Global-route capacity left on each layer for the congestion estimate
@@ -73,6 +80,8 @@ CTS_LEAF_BUFFER := sg13g2_buf_8
 CTS_SPREAD_LIMIT := 1500
 CTS_SPREAD_LEAF := 2
 CLOCK_SLEW_TARGET := 0.15
+# Longest wire from a gate toward its registers' centre before another tree buffer
+CTS_MAX_BRANCH := 700
 # Delay buffers that balance the gated branches and set the SRAM clocks' lead, about 0.14 ns
 # each. The step is taken long, so that no group passes the latest one.
 CTS_DELAY_BUFFER := sg13g2_buf_4
@@ -86,7 +95,7 @@ SETUP_REPAIR_PASSES := 100
 HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 HOLD_MARGIN := 0.05
 HOLD_BUFFER_PERCENT := 10
-CTS_VARS := CLOCK_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TREE_BUFFER CTS_LEAF_BUFFER CTS_SPREAD_LIMIT CTS_SPREAD_LEAF CLOCK_SLEW_TARGET \
+CTS_VARS := CTS_MAX_BRANCH CLOCK_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TREE_BUFFER CTS_LEAF_BUFFER CTS_SPREAD_LIMIT CTS_SPREAD_LEAF CLOCK_SLEW_TARGET \
 	CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_ROUNDS SRAM_CLOCK_LEAD SRAM_CHAIN_SPACING SETUP_REPAIR_TNS \
 	SETUP_REPAIR_PASSES HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
 
@@ -109,6 +118,15 @@ ROUTE_ITERATIONS := 64
 # Repair on the global routes: the whole negative slack, in a bounded number of passes
 ROUTE_SETUP_REPAIR_TNS := 100
 ROUTE_SETUP_REPAIR_PASSES := 100
+# Repair after detailed route, on parasitics extracted with the kit's rules. The slow corner is
+# timed at maximum RC and the fast one at minimum RC, taken as the nominal capacitance scaled by
+# ECO_CAP_SCALE_SLOW and ECO_CAP_SCALE_FAST.
+ECO_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO_CAP_SCALE_SLOW := 1.12
+ECO_CAP_SCALE_FAST := 0.88
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.03
+ECO_VARS := ECO_RULES ECO_CAP_SCALE_SLOW ECO_CAP_SCALE_FAST ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 ROUTE_VARS := ROUTE_SETUP_REPAIR_TNS ROUTE_SETUP_REPAIR_PASSES HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS CONGESTION_TILE ANTENNA_CELL ANTENNA_MARGIN ROUTE_ITERATIONS
 
 # FINAL
@@ -116,4 +134,4 @@ ROUTE_VARS := ROUTE_SETUP_REPAIR_TNS ROUTE_SETUP_REPAIR_PASSES HOLD_CELLS HOLD_M
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 FINAL_VARS := FILL_CELLS
 
-export $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS) INSERTION_LIMIT STDCELL_TYPICAL_LIB KIT
+export $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(FINAL_VARS) INSERTION_LIMIT STDCELL_TYPICAL_LIB KIT

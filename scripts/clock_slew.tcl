@@ -79,9 +79,26 @@ if {$crowded > 64} {
 # SLEWS
 set ::clock_tree_built 1
 read_sdc $sdc
-if {[llength [[ord::get_db_block] getNets]] && [environment CLOCK_SLEW_SPEF ""] ne ""} {
+# A routed database is extracted with the installed flow's rules, anything earlier gets the
+# placement estimate.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {[environment CLOCK_SLEW_SPEF ""] ne ""} {
     read_spef [environment CLOCK_SLEW_SPEF ""]
     set parasitics "read from [environment CLOCK_SLEW_SPEF {}]"
+} elseif {$routed} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    set spef [file rootname $report_path].spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted from the routed wires"
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement

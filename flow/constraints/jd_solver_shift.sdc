@@ -70,3 +70,13 @@ set_input_delay {*}$outside -max 9.0 [get_ports {cfg_req cfg_write cfg_addr[*] c
 set_input_delay {*}$outside -min 0.0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max 9.0 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# FUNCTIONAL CROSSINGS
+# With scan_en high every scan flop takes SCD, so no value at its D input is captured in this mode.
+# The functional crossings between clk and clk_cfg end at D inputs in the other domain, and their
+# hold checks, which compare the two trees' insertion delays, are false here. The chains' own
+# crossings end at SCD inputs and at the lockup latches, and keep their hold checks.
+set_false_path -hold -from [get_clocks clk] \
+    -to [get_pins -of_objects [all_registers -clock clk_cfg -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk_cfg] \
+    -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
