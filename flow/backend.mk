@@ -69,8 +69,10 @@ CLOCK_ODB ?= $(BUILD)/final.odb
 export CLOCK_ODB
 
 insertion-delay: $(if $(filter $(BUILD)/final.odb,$(CLOCK_ODB)),$(BUILD)/final.odb)
+	status=0; \
 	for corner in slow typical fast; do \
 		CLOCK_CORNER=$$corner $(OPENROAD) scripts/insertion_delay.tcl > $(BUILD)/insertion_delay_$$corner.log 2>&1 \
-			|| { grep -E "^(pass|FAIL|corner)|Error" $(BUILD)/insertion_delay_$$corner.log; exit 1; }; \
-		grep -E "^(pass|FAIL|corner)" $(BUILD)/insertion_delay_$$corner.log; \
-	done
+			|| status=1; \
+		grep -E "^(pass|FAIL|corner)|Error" $(BUILD)/insertion_delay_$$corner.log || status=1; \
+	done; \
+	exit $$status

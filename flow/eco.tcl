@@ -50,25 +50,11 @@ report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/eco_electrical_before.txt
 
 # REPAIR
-# Each net whose pins change or whose cells move loses its wires, and is routed again with the new
-# ones; every other wire stays as it is.
-proc signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient] \
-            [[$inst getMaster] getName]]
-    }
-    return [lsort $pins]
-}
-
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set before [$net getName] [signature $net]
-}
+# The nets that repair changes get new global routes incrementally. Detailed routing then starts
+# again from the global routes of every net: with the other wires kept, the router read them back
+# with over a million violations and did not converge in run 3 (1,215,276, then 1,203,787), and it
+# refused kept wires that end off the track grid at SRAM pins and ports (DRT-1010).
 set cells_before [llength [$block getInsts]]
-
 global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
     -max_wire_length $::env(REPAIR_MAX_WIRE)
@@ -82,47 +68,23 @@ set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 global_connect
+global_route -end_incremental
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
-set changed 0
+set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [signature $net]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr unrouted
     }
-    incr changed
 }
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets routed again"
-global_route -end_incremental
-
-# Detailed routing of the nets without wires, then diodes where the new wires need them. The router
-# refuses a kept wire that it reads as non-orthogonal (DRT-1010, seen on a wire of the route stage
-# that ends at an SRAM diode); that net loses its wire and is routed again.
-proc route_kept_wires {} {
-    for {set attempt 1} {$attempt <= 20} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![regexp {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)} $log -> name]} {
-            error $message
-        }
-        set net [$::block findNet $name]
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: wire of $name taken off after DRT-1010 (attempt $attempt)"
-    }
-    error "detailed route refused kept wires 20 times"
-}
-route_kept_wires
+puts "eco: wires of $unrouted nets taken off for detailed routing"
+detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 if {[check_antennas]} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1
     global_connect
-    route_kept_wires
+    detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -verbose
 write_db build/flow/eco.odb

@@ -80,11 +80,96 @@ on the placement estimate: latest arrival 2.524 ns at the slow corner,
 0.73 typical, 0.38 to 0.53 fast; typical clock-pin slew 132.8 ps; 424 hold
 cells; setup -0.128 ns slow after repair. On the global routes the slow
 setup was -1.963 ns (TNS -443.5 ns) before repair and -0.131 ns (TNS
--0.2 ns) after it, with hold met at both corners. Its detailed route was
-still running when this record was written, so no whole signoff run has
-read it.
+-0.2 ns) after it, with hold met at both corners.
+
+Its detailed route finished with 0 violations and 5 antenna nets. Extracted
+with the installed flow's nominal rules (flow/final.tcl), the slow corner
+read -1.922 ns (TNS -131.6 ns) and hold -0.109 ns slow and -0.250 ns fast;
+extracted with the kit's rules and 12% more capacitance, as the sign-off's
+maximum-RC corner takes it (flow/eco.tcl, first part), -2.892 ns (TNS
+-369.5 ns). The worst path is again u_row_table.fill_slot to
+u_row_table.base, through a nor3_1 driving 212 fF (4.06 ns slew, 3.2 ns of
+delay) and buf_1 cells driving 280 fF. The global-route estimate had not
+shown these: the route-stage repair kept to the Liberty's 2.51 ns slew
+limit, and setup repair removed buffers afterwards, which left 26 drivers
+over the fanout of 8 (up to 18 loads), among them the clk_cfg port (12)
+and the ungated clock buffer (9).
+
+The insertion-delay script on the extracted database read 3.427 ns at the
+slow corner (limit 2.7) at reciprocal_raised, mean 2.648 ns, with 2,099
+register clock pins past 2.7 ns; the SRAM lead was 0.930 to 1.415 ns. The
+clock path of u_row_table.base[0][51] shows where the time goes: trunk
+0.83 ns, gate 0.28 ns, three balance buffers 0.52 ns, and 0.71 ns from the
+tree's root to its next level, whose eight branches ran 1.0 to 1.3 mm from
+the gate at the core centre to the registers in the west (0.65 pF on one
+buf_16).
+
+Changes for run 3 and run 4 (commit 1fd5f67):
+
+* Electrical repair at placement, on the global routes and after detailed
+  routing with 50% slew and 40% load margins and wires of at most 800 um;
+  a second repair_design after setup repair.
+* A repair stage after detailed routing (flow/eco.tcl) on extracted
+  parasitics, slow at maximum and fast at minimum capacitance, which routes
+  again only the nets whose pins or cells changed.
+* A net that feeds both registers and gates gives each class a root buffer
+  (fanout of the clk_cfg port and of the ungated buffer).
+* A chain of tree buffers, one every 700 um at most, from a gate to its
+  registers' centre (run 4 only; run 3 kept the tree of 7d8c7dc with the
+  root-buffer change).
+* The shift SDC makes hold from one clock to the functional D inputs of the
+  other clock's flops false: with scan_en high the flops take SCD. The
+  chains' own crossings end at SCD and at the lockup latches and keep their
+  checks.
 
 The SRAM lead shrinks with the corner, because the lead comes from cell
 delays. Whether "about 0.9 ns at every corner" or "most of the input hold
 covered at every corner" governs is open; the fast corner's input hold of
 the macros is about 0.41 ns.
+
+Run 3
+-----
+
+The placement of run P with the flow of 1fd5f67 without the chains from
+gates to their registers (the clock tree of 7d8c7dc with a root buffer for
+each class), in build/flow on 8 threads. Placement repair inserted 3,842
+buffers (2,450 before the margins); the clock tree left 409 hold cells. On
+the global routes the slow setup was -1.801 ns (TNS -387.3 ns) before repair
+and -0.200 ns (TNS -0.6 ns) after it, hold +0.091 ns slow and -0.016 ns
+fast. Detailed routing ended with 0 violations and one antenna net after
+two rounds of diodes (71 nets before them).
+
+Extracted with the kit's rules (flow/eco.tcl), the slow corner read
+-0.899 ns (TNS -57.7 ns), against -2.892 ns on the routes of run 2, and hold
+-0.092 ns slow and -0.179 ns fast. The repair then added 403 cells, but
+the detailed routing that followed it with the other wires kept failed two
+ways. The router refused kept wires that end off the track grid at SRAM
+pins and ports (DRT-1010, reading them back from the database as
+non-orthogonal), one to three nets per attempt, five minutes an attempt.
+With the wires of all nets on SRAM pins and ports taken off (2,417 nets),
+it started, but read over a million violations (1,215,276, then 1,203,787
+after its first iteration) and was stopped. Run 3 has no final database.
+The ECO stage now takes every signal wire off after the repair and routes
+again from the global routes (run 4b).
+
+Run 4
+-----
+
+The placement of run 3 with the whole flow of 1fd5f67, in a copy of the
+checkout on 6 threads. The chains from gates to their registers added 27
+buffers. At the tree, on the placement estimate: latest groups 2.340 ns
+(73 registers behind the solve unit's gate and a leaf gate), SRAM lead
+0.77 to 1.03 ns at the slow corner, 305 hold cells. On the global routes
+the slow setup was -2.299 ns (TNS -503.1 ns) before repair and -0.080 ns
+(TNS -0.2 ns) after it, with hold met at both corners (176 hold buffers,
+567 repair buffers). Detailed routing ended with 0 violations and no
+antenna net after the second round of diodes; 6.75 m of wire.
+
+Extracted with the kit's rules and 12% more capacitance, the slow corner
+read -0.794 ns (TNS -23.8 ns), hold +0.030 ns slow and -0.201 ns fast.
+
+Run 4a is run 4's routed database taken to fill, views and GDS without the
+repair after routing (the eco database is the routed one), since that
+repair had not yet been shown to route. With the installed flow's nominal
+extraction: setup -0.260 ns (TNS -1.1 ns) slow, hold -0.002 ns slow and
+-0.220 ns fast; 3,254,007 um2 of cells and macros, 57% of the core.

@@ -75,7 +75,8 @@ internal checkers of tb/checkers), `scripts/xprop_reset.sh` (four-state reset
 simulation in Icarus) and `scripts/test_reset_domains.sh`.
 
 `make signoff` rebuilds the design from a clean checkout to GDS (synthesis,
-floorplan, scan, power grid, placement, clock tree, routing, fill, GDS),
+floorplan, scan, power grid, placement, clock tree, routing, repair on the
+extracted routes with incremental rerouting (`make eco`), fill, GDS),
 runs the own checks on the final database (`make insertion-delay checks`:
 insertion delay, scan shift, utilization, idle power ratio, clock-pin slew)
 and then the whole signoff run; it fails if any of them fails. Run full-1
