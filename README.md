@@ -10,17 +10,22 @@ per carrier.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of run full-1 (runs/full_runs.rst): the
-three factor banks along the north edge, two banks and the vector RAM along
-the south edge, the response and Gram RAMs as an island in the west of the
+The picture is the routed layout of run 4a (runs/full_runs.rst): three
+factor banks along the north edge, two banks and the vector RAM along the
+south edge, the response and Gram RAMs as an island in the west of the
 central band.
 
-**Status: not signed off.** The full-size design goes from a clean checkout
-to GDS with `make gds`, and run full-1 took it through the whole signoff
-run in both modes. DRC, LVS, routing, equivalence, gate simulation,
-crossings, grid, IR drop and power pass there; routed setup timing, shift
-hold on the synchronisers, clock slew, electrical limits and five antenna
-nets are open (see Open items and signoff/pending).
+**Status: not signed off.** The full-size design goes from a checkout to
+GDS with `make gds`, and run 4a took it through the whole signoff run in
+both modes at the slow, typical and fast corners. Lock, design, size,
+placement, bench, structure, antenna, grid, equivalence, crossings,
+coverage, parasitics, corners, constraints, exceptions, SDC, gate
+simulation, power, routing, IR drop, LVS, mutants and RTL pass there. Open
+are 19 setup endpoints (-0.542 ns) and 18 hold endpoints on scan hops
+(-0.162 ns) that the repair after routing is built to close, one clock pin
+at 162.5 ps against 150 ps, four SRAM input slews, the insertion delay of
+`clk` (3.331 ns against 2.7 ns) and the items listed under Open items and
+in signoff/pending.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
@@ -31,27 +36,29 @@ RTL change needs a reason from a report, a review or a failing test, and
 
 | target | specification | measured | run |
 |---|---|---|---|
-| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim, full-1; scripts/run_lanes.sh |
-| testbench quality | 85% of mutants, 90% of lines and branches | 30/30 and 16/20 control mutants; 99.3% lines, 98.1% branches | signoff mutants and coverage at 701e616 |
+| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim, run 4a; scripts/run_lanes.sh |
+| testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage, run 4a |
 | cycles of a 16-code timeslot | 45,000 at LANES = 4; 59,467 at LANES = 3 | 57,555 at LANES = 3 (40,260 at 4, 35,532 at 5) | signoff bench, run `test=workload` |
-| size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops | full-1 synthesis |
-| compute clock | 10 ns, slow corner | -0.010 ns at placement (place-P); -3.08 ns routed (full-1); -0.131 ns on global routes after the new repair (full-2) | place-P, full-1, full-2 |
-| hold, every corner and mode | met | func -0.030 ns fast; shift -1.87 ns slow on synchroniser D pins | full-1 |
-| insertion delay of clk | at most 2.7 ns, slow | 2.988 ns routed (full-1); 2.524 ns on the placement estimate (full-2) | scripts/insertion_delay.tcl |
-| clock-pin slew | 150 ps, typical | 255.6 ps on 4 pins (full-1); 132.8 ps estimated (full-2) | signoff clocks; scripts/clock_slew.tcl |
-| outline | rectangle, 1.58 to 1.62 | 1.600 (die 3,072.48 x 1,920.24 um) | full-1 |
-| starting utilization | 53% | 52.9% at the floorplan, 56.1% final | scripts/utilization.tcl, full-1 |
+| size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops | synthesis of 701e616 |
+| compute clock | 10 ns, slow corner | -0.542 ns on 19 endpoints (TNS -4.04 ns) routed; -0.080 ns on global routes after repair | signoff slack, run 4a; run 4 route stage |
+| hold, every corner and mode | met | -0.162 ns fast, -0.099 ns typical on scan hops (18 and 7 endpoints), both modes; slow met | signoff slack, run 4a |
+| insertion delay of clk | at most 2.7 ns, slow | 3.331 ns slow, 2.384 ns typical, 1.834 ns fast | scripts/insertion_delay.tcl, run 4a |
+| SRAM clock lead | about 0.9 ns | 0.99 to 1.40 ns slow, 0.66 to 1.01 typical, 0.48 to 0.78 fast | scripts/insertion_delay.tcl, run 4a |
+| clock-pin slew | 150 ps, typical | 162.5 ps on 1 of 10,887 pins | signoff clocks and scripts/clock_slew.tcl, run 4a |
+| electrical limits | Liberty's | 4 SRAM input pins over 0.595 ns (worst 0.624 ns); fanout and load met | signoff electrical, run 4a |
+| outline | rectangle, 1.58 to 1.62 | 1.600 (die 3,072.48 x 1,920.24 um) | run 4a |
+| starting utilization | 53% | 52.9% at the floorplan, 57% final | scripts/utilization.tcl, run 4a |
 | pin edges | input, register port, clocks west; output east | met | make check-floorplan |
-| scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh, full-1 |
-| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | full-1 |
-| DRC, LVS | clean | clean | signoff drc and lvs, full-1 |
-| antennas | clean | 5 nets over ratio 200 | signoff antenna, full-1 |
-| static IR drop | 3% per rail | 0.092% VSS, 0.086% VDD | signoff ir, full-1 |
-| power | - | 66.1 mW at the typical corner, workload run | signoff power, full-1 |
-| idle power | at most 15% of full load | 2.26% (standard cells) | scripts/power_ratio.sh, full-1 |
+| scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh, run 4a |
+| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | run 4 |
+| DRC, LVS | clean | see the run record; LVS clean | signoff drc and lvs, run 4a |
+| antennas | clean | clean | signoff antenna, run 4a |
+| static IR drop | 3% per rail | pass | signoff ir, run 4a |
+| idle power | at most 15% of full load | 2.44% (65.7 mW full load, 1.60 mW idle, standard cells) | scripts/power_ratio.sh, run 4a |
 
-Figures come from the runs named, on the RTL of commit 701e616; run full-1
-used the flow of b803098 and full-2 that of 7d8c7dc.
+Figures come from the runs named, on the RTL of commit 701e616. Run 4 used
+the flow of 1fd5f67; run 4a is its routed database taken to GDS without the
+repair after routing (runs/full_runs.rst).
 
 ## Building and testing
 
@@ -76,13 +83,15 @@ simulation in Icarus) and `scripts/test_reset_domains.sh`.
 
 `make signoff` rebuilds the design from a clean checkout to GDS (synthesis,
 floorplan, scan, power grid, placement, clock tree, routing, repair on the
-extracted routes with incremental rerouting (`make eco`), fill, GDS),
-runs the own checks on the final database (`make insertion-delay checks`:
-insertion delay, scan shift, utilization, idle power ratio, clock-pin slew)
-and then the whole signoff run; it fails if any of them fails. Run full-1
-took about 2 hours 20 minutes on 12 flow threads (flow 70 minutes, signoff
-78 minutes, most of it DRC), counted from its stages, not as one make
-signoff. Each stage writes its checkpoint under build/flow/ and reruns when
+extracted routes, after which every net is routed again (`make eco`), fill,
+GDS), runs the own checks on the final database (`make insertion-delay
+checks`: insertion delay, scan shift, utilization, idle power ratio,
+clock-pin slew) and then the whole signoff run; it fails if any of them
+fails. Counted from the stages of runs 3 and 4 (not as one make signoff):
+placement and its repair about 10 minutes, clock tree 5, route stage 50 to
+65 on 6 to 8 threads, the repair after routing about 60 on 8 threads,
+fill, views and GDS 8, the own checks about 40 on 2 threads, and the whole
+signoff run about 90 minutes on 6 cores, most of it DRC. Each stage writes its checkpoint under build/flow/ and reruns when
 the content of its inputs changes. build/ is meant to be a link to a folder
 outside the checkout.
 
@@ -108,28 +117,30 @@ now.
 
 Each item below also stands in signoff/pending with its figure.
 
-- **Routed timing.** Run full-1 missed setup by 3.08 ns at the slow corner
-  after routing, because nothing was repaired after the clock tree. The
-  route stage now repairs on the global routes (-0.131 ns in full-2); no
-  whole run has read that yet.
-- **Shift hold.** The shift mode times the D inputs of the synchronisers
-  between the clocks (-1.87 ns), which scan never captures; the shift SDC
-  needs a reasoned exception or the paths a delay.
-- **Clock tree.** Insertion 2.988 ns and typical clock-pin slew 255.6 ps in
-  full-1; the rebuilt tree reads 2.524 ns and 132.8 ps on the estimate
-  (full-2). The SRAM lead is 0.9 ns at the slow corner but shrinks at the
-  fast one (0.38 to 0.53 ns).
-- **Electrical limits and antennas.** 146 slew, 37 capacitance and 2 fanout
-  misses and 5 antenna nets in full-1.
+- **Routed timing.** Run 4a misses setup on 19 endpoints (-0.542 ns at the
+  slow corner) and hold on 18 scan hops (-0.162 ns fast). These are what
+  the repair after routing (`make eco`, flow/eco.tcl) works on, with
+  parasitics extracted from the routes; run 3 showed that its first form,
+  which kept the other wires, does not route, and the form that routes
+  every net again is run 4b.
+- **Clock tree.** The insertion delay of `clk` is 3.331 ns at the slow
+  corner (limit 2.7 ns). The latest registers sit behind a unit gate and a
+  leaf gate, eleven stages from the port, and the routed tree is 15 to 30%
+  slower than the estimate that the tree builder balances on. One clock pin
+  (u_row_table.base[2][41]) has 162.5 ps at the typical corner.
+- **Electrical limits.** Four SRAM input pins have slews of up to 0.624 ns
+  against 0.595 ns at the slow corner.
+- **Faults.** long_clock_root cannot be judged while the clean database
+  misses the insertion limit.
 - **Cycle goal.** The locked goal of 45,000 cycles is written for LANES = 4.
   LANES = 3 was chosen by the first synthesis's cell count, and its bound is
   59,467; the measured 57,555 is within it, but the locked goal stays open.
 - **Size.** 73,714 logic cells against the plan's 33,000 (the lanes are about
   7,400 cells each in this kit, which has no full-adder cell).
-- **Own checks.** The clock-slew script reads the placement estimate, not
-  the extracted parasitics. The power-ratio check has not yet been seen to
-  fail on its ratio: a database with the coarse clock gates held open broke
-  the function instead.
-- **Record.** runs/signoff.csv is not written until a whole run is recorded.
+- **make signoff from a clean checkout** has not been run as one command:
+  the runs so far restarted from saved stages.
 - **Power grid.** Metal5 carries supply straps over the SRAMs only; the core
   is fed from TopMetal1 through stacked vias to the Metal1 rails.
+- **Own checks.** The power-ratio check was seen to fail on a bad input
+  (the idle window replaced by the full-load window: 100%), by hand, not by
+  a planted fault of the signoff run.
