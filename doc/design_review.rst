@@ -74,7 +74,7 @@ run exists and passes at the commit named in the README.
      - Input port registers, synchronizers and the ``clk`` ends of the
        handshakes run on the ungated clock.
      - testbench run ``test=idle_first_word``, on RTL and in gate simulation
-     - RTL met (run test=idle_first_word); gate simulation not run yet
+     - met on RTL (run test=idle_first_word) and in the gate simulation of the routed netlist of run 4a (signoff gatesim runs test=idle_first_word with the other bench runs)
    * - R7
      - With fixed 16-word row slots bank 1 needs 1,136 of its 1,024 words.
      - medium
@@ -91,7 +91,7 @@ run exists and passes at the commit named in the README.
        budget counts that stage.
      - insertion-delay script at every corner; clock checks of the whole
        signoff run
-     - open: no clock tree yet
+     - partly met: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl); signoff electrical finds no fanout or load miss in run 4a. Open: the insertion delay is 3.331 ns at the slow corner against 2.7 ns (2.384 typical, 1.834 fast, scripts/insertion_delay.tcl on run 4a), and one clock pin has 162.5 ps at the typical corner (signoff clocks, run 4a)
    * - R9
      - The SRAMs' input hold (1.05 ns on A_DIN and A_BM at the slow corner)
        misses by about 0.5 ns on some 1,100 pins with the SRAM clock only
@@ -101,7 +101,7 @@ run exists and passes at the commit named in the README.
        padding budgeted.
      - hold at the slow and fast corners in the whole signoff run; hold-cell
        count in runs/
-     - open: no clock tree yet
+     - partly met: SRAM clocks lead the registers' mean by 0.99 to 1.40 ns at the slow corner, 0.66 to 1.01 typical and 0.48 to 0.78 fast (scripts/insertion_delay.tcl, run 4a); 481 hold cells in run 4 (305 at the tree, 176 on the global routes). Hold at the slow corner is met in run 4a; at the typical and fast corners 7 and 18 endpoints miss by up to 0.162 ns, the five worst on scan hops into memory_write_data flops; the rest were not listed by the report (signoff slack, run 4a)
    * - R10
      - 8,000 scan flops leave 7.1 um2 for each other cell, and the fanout
        buffers on ``scan_en`` and the resets were not counted.

@@ -209,12 +209,45 @@ records beside this table give the cause, the fix and the reports.
      - full_runs.rst
    * - full-2
      - commit 701e616, flow 7d8c7dc
-     - clock tree and global route repaired; detailed route not finished when recorded
+     - GDS; no signoff run
      - 73,714
-     - -0.131 (global route)
-     - -0.2
-     - +0.041 fast (global route)
+     - -1.922 (flow extraction); -2.892 at maximum RC
+     - -131.6
+     - -0.250 fast (flow extraction)
      - 0
-     - not run
+     - 0 (router)
+     - 57%
+     - full_runs.rst
+   * - full-3
+     - commit 701e616, flow 1fd5f67 without the gate chains
+     - detailed route; repair after routing did not route
+     - 73,714
+     - -0.899 at maximum RC, before repair
+     - -57.7
+     - -0.179 fast
+     - 0
+     - 0 (router)
      - \-
+     - full_runs.rst
+   * - full-4a
+     - commit 701e616, flow 1fd5f67, no repair after routing
+     - GDS and whole signoff run, both modes, three corners
+     - 73,714
+     - -0.542 (signoff, 19 endpoints)
+     - -4.04
+     - -0.162 fast, -0.099 typical (signoff)
+     - 0
+     - 0 (router), LVS clean
+     - 57%
+     - full_runs.rst
+   * - full-4b
+     - commit 701e616, flow 29fbdcd
+     - GDS after the repair on extracted routes; whole signoff run
+     - 73,714
+     - -0.172 (flow extraction); -0.637 at maximum RC
+     - -0.6
+     - -0.032 fast (flow extraction)
+     - 0
+     - 0 (router)
+     - 57%
      - full_runs.rst

@@ -173,3 +173,21 @@ repair after routing (the eco database is the routed one), since that
 repair had not yet been shown to route. With the installed flow's nominal
 extraction: setup -0.260 ns (TNS -1.1 ns) slow, hold -0.002 ns slow and
 -0.220 ns fast; 3,254,007 um2 of cells and macros, 57% of the core.
+
+Run 4b
+------
+
+Run 4's routed database through the repair after routing in the form of
+commit 29fbdcd, which routes every net again from its global route, on 8
+threads. Extracted with the kit's rules (slow at 12% more capacitance, fast
+at 12% less), the repair found 182 setup and 162 hold endpoints, added 271
+repair and 159 hold buffers and 47 resized cells (430 cells in all), and
+reached +0.052 ns setup and +0.030 ns hold on its own estimate, in which
+the new nets carry no wire until they are routed. Detailed routing of all
+100,294 signal nets ended with 0 violations, 72 antenna nets and, after one
+round of diodes, 2. Extracted again: setup -0.637 ns (TNS -8.0 ns) slow at
+maximum RC, hold +0.109 ns slow and -0.032 ns fast. With the installed
+flow's nominal extraction: setup -0.172 ns (TNS -0.6 ns) slow, hold -0.032
+ns fast; 3,259,572 um2 of cells and macros, 57% of the core. The repair
+estimate missed the routed result by 0.69 ns because the new nets were
+timed without wires; the ECO's second extraction is the figure to trust.

@@ -16,16 +16,20 @@ south edge, the response and Gram RAMs as an island in the west of the
 central band.
 
 **Status: not signed off.** The full-size design goes from a checkout to
-GDS with `make gds`, and run 4a took it through the whole signoff run in
-both modes at the slow, typical and fast corners. Lock, design, size,
-placement, bench, structure, antenna, grid, equivalence, crossings,
-coverage, parasitics, corners, constraints, exceptions, SDC, gate
-simulation, power, routing, IR drop, LVS, mutants and RTL pass there. Open
-are 19 setup endpoints (-0.542 ns) and 18 hold endpoints on scan hops
-(-0.162 ns) that the repair after routing is built to close, one clock pin
-at 162.5 ps against 150 ps, four SRAM input slews, the insertion delay of
-`clk` (3.331 ns against 2.7 ns) and the items listed under Open items and
-in signoff/pending.
+GDS with `make gds`, and two databases went through the whole signoff run
+in both modes at the slow, typical and fast corners: run 4b, the current
+flow with its repair after routing, and run 4a, the same routes without
+that repair. In run 4b lock, design, size, placement, bench, structure,
+grid, equivalence, crossings, coverage, parasitics, corners, constraints,
+exceptions and SDC pass, hold is met everywhere, and setup misses on 18
+endpoints by up to 0.407 ns. Open are that setup miss, SRAM input slews
+(49 pins at the slow corner) and two antenna nets that the repair after
+routing left, one clock pin at 191.6 ps against 150 ps, the insertion
+delay of `clk` (3.319 ns against 2.7 ns) and the items under Open items
+and in signoff/pending. Run 4a passed antenna, gate simulation, power,
+routing, IR drop, LVS, mutants and RTL, with setup at -0.542 ns and hold
+at -0.162 ns. The verdicts and the remaining checks of both runs are in
+runs/full_runs.rst.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
@@ -40,25 +44,27 @@ RTL change needs a reason from a report, a review or a failing test, and
 | testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage, run 4a |
 | cycles of a 16-code timeslot | 45,000 at LANES = 4; 59,467 at LANES = 3 | 57,555 at LANES = 3 (40,260 at 4, 35,532 at 5) | signoff bench, run `test=workload` |
 | size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops | synthesis of 701e616 |
-| compute clock | 10 ns, slow corner | -0.542 ns on 19 endpoints (TNS -4.04 ns) routed; -0.080 ns on global routes after repair | signoff slack, run 4a; run 4 route stage |
-| hold, every corner and mode | met | -0.162 ns fast, -0.099 ns typical on scan hops (18 and 7 endpoints), both modes; slow met | signoff slack, run 4a |
-| insertion delay of clk | at most 2.7 ns, slow | 3.331 ns slow, 2.384 ns typical, 1.834 ns fast | scripts/insertion_delay.tcl, run 4a |
-| SRAM clock lead | about 0.9 ns | 0.99 to 1.40 ns slow, 0.66 to 1.01 typical, 0.48 to 0.78 fast | scripts/insertion_delay.tcl, run 4a |
-| clock-pin slew | 150 ps, typical | 162.5 ps on 1 of 10,887 pins | signoff clocks and scripts/clock_slew.tcl, run 4a |
-| electrical limits | Liberty's | 4 SRAM input pins over 0.595 ns (worst 0.624 ns); fanout and load met | signoff electrical, run 4a |
+| compute clock | 10 ns, slow corner | -0.407 ns on 18 endpoints (TNS -3.13 ns) in run 4b; -0.542 ns on 19 (TNS -4.04 ns) in run 4a | signoff slack, runs 4b and 4a |
+| hold, every corner and mode | met | met in run 4b; run 4a -0.162 ns fast and -0.099 ns typical (18 and 7 endpoints, the worst on scan hops) | signoff slack, runs 4b and 4a |
+| insertion delay of clk | at most 2.7 ns, slow | 3.319 ns slow, 2.375 ns typical, 1.827 ns fast (run 4b); 3.331, 2.384, 1.834 (run 4a) | scripts/insertion_delay.tcl |
+| SRAM clock lead | about 0.9 ns | 0.99 to 1.38 ns slow, 0.66 to 0.99 typical, 0.48 to 0.76 fast | scripts/insertion_delay.tcl, run 4b |
+| clock-pin slew | 150 ps, typical | 191.6 ps on 1 of 10,887 pins (run 4b); 162.5 ps on 1 (run 4a) | signoff clocks; scripts/clock_slew.tcl on run 4a (163.3 ps) |
+| electrical limits | Liberty's | run 4b: 49 SRAM input pins over their slew limit at the slow corner (worst 1.297 ns against 0.595 ns); run 4a: 4 (worst 0.624 ns); fanout and load met in both | signoff electrical |
 | outline | rectangle, 1.58 to 1.62 | 1.600 (die 3,072.48 x 1,920.24 um) | run 4a |
 | starting utilization | 53% | 52.9% at the floorplan, 57% final | scripts/utilization.tcl, run 4a |
 | pin edges | input, register port, clocks west; output east | met | make check-floorplan |
 | scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh, run 4a |
 | routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | run 4 |
 | DRC, LVS | clean | see the run record; LVS clean | signoff drc and lvs, run 4a |
-| antennas | clean | clean | signoff antenna, run 4a |
+| antennas | clean | 2 nets at ratios 222.3 and 213.9 (run 4b); clean (run 4a) | signoff antenna |
 | static IR drop | 3% per rail | pass | signoff ir, run 4a |
 | idle power | at most 15% of full load | 2.44% (65.7 mW full load, 1.60 mW idle, standard cells) | scripts/power_ratio.sh, run 4a |
 
 Figures come from the runs named, on the RTL of commit 701e616. Run 4 used
-the flow of 1fd5f67; run 4a is its routed database taken to GDS without the
-repair after routing (runs/full_runs.rst).
+the flow of 1fd5f67 up to detailed routing; run 4b is its routed database
+through the repair after routing of 29fbdcd, and run 4a the same routed
+database taken to GDS without it (runs/full_runs.rst). Rows that name only
+run 4a were not measured again on run 4b.
 
 ## Building and testing
 
@@ -117,19 +123,19 @@ now.
 
 Each item below also stands in signoff/pending with its figure.
 
-- **Routed timing.** Run 4a misses setup on 19 endpoints (-0.542 ns at the
-  slow corner) and hold on 18 scan hops (-0.162 ns fast). These are what
-  the repair after routing (`make eco`, flow/eco.tcl) works on, with
-  parasitics extracted from the routes; run 3 showed that its first form,
-  which kept the other wires, does not route, and the form that routes
-  every net again is run 4b.
-- **Clock tree.** The insertion delay of `clk` is 3.331 ns at the slow
+- **Routed timing and electrical limits.** The repair after routing
+  (`make eco`, flow/eco.tcl) closed hold (run 4a missed it by 0.162 ns) and
+  brought setup from -0.542 to -0.407 ns, but it times the nets it adds
+  without wires, so the routed result was 0.69 ns worse than its own
+  estimate, and the SRAM input nets that it routed again have slews of up
+  to 1.297 ns (49 pins at the slow corner) and two nets an antenna ratio
+  over 200. Next: estimate the new nets from their global routes before
+  repairing, and repair the SRAM input nets once more on their routed wires.
+- **Clock tree.** The insertion delay of `clk` is 3.319 ns at the slow
   corner (limit 2.7 ns). The latest registers sit behind a unit gate and a
   leaf gate, eleven stages from the port, and the routed tree is 15 to 30%
   slower than the estimate that the tree builder balances on. One clock pin
-  (u_row_table.base[2][41]) has 162.5 ps at the typical corner.
-- **Electrical limits.** Four SRAM input pins have slews of up to 0.624 ns
-  against 0.595 ns at the slow corner.
+  (u_row_table.base[2][41]) has 191.6 ps at the typical corner.
 - **Faults.** long_clock_root cannot be judged while the clean database
   misses the insertion limit.
 - **Cycle goal.** The locked goal of 45,000 cycles is written for LANES = 4.
