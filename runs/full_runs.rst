@@ -191,3 +191,32 @@ flow's nominal extraction: setup -0.172 ns (TNS -0.6 ns) slow, hold -0.032
 ns fast; 3,259,572 um2 of cells and macros, 57% of the core. The repair
 estimate missed the routed result by 0.69 ns because the new nets were
 timed without wires; the ECO's second extraction is the figure to trust.
+
+Whole signoff runs of runs 4a and 4b
+------------------------------------
+
+Run 4a, ``signoff run signoff/jd_solver.toml -j 6 --record`` in a copy of
+the checkout, took 94 minutes, 89 of them in DRC. Verdict SIGNOFF FAIL:
+24 checks passed (lock, design, size, placement, bench, structure, grid,
+equivalence, crossings, coverage, parasitics, corners, macros, constrained,
+exceptions, sdc, gate simulation, power at 78.9 mW, routing, IR drop, LVS,
+mutants, RTL and DRC); antenna failed only because its pending row, written
+for run 1, named nothing that failed, and record because its row did the
+same; slack (-0.542 ns setup, -0.162 ns hold), clocks (162.5 ps), electrical
+(4 SRAM input slews), goals (the cycle goal) and faults (long_clock_root,
+whose clean database misses the insertion limit) were open. The run wrote
+runs/signoff.csv.
+
+Run 4b, the same command on run 4b's database, failed antenna (2 nets) and
+had slack (-0.407 ns setup on 18 endpoints, hold met), clocks (191.6 ps)
+and electrical (49 SRAM input slews at the slow corner) open; power,
+routing, IR drop and LVS passed. Its remaining checks are given below where
+the run finished before this record was written.
+
+The own checks on run 4a: scan shift through 8 chains and 10,884 flops
+passes; utilization 52.90% at the floorplan; idle power ratio 2.44% (1.60
+mW idle over 65.7 mW full load, standard cells); clock-pin slew 163.3 ps at
+the typical corner on one pin (fails). On run 4b the clock-pin slew check
+reads 192.4 ps (fails). The power-ratio check was seen to fail on a bad
+input by hand: with the idle window's activity replaced by the full-load
+window's, it read 100.00% and failed.
