@@ -209,9 +209,13 @@ runs/signoff.csv.
 
 Run 4b, the same command on run 4b's database, failed antenna (2 nets) and
 had slack (-0.407 ns setup on 18 endpoints, hold met), clocks (191.6 ps)
-and electrical (49 SRAM input slews at the slow corner) open; power,
-routing, IR drop and LVS passed. Its remaining checks are given below where
-the run finished before this record was written.
+and electrical (49 SRAM input slews at the slow corner) open; lock, design,
+size, placement, bench, structure, grid, equivalence, crossings, coverage,
+parasitics, corners, macros, constrained, exceptions, sdc, gate simulation,
+power, routing, IR drop, LVS, mutants and RTL passed. Its DRC, faults,
+goals and record checks had not finished when this record was written, so
+run 4b has no verdict here and did not write runs/signoff.csv; the file
+holds run 4a's figures.
 
 The own checks on run 4a: scan shift through 8 chains and 10,884 flops
 passes; utilization 52.90% at the floorplan; idle power ratio 2.44% (1.60

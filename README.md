@@ -20,8 +20,9 @@ GDS with `make gds`, and two databases went through the whole signoff run
 in both modes at the slow, typical and fast corners: run 4b, the current
 flow with its repair after routing, and run 4a, the same routes without
 that repair. In run 4b lock, design, size, placement, bench, structure,
-grid, equivalence, crossings, coverage, parasitics, corners, constraints,
-exceptions and SDC pass, hold is met everywhere, and setup misses on 18
+grid, equivalence, crossings, coverage, parasitics, corners, macros,
+constraints, exceptions, SDC, gate simulation, power, routing, IR drop,
+LVS, mutants and RTL pass (its DRC had not finished when this was written), hold is met everywhere, and setup misses on 18
 endpoints by up to 0.407 ns. Open are that setup miss, SRAM input slews
 (49 pins at the slow corner) and two antenna nets that the repair after
 routing left, one clock pin at 191.6 ps against 150 ps, the insertion
