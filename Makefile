@@ -134,10 +134,13 @@ ci:
 # SIGN-OFF
 # From a clean checkout to GDS, the own checks on the final database and the whole signoff run. Every
 # step runs, and the target fails if any of them failed.
+# SIGNOFF_JOBS pins the cores of the signoff run; SIGNOFF_ARGS takes e.g. --record.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
 	for check in insertion-delay checks; do $(MAKE) $$check || status=1; done; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean-flow:
