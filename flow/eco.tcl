@@ -74,8 +74,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flo
 # wires (run 4b: u_row_table.base[2][41], 300 um from the rest of its leaf, 191.6 ps at the typical
 # corner against signoff's 150 ps; on run 4's routes 15 pins over 0.18 ns at the slow corner, all
 # on three leaves) first get their leaf buffer enlarged to a tree buffer, as in the tree stage. A
-# pin still over the target then gets a leaf buffer of its own beside it. Setup and hold repair
-# below see both changes.
+# pin still over the target on the extracted wires then gets a leaf buffer of its own beside it
+# (run 4c: the enlarged leaf left u_row_table.base[2][41] at 0.180 ns slow and 153.1 ps typical).
+# Setup and hold repair below see both changes.
 proc slow_clock_pins {} {
     lmap pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_TARGET)} continue
@@ -91,6 +92,8 @@ foreach pin [slow_clock_pins] {
     replace_cell $driver $::env(CTS_TREE_BUFFER)
     lappend enlarged [get_full_name $driver]
 }
+# The enlarged buffers' nets are read from the extraction again, since their wires stay
+read_parasitics eco_before
 set own 0
 foreach pin [slow_clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
