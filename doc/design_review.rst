@@ -91,7 +91,7 @@ run exists and passes at the commit named in the README.
        budget counts that stage.
      - insertion-delay script at every corner; clock checks of the whole
        signoff run
-     - partly met: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl); signoff electrical finds no fanout or load miss in run 4a. Open: the insertion delay is 3.331 ns at the slow corner against 2.7 ns (2.384 typical, 1.834 fast, scripts/insertion_delay.tcl on run 4a), and one clock pin has 162.5 ps at the typical corner (signoff clocks, run 4a)
+     - partly met: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl); signoff electrical finds no fanout or load miss, and signoff clocks no clock pin over 150 ps, in run 5b (the repair after routing gave nine registers far from their leaf a leaf buffer of their own). Open: the insertion delay is 3.258 ns at the slow corner against 2.7 ns (2.320 typical, 1.774 fast, scripts/insertion_delay.tcl on run 5b)
    * - R9
      - The SRAMs' input hold (1.05 ns on A_DIN and A_BM at the slow corner)
        misses by about 0.5 ns on some 1,100 pins with the SRAM clock only
@@ -101,7 +101,7 @@ run exists and passes at the commit named in the README.
        padding budgeted.
      - hold at the slow and fast corners in the whole signoff run; hold-cell
        count in runs/
-     - partly met: SRAM clocks lead the registers' mean by 0.99 to 1.40 ns at the slow corner, 0.66 to 1.01 typical and 0.48 to 0.78 fast (scripts/insertion_delay.tcl, run 4a); 481 hold cells in run 4 (305 at the tree, 176 on the global routes). Hold at the slow corner is met in run 4a; at the typical and fast corners 7 and 18 endpoints miss by up to 0.162 ns, the five worst on scan hops into memory_write_data flops; the rest were not listed by the report (signoff slack, run 4a)
+     - met in run 5b: SRAM clocks lead the registers' mean by 0.991 to 1.360 ns at the slow corner, 0.660 to 0.976 typical and 0.468 to 0.743 fast (scripts/insertion_delay.tcl); 410 hold cells (392 at the tree and 3 on the global routes in run 5, 15 in the repair after routing of run 5b); hold is met in both modes at the slow, typical and fast corners (signoff slack, run 5b)
    * - R10
      - 8,000 scan flops leave 7.1 um2 for each other cell, and the fanout
        buffers on ``scan_en`` and the resets were not counted.

@@ -251,3 +251,36 @@ records beside this table give the cause, the fix and the reports.
      - 0 (router)
      - 57%
      - full_runs.rst
+   * - full-4c
+     - commit 701e616, flow 328826b
+     - GDS after the repair on extracted routes; whole signoff run
+     - 73,714
+     - -0.008 (signoff, 1 endpoint); -0.261 at maximum RC (flow)
+     - -0.008 (signoff)
+     - met (signoff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 57%
+     - full_runs.rst
+   * - full-5
+     - commit 701e616, flow a97a8f9, one make signoff from a clean checkout
+     - GDS, own checks and whole signoff run
+     - 73,714
+     - -0.235 (signoff, 3 endpoints); -0.436 at maximum RC (flow)
+     - -0.357 (signoff)
+     - met (signoff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 57%
+     - full_runs.rst
+   * - full-5b
+     - commit 701e616, flow 097a833 (run 5's routes)
+     - GDS after the repair on extracted routes; whole signoff run
+     - 73,714
+     - -0.030 (signoff, 1 endpoint); -0.290 at maximum RC (flow)
+     - -0.030 (signoff)
+     - met (signoff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 57%
+     - full_runs.rst

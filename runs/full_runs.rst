@@ -192,6 +192,84 @@ ns fast; 3,259,572 um2 of cells and macros, 57% of the core. The repair
 estimate missed the routed result by 0.69 ns because the new nets were
 timed without wires; the ECO's second extraction is the figure to trust.
 
+Run 4c
+------
+
+Run 4's routed database through the repair after routing of commit
+328826b, in a copy of the checkout on 8 threads (63 minutes). That repair
+now times the nets it adds or changes with a placement estimate, with the
+installed flow's signal wire RC and 7.5% more capacitance (the extraction
+of run 4's routes carried 7.5% more signal capacitance than that estimate
+on the same 88,190 nets), and every routed net with the extraction. Run
+4b's repair had timed its new nets with no wire at all.
+
+Extracted before the repair: slow setup -0.794 ns (TNS -23.8 ns), hold
++0.030 ns slow and -0.201 ns fast. Two leaf buffers over the clock-slew
+target (0.17 ns at the slow corner) were enlarged. Repair then inserted
+312 buffers for slew, load and fanout (307 nets, 45 cells resized), 14
+buffers, 43 resized cells and 19 pin swaps for setup (to +0.052 ns on its
+own estimate), and 24 hold buffers: 484 cells in all. Global routing of the
+new nets ended without overflow; detailed routing of all 102,041 signal
+nets ended with 0 violations, and two rounds of diodes (84 on 52 nets,
+then 1) left 0 antenna nets. Extracted again: setup -0.261 ns (TNS -0.6
+ns) slow at maximum RC, hold +0.076 ns slow and +0.014 ns fast, against
+-0.637 ns and -0.032 ns in run 4b. The worst path ends on a leaf clock
+gate's enable (u_factor_control.u_write_buffer.stored[0] to gate
+_278930_), whose clock arrives 1.1 ns before the launching register's.
+With the installed flow's nominal extraction: setup +0.254 ns slow, hold
++0.007 ns fast; 6.77 m of wire.
+
+Run 5: make signoff from a clean checkout
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit a97a8f9
+(the RTL of 701e616, the repair after routing in the form of 29fbdcd), with
+THREADS = 6 for the flow and ``-j 6`` for the signoff run, on this machine's
+15 cores beside other runs. One command from an empty build folder: it
+started at 20:25 and reached GDS at 23:11; the own checks ran from 23:11 to
+23:39, and the whole signoff run started at 23:39. Stage times from the
+checkpoints: synthesis 3 minutes, floorplan, scan and power grid under 1,
+global placement 4, placement and its repair 1, clock tree 3.5, route
+stage 73 (global route and its repair 9, detailed route and diodes 64),
+repair after routing 78, fill and views 2, GDS under 1.
+
+The clock tree balanced 125 groups to 2.323 ns on its estimate and took
+392 hold cells. On the global routes the slow setup was -1.512 ns (TNS
+-146.0 ns) before repair and -0.093 ns after it (622 repair and 3 hold
+buffers), with hold at -0.013 ns fast; detailed routing ended with 0
+violations after one more round of diodes (83, then 1). The repair after
+routing (29fbdcd) started from -0.685 ns slow (TNS -20.6 ns) and -0.138
+ns fast hold on the extraction, added 364 cells and ended at -0.436 ns
+(TNS -1.8 ns) slow and +0.012 ns fast hold once routed and extracted
+again; with the installed flow's nominal extraction +0.091 ns and +0.004
+ns.
+
+The own checks of the command: insertion delay 3.294 ns slow (fails the
+2.7 ns limit), 2.350 typical, 1.798 fast, SRAM lead 0.987 to 1.369 ns slow;
+scan shift through 8 chains and 10,884 flops passes; utilization 52.90% at
+the floorplan; idle power ratio 2.44% (1.605 mW over 65.69 mW); clock-pin
+slew 180.8 ps at the typical corner on u_row_table.base[2][41] (fails).
+
+Run 5b
+------
+
+Run 5's routed database through the repair after routing of commit
+097a833, in a copy of the checkout on 6 threads, then fill, views and GDS.
+The stages before that repair are the same at a97a8f9 and 097a833, so
+this is the database that ``make signoff`` builds at 097a833 and later
+commits of the flow. The repair enlarged three leaf buffers over the
+clock-slew target and, with the extraction read again, gave nine clock
+pins a leaf buffer of their own (the eight registers of leaf
+clk_tree_137_3_0, u_row_table.base[2][41] among them, and
+response_wdata[6]). It inserted 318 buffers for slew, load and fanout
+(55 cells resized), 14 buffers, 33 resized cells and 13 pin swaps for
+setup, and 15 hold buffers: 405 cells in all. Global routing of the new
+nets ended without overflow, detailed routing of all 102,138 signal nets
+with 0 violations, and two rounds of diodes (106 on 62 nets, then 6 on 2)
+left 0 antenna nets. Extracted again: setup -0.290 ns (TNS -0.5 ns) slow,
+hold +0.098 ns slow and +0.009 ns fast; with the installed flow's nominal
+extraction +0.081 ns slow and +0.014 ns fast hold; 6.77 m of wire.
+
 Whole signoff runs of runs 4a and 4b
 ------------------------------------
 
@@ -224,3 +302,51 @@ the typical corner on one pin (fails). On run 4b the clock-pin slew check
 reads 192.4 ps (fails). The power-ratio check was seen to fail on a bad
 input by hand: with the idle window's activity replaced by the full-load
 window's, it read 100.00% and failed.
+
+Whole signoff runs of runs 4c, 5 and 5b
+---------------------------------------
+
+Run 4c, ``signoff run signoff/jd_solver.toml -j 6 --record`` in a copy of
+the checkout at 328826b beside other runs, took 103 minutes, most of it in
+DRC. Verdict SIGNOFF FAIL: 24 checks passed (lock, design, size,
+placement, bench, structure, grid, equivalence, crossings, coverage,
+parasitics, corners, macros, constrained, exceptions, sdc, gate
+simulation, power at 79.1 mW, routing, IR drop, LVS, mutants, RTL and
+DRC); antenna and electrical failed only because their pending rows,
+written for run 4b, named nothing that failed; slack (setup -0.008 ns on
+1 of 22,954 endpoints, u_pivot_buffer.read_bypass[0][0] to pivot_data[0],
+hold met), clocks (153.09 ps on u_row_table.base[2][41] at the typical
+corner), goals (the cycle goal) and faults (long_clock_root) were open.
+The own checks on run 4c: insertion delay 3.319 ns slow, 2.373 typical,
+1.824 fast (SRAM lead 0.993 to 1.401 ns slow); scan shift passes;
+utilization 52.90%; idle power ratio 2.44%; clock-pin slew 153.6 ps at the
+typical corner (fails).
+
+Run 5's signoff run, the last step of its make signoff, took 101 minutes.
+Verdict SIGNOFF OPEN: 24 checks passed, DRC and LVS among them, power at
+78.9 mW; open were antenna (1 net, ratio 247.0 on Metal3 at fanout43515),
+electrical (46 SRAM input pins over their slew limit at the slow corner,
+worst u_gram_ram A_ADDR[2] at 1.349 ns against 0.595 ns), slack (setup
+-0.235 ns on 3 endpoints, TNS -0.357 ns, u_gram_former.next_kind[1] to
+u_operand_network.init[2][27]; hold met), clocks (179.2 ps on
+u_row_table.base[2][41]), goals and faults (long_clock_root). The whole
+command took 4 h 55 min and ended with status 2, since the insertion
+delay, clock-slew and signoff steps failed. These are the figures of the
+repair after routing of 29fbdcd, which timed its new nets without wires.
+
+Run 5b, ``signoff run signoff/jd_solver.toml -j 6 --record`` in a copy of
+the checkout at cbf4621, took 101 minutes. Verdict SIGNOFF FAIL: 26 checks
+passed (lock, design, size, placement, bench, structure, antenna, grid,
+equivalence, crossings, coverage, parasitics, electrical, corners, macros,
+constrained, exceptions, sdc, gate simulation, power at 79.1 mW, routing,
+IR drop, LVS, mutants, RTL and DRC); clocks failed only because its
+pending row, written for run 4c, named nothing that failed (no clock pin
+over 150 ps); slack (setup -0.030 ns on 1 of 22,954 endpoints,
+u_solve_control.task_valid to memory_address[29]; hold met in both modes
+at every corner), goals (the cycle goal) and faults (long_clock_root) were
+open. It wrote runs/signoff.csv. The own checks on run 5b: insertion
+delay 3.258 ns slow (fails), 2.320 typical, 1.774 fast, SRAM lead 0.991
+to 1.360 ns slow; scan shift through 8 chains and 10,884 flops passes;
+utilization 52.90%; idle power ratio 2.44% (1.605 mW over 65.86 mW);
+clock-pin slew at most 98.4 ps at the typical corner in both modes
+(passes).

@@ -10,27 +10,25 @@ per carrier.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of run 4a (runs/full_runs.rst): three
+The picture is the routed layout of run 5b (runs/full_runs.rst): three
 factor banks along the north edge, two banks and the vector RAM along the
 south edge, the response and Gram RAMs as an island in the west of the
 central band.
 
-**Status: not signed off.** The full-size design goes from a checkout to
-GDS with `make gds`, and two databases went through the whole signoff run
-in both modes at the slow, typical and fast corners: run 4b, the current
-flow with its repair after routing, and run 4a, the same routes without
-that repair. In run 4b lock, design, size, placement, bench, structure,
-grid, equivalence, crossings, coverage, parasitics, corners, macros,
-constraints, exceptions, SDC, gate simulation, power, routing, IR drop,
-LVS, mutants and RTL pass (its DRC had not finished when this was written), hold is met everywhere, and setup misses on 18
-endpoints by up to 0.407 ns. Open are that setup miss, SRAM input slews
-(49 pins at the slow corner) and two antenna nets that the repair after
-routing left, one clock pin at 191.6 ps against 150 ps, the insertion
-delay of `clk` (3.319 ns against 2.7 ns) and the items under Open items
-and in signoff/pending. Run 4a passed antenna, gate simulation, power,
-routing, IR drop, LVS, mutants, RTL and DRC (verdict SIGNOFF FAIL), with setup at -0.542 ns and hold
-at -0.162 ns. The verdicts and the remaining checks of both runs are in
-runs/full_runs.rst.
+**Status: not signed off.** `make signoff` took the full-size design from a
+clean checkout of commit a97a8f9 to GDS, the own checks and the whole
+signoff run in both modes at the slow, typical and fast corners as one
+command (run 5, runs/full_runs.rst). Run 5b is run 5's routed database
+through the repair after routing of commit 097a833, the database that
+`make signoff` builds from this flow, and it went through the same whole
+signoff run. In run 5b every check passes but these: setup misses by
+0.030 ns on one endpoint of 22,954 (u_solve_control.task_valid to
+memory_address[29]), the insertion delay of `clk` is 3.3 ns at the slow
+corner against 2.7 ns, the locked cycle goal is written for LANES = 4 while
+the design has LANES = 3, and the fault long_clock_root cannot be judged
+while the clean database misses the insertion limit. Hold, clock-pin slew,
+electrical limits and antennas pass. DRC and LVS are clean. Its verdict, SIGNOFF FAIL with 26 checks passed, also counts clocks as failed only because the pending row written for run 4c named nothing that failed; that row is removed. The verdicts of
+runs 4c, 5 and 5b and the remaining checks are in runs/full_runs.rst.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
@@ -41,31 +39,31 @@ RTL change needs a reason from a report, a review or a failing test, and
 
 | target | specification | measured | run |
 |---|---|---|---|
-| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim, run 4a; scripts/run_lanes.sh |
-| testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage, run 4a |
+| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim, run 5b; scripts/run_lanes.sh |
+| testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage, run 5b |
 | cycles of a 16-code timeslot | 45,000 at LANES = 4; 59,467 at LANES = 3 | 57,555 at LANES = 3 (40,260 at 4, 35,532 at 5) | signoff bench, run `test=workload` |
-| size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops | synthesis of 701e616 |
-| compute clock | 10 ns, slow corner | -0.407 ns on 18 endpoints (TNS -3.13 ns) in run 4b; -0.542 ns on 19 (TNS -4.04 ns) in run 4a | signoff slack, runs 4b and 4a |
-| hold, every corner and mode | met | met in run 4b; run 4a -0.162 ns fast and -0.099 ns typical (18 and 7 endpoints, the worst on scan hops) | signoff slack, runs 4b and 4a |
-| insertion delay of clk | at most 2.7 ns, slow | 3.319 ns slow, 2.375 ns typical, 1.827 ns fast (run 4b); 3.331, 2.384, 1.834 (run 4a) | scripts/insertion_delay.tcl |
-| SRAM clock lead | about 0.9 ns | 0.99 to 1.38 ns slow, 0.66 to 0.99 typical, 0.48 to 0.76 fast | scripts/insertion_delay.tcl, run 4b |
-| clock-pin slew | 150 ps, typical | 191.6 ps on 1 of 10,887 pins (run 4b); 162.5 ps on 1 (run 4a) | signoff clocks; scripts/clock_slew.tcl on run 4a (163.3 ps) |
-| electrical limits | Liberty's | run 4b: 49 SRAM input pins over their slew limit at the slow corner (worst 1.297 ns against 0.595 ns); run 4a: 4 (worst 0.624 ns); fanout and load met in both | signoff electrical |
-| outline | rectangle, 1.58 to 1.62 | 1.600 (die 3,072.48 x 1,920.24 um) | run 4a |
-| starting utilization | 53% | 52.9% at the floorplan, 57% final | scripts/utilization.tcl, run 4a |
+| size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops | synthesis of 701e616 (run 5) |
+| compute clock | 10 ns, slow corner | -0.030 ns on 1 of 22,954 endpoints (run 5b); -0.235 ns on 3 endpoints (TNS -0.357 ns) (run 5); -0.008 ns on 1 (run 4c) | signoff slack |
+| hold, every corner and mode | met | met (runs 5b, 5 and 4c) | signoff slack |
+| insertion delay of clk | at most 2.7 ns, slow | 3.258 ns slow, 2.320 typical, 1.774 fast (run 5b); 3.294 ns slow, 2.350 typical, 1.798 fast (run 5) | scripts/insertion_delay.tcl |
+| SRAM clock lead | about 0.9 ns | 0.991 to 1.360 ns slow, 0.660 to 0.976 typical, 0.468 to 0.743 fast (run 5b) | scripts/insertion_delay.tcl |
+| clock-pin slew | 150 ps, typical | met on all 10,887 pins (run 5b); 179.2 ps on 1 pin (run 5); 153.1 ps on 1 pin (run 4c) | signoff clocks; scripts/clock_slew.tcl (98.4 ps at most on run 5b) |
+| electrical limits | Liberty's | met (runs 5b and 4c); 46 SRAM input pins over their slew limit at the slow corner, worst 1.349 ns against 0.595 ns (run 5) | signoff electrical |
+| outline | rectangle, 1.58 to 1.62 | 1.600 (die 3,072.48 x 1,920.24 um) | run 5b |
+| starting utilization | 53% | 52.9% at the floorplan, 57% final | scripts/utilization.tcl, run 5b |
 | pin edges | input, register port, clocks west; output east | met | make check-floorplan |
-| scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh, run 4a |
-| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | run 4 |
-| DRC, LVS | clean | clean, clean | signoff drc and lvs, run 4a; LVS also run 4b |
-| antennas | clean | 2 nets at ratios 222.3 and 213.9 (run 4b); clean (run 4a) | signoff antenna |
-| static IR drop | 3% per rail | pass | signoff ir, run 4a |
-| idle power | at most 15% of full load | 2.44% (65.7 mW full load, 1.60 mW idle, standard cells) | scripts/power_ratio.sh, run 4a |
+| scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh, runs 5 and 5b |
+| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | runs 5 and 5b |
+| DRC, LVS | clean | clean, LVS clean (run 5b); DRC and LVS clean (run 5) | signoff drc and lvs |
+| antennas | clean | clean (runs 5b and 4c); 1 net at a ratio of 247.0 (run 5) | signoff antenna |
+| static IR drop | 3% per rail | pass | signoff ir, run 5b |
+| power | no limit in the specification | 79.1 mW (run 5b); 79.1 mW (run 4c); 78.9 mW (run 5) | signoff power |
+| idle power | at most 15% of full load | 2.44% (1.605 mW idle over 65.86 mW, run 5b); 2.44% (1.605 mW idle over 65.69 mW, run 5) | scripts/power_ratio.sh |
 
-Figures come from the runs named, on the RTL of commit 701e616. Run 4 used
-the flow of 1fd5f67 up to detailed routing; run 4b is its routed database
-through the repair after routing of 29fbdcd, and run 4a the same routed
-database taken to GDS without it (runs/full_runs.rst). Rows that name only
-run 4a were not measured again on run 4b.
+Figures come from the runs named, on the RTL of commit 701e616. Run 5 is
+one `make signoff` from a clean checkout of a97a8f9; run 5b is its routed
+database through the repair after routing of 097a833, and run 4c run 4's
+routed database through that of 328826b (runs/full_runs.rst).
 
 ## Building and testing
 
@@ -94,11 +92,11 @@ extracted routes, after which every net is routed again (`make eco`), fill,
 GDS), runs the own checks on the final database (`make insertion-delay
 checks`: insertion delay, scan shift, utilization, idle power ratio,
 clock-pin slew) and then the whole signoff run; it fails if any of them
-fails. Counted from the stages of runs 3 and 4 (not as one make signoff):
-placement and its repair about 10 minutes, clock tree 5, route stage 50 to
-65 on 6 to 8 threads, the repair after routing about 60 on 8 threads,
-fill, views and GDS 8, the own checks about 40 on 2 threads, and the whole
-signoff run about 90 minutes on 6 cores, most of it DRC. Each stage writes its checkpoint under build/flow/ and reruns when
+fails. Run 5 was one `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout on THREADS = 6 and `-j 6` (SIGNOFF_JOBS) beside other runs on
+this machine's 15 cores: GDS after 2 h 46 min (route stage 73 minutes,
+repair after routing 78), the own checks 28 minutes, and the whole signoff
+run 101 minutes, 4 h 55 min in all. Each stage writes its checkpoint under build/flow/ and reruns when
 the content of its inputs changes. build/ is meant to be a link to a folder
 outside the checkout.
 
@@ -124,19 +122,20 @@ now.
 
 Each item below also stands in signoff/pending with its figure.
 
-- **Routed timing and electrical limits.** The repair after routing
-  (`make eco`, flow/eco.tcl) closed hold (run 4a missed it by 0.162 ns) and
-  brought setup from -0.542 to -0.407 ns, but it times the nets it adds
-  without wires, so the routed result was 0.69 ns worse than its own
-  estimate, and the SRAM input nets that it routed again have slews of up
-  to 1.297 ns (49 pins at the slow corner) and two nets an antenna ratio
-  over 200. Next: estimate the new nets from their global routes before
-  repairing, and repair the SRAM input nets once more on their routed wires.
-- **Clock tree.** The insertion delay of `clk` is 3.319 ns at the slow
-  corner (limit 2.7 ns). The latest registers sit behind a unit gate and a
-  leaf gate, eleven stages from the port, and the routed tree is 15 to 30%
-  slower than the estimate that the tree builder balances on. One clock pin
-  (u_row_table.base[2][41]) has 191.6 ps at the typical corner.
+- **Setup.** Run 5b misses by 0.030 ns on one endpoint
+  (u_solve_control.task_valid to memory_address[29]; run 4c: 0.008 ns on
+  pivot_data[0]). The repair after routing reaches +0.05 ns on its own
+  estimate and about -0.29 ns on its own extraction, which timed run 4b's
+  worst path 0.23 ns slower than signoff did (the repair reads the kit's
+  Liberty, revision 0.1.4; signoff the installed flow's copy, revision
+  0.1.3); the new nets are timed on a placement estimate until they are
+  routed. Next: a second repair round on the
+  routed and extracted database, and the clock gates' enable paths, whose
+  gate clock arrives about 1.1 ns before the launching register's.
+- **Clock tree.** The insertion delay of `clk` is 3.258 ns (run 5b) at
+  the slow corner (limit 2.7 ns). The latest registers sit behind a unit
+  gate and a leaf gate, eleven stages from the port, and the routed tree is
+  15 to 30% slower than the estimate that the tree builder balances on.
 - **Faults.** long_clock_root cannot be judged while the clean database
   misses the insertion limit.
 - **Cycle goal.** The locked goal of 45,000 cycles is written for LANES = 4.
@@ -144,8 +143,8 @@ Each item below also stands in signoff/pending with its figure.
   59,467; the measured 57,555 is within it, but the locked goal stays open.
 - **Size.** 73,714 logic cells against the plan's 33,000 (the lanes are about
   7,400 cells each in this kit, which has no full-adder cell).
-- **make signoff from a clean checkout** has not been run as one command:
-  the runs so far restarted from saved stages.
+- **Hand-off views.** The Makefile builds GDS, the netlist and SPEF; LEF and
+  Liberty views of the block are not built yet.
 - **Power grid.** Metal5 carries supply straps over the SRAMs only; the core
   is fed from TopMetal1 through stacked vias to the Metal1 rails.
 - **Own checks.** The power-ratio check was seen to fail on a bad input
