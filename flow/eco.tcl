@@ -96,6 +96,8 @@ foreach pin [slow_clock_pins] {
 read_parasitics eco_before
 set own 0
 foreach pin [slow_clock_pins] {
+    # A buffer given to an earlier pin of the same leaf can have brought this one under the target
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_TARGET)} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [[$inst findITerm CLK] getAvgXY] found x y
     set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -106,6 +108,174 @@ foreach pin [slow_clock_pins] {
 }
 puts "eco: [llength $enlarged] leaf buffers enlarged and $own clock pins given a leaf buffer for slew"
 read_parasitics eco_before
+
+# CLOCK ARRIVAL
+# The tree stage brings the register groups below each gate to one arrival on the placement
+# estimate, by chains of delay buffers at the groups' roots. Routed, the tree comes out 12 to 24%
+# slower and uneven: on run 5b's extraction the latest register saw 3.258 ns at the slow corner,
+# and 874 of the 889 clock pins past 2.7 ns lay in groups with delay buffers. Each group whose
+# latest register is past ECO_CLOCK_GOAL on the extraction therefore loses delay buffers from the
+# head of its chain, as many as bring it back under the goal or the whole chain. The chain's
+# buffers sit at the group's root and each drives only the next, so no fanout grows. Setup and hold
+# repair below see the new arrivals.
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc is_delay_buffer {inst} {
+    return [string match clk_balance_* [$inst getName]]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Register clock pins below NET, through buffers but through no gate
+proc registers_below {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [net_loads $net] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found [sta_pin $iterm]
+            } elseif {[string match sg13g2_buf_* $master]} {
+                set output [driven_net [$iterm getInst]]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_arrivals {} {
+    set latest 0.0
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [format "latest %.3f ns, mean %.3f ns over %d register clock pins" $latest [expr {$total / max(1, $count)}] $count]
+}
+puts "eco: clock arrival before the delay chains are shortened: [clock_arrivals]"
+
+# Chains start at a delay buffer that no other delay buffer drives
+set chains {}
+foreach inst [$block getInsts] {
+    if {![is_delay_buffer $inst]} continue
+    set source [net_driver [[$inst findITerm A] getNet]]
+    if {$source ne "NULL" && [is_delay_buffer $source]} continue
+    set chain [list $inst]
+    while 1 {
+        set next [net_loads [driven_net [lindex $chain end]]]
+        if {[llength $next] != 1 || ![is_delay_buffer [[lindex $next 0] getInst]]} break
+        lappend chain [[lindex $next 0] getInst]
+    }
+    lappend chains $chain
+}
+
+set removed {}
+set shortened 0
+foreach chain $chains {
+    set pins [registers_below [driven_net [lindex $chain end]]]
+    if {![llength $pins]} continue
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set excess [expr {$latest - $::env(ECO_CLOCK_GOAL)}]
+    set taken {}
+    foreach inst $chain {
+        if {$excess <= 0} break
+        set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+        set output [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+        lappend taken $inst
+        set excess [expr {$excess - ($output - $input)}]
+    }
+    if {![llength $taken]} continue
+    puts [format "eco: chain %s of %d delay buffers, latest of %d registers %.3f ns, %d taken out" \
+        [[lindex $chain 0] getName] [llength $chain] [llength $pins] $latest [llength $taken]]
+    lappend removed {*}$taken
+    incr shortened
+}
+foreach inst $removed {
+    set input [[$inst findITerm A] getNet]
+    set output [driven_net $inst]
+    foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "eco: [llength $removed] delay buffers taken out of $shortened of [llength $chains] chains"
+read_parasitics eco_before
+
+# A register with a leaf buffer of its own for slew sits one stage deeper than its neighbours, and
+# such registers were the latest of run 5b (reciprocal_raised at 3.258 ns). One still past the goal
+# has its own buffer driven from the nearest net up its tree that drives fewer than 8 loads, below
+# the gate and its delay chain, and a leaf buffer left without loads is taken out.
+set own_buffers [lmap inst [$block getInsts] {
+    if {![string match clk_slew_* [$inst getName]]} continue
+    set inst
+}]
+set raised 0
+foreach inst $own_buffers {
+    set pins [registers_below [driven_net $inst]]
+    if {![llength $pins] || [get_property [lindex $pins 0] arrival_max_rise] <= $::env(ECO_CLOCK_GOAL)} continue
+    set leaf [net_driver [[$inst findITerm A] getNet]]
+    if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set parent [[$leaf findITerm A] getNet]
+    while {[llength [net_loads $parent]] >= 8} {
+        set driver [net_driver $parent]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [is_delay_buffer $driver]} {
+            set parent NULL
+            break
+        }
+        set parent [[$driver findITerm A] getNet]
+    }
+    if {$parent eq "NULL"} continue
+    set driver [net_driver $parent]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [is_delay_buffer $driver]} continue
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $parent
+    incr raised
+    set output [driven_net $leaf]
+    if {![llength [net_loads $output]]} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $output
+    }
+}
+puts "eco: $raised of [llength $own_buffers] own leaf buffers driven from higher up their tree"
+read_parasitics eco_before
+puts "eco: clock arrival after the delay chains are shortened: [clock_arrivals]"
 
 # REPAIR
 # Repair works on the extracted parasitics, with the placement estimate on the nets it touches.
