@@ -94,6 +94,7 @@ $(BUILD)/place.png: $(PLACED_ODB) scripts/place_report.tcl flow/settings.mk
 # Clock tree, routing, fill and GDS, and the project's own checks on the results
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 
 # SUPPLY FEEDS
 # The static drop is fed where the block's TopMetal1 straps cross the chip's TopMetal2 grid.
@@ -132,14 +133,14 @@ ci:
 	for test in scripts/run_lanes.sh scripts/run_checkers.sh scripts/xprop_reset.sh scripts/test_reset_domains.sh; do bash $$test; done
 
 # SIGN-OFF
-# From a clean checkout to GDS, the own checks on the final database and the whole signoff run. Every
+# From a clean checkout to GDS, the hand-off views, the own checks on the final database and the whole signoff run. Every
 # step runs, and the target fails if any of them failed.
 # SIGNOFF_JOBS pins the cores of the signoff run; SIGNOFF_ARGS takes e.g. --record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	for check in insertion-delay checks; do $(MAKE) $$check || status=1; done; \
+	for check in views insertion-delay checks; do $(MAKE) $$check || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -40,7 +40,7 @@ Clocks and resets
   so the chip needs no relation between them.
 * The insertion delay of ``clk`` is limited to 2.7 ns at the slow corner. Port
   budgets count from the mean clock arrival at the port registers, so the
-  chip balances its clock to that arrival. The tree is not built yet.
+  chip balances its clock to that arrival.
 * Both resets are asynchronous, asserted low, and must be held for 40 ns with
   both clocks running. Each may be pulsed alone (interface, section Resets).
 
@@ -55,6 +55,60 @@ inside the block.
 Hand-off views
 --------------
 
-GDS, LEF, Liberty for the slow and fast corners, the netlist, SPEF and the
-SDC by mode are not produced yet, because the block is not routed. The SDC
-files by mode are in flow/constraints/.
+``make views`` writes the views from the final database into
+build/flow/views/ and then reads them back. ``make signoff`` builds them
+too.
+
+=================================================  ==============================================
+file                                               content
+=================================================  ==============================================
+``jd_solver.lef``                                  abstract: outline, pins and blockages
+``jd_solver_slow.lib``, ``_typical``, ``_fast``    timing models of the functional mode
+``jd_solver_slow.spef``, ``_typical``, ``_fast``   parasitics extracted for each corner
+``jd_solver.v``                                    netlist without filler cells
+``jd_solver_func.sdc``, ``jd_solver_shift.sdc``    constraints by mode
+``jd_solver.gds``                                  layout with the kit's cell and SRAM views
+=================================================  ==============================================
+
+The abstract blocks every layer from Metal1 to TopMetal1 over the whole
+outline apart from the pins, so the chip routes across the block on
+TopMetal2 only. The 199 signal pins are on Metal3. VDD and VSS are the
+TopMetal1 straps, and the chip's TopVia2 land on them.
+
+Each model is written in an OpenROAD session of its own, with only that
+corner's cell and SRAM Liberty loaded. With several corners loaded, the fast
+model would carry the slow clock-to-output delays and hide hold misses at the
+chip. The parasitics are extracted with the kit's rules, and the capacitance
+is scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in the
+repair after routing. Clocks are propagated. The models are written from the
+functional SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` would add the clock port's driving cell to every arc.
+The chip's own drivers and derates apply to the block's arcs instead.
+
+The read-back fails ``make views`` unless:
+
+* every view exists and is not empty
+* every netlist port has a LEF pin on Metal2 to Metal5 and a model pin, and
+  VDD and VSS are on TopMetal1
+* at each corner the models give a clock-to-output arc on ``m_axis_tvalid``
+  and setup and hold arcs on ``s_axis_tdata[0]``
+* the fast clock-to-output delay is below 90% of the slow one
+
+On the final database of run 5b the models give these figures, in ns, for
+bit 0 of the input stream and at the model pin's own load:
+
+=======  ====================  ==================  =================  ==============
+corner   clk to m_axis_tvalid  s_axis_tdata setup  s_axis_tdata hold  clk latency
+=======  ====================  ==================  =================  ==============
+slow     3.185                 -1.058              1.235              1.288 to 3.204
+typical  2.081                 -0.775              0.897              0.817 to 2.192
+fast     1.447                 -0.595              0.681              0.556 to 1.597
+=======  ====================  ==================  =================  ==============
+
+Note that the models have no arcs on ``scan_en`` and ``scan_mode``, which
+the functional mode holds low, nor on outputs driven by tie cells and inputs
+that nothing reads (three ``cfg_rdata`` and six ``cfg_wdata`` bits). Scan
+shift is timed flat from the netlist, the SPEF and the shift SDC. VDD and VSS
+also appear in the models as input pins without arcs, since
+``write_timing_model`` takes every port of the database, and the chip's
+netlist leaves them unconnected.
