@@ -224,8 +224,10 @@ foreach chain $chains {
     lappend removed {*}$taken
     incr shortened
 }
+set moved_nets {}
 foreach inst $removed {
     set input [[$inst findITerm A] getNet]
+    lappend moved_nets [$input getName]
     set output [driven_net $inst]
     foreach iterm [net_loads $output] {
         $iterm disconnect
@@ -266,6 +268,7 @@ foreach inst $own_buffers {
     set input [$inst findITerm A]
     $input disconnect
     $input connect $parent
+    lappend moved_nets [$parent getName] [[driven_net $leaf] getName]
     incr raised
     set output [driven_net $leaf]
     if {![llength [net_loads $output]]} {
@@ -274,6 +277,21 @@ foreach inst $own_buffers {
     }
 }
 puts "eco: $raised of [llength $own_buffers] own leaf buffers driven from higher up their tree"
+
+# Global routing below routes only nets without guides. A net that has lost delay buffers or gained
+# an own leaf buffer keeps its old guides otherwise, and run 6's first attempt then left 32 shorts
+# between clk_tree_123_root_net, stretched to a distant register, and the supply vias on Metal5.
+set cleared 0
+foreach name [lsort -unique $moved_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr cleared
+}
+puts "eco: guides cleared on $cleared clock nets whose loads moved"
 read_parasitics eco_before
 puts "eco: clock arrival after the delay chains are shortened: [clock_arrivals]"
 
