@@ -564,6 +564,16 @@ by position until a group holds at most 8, one buffer a group, so every leaf
 gate drives one buffer. Rounds of delay buffers then bring the groups to one
 arrival. Clock nets are routed on Metal4 and Metal5 only.
 
+The delay chains are sized on the placement estimate, and the routed tree
+comes out 12 to 24% slower and not evenly so. Groups padded up to the
+estimated latest arrival then end later than the group that set it. The
+repair after routing (flow/eco.tcl) therefore reads the arrivals from the
+extracted routes and takes delay buffers out of the head of each chain
+whose group's latest register is past 2.60 ns at the slow corner there. A
+register that needed a leaf buffer of its own for slew sits one stage deeper
+than its neighbours, so its buffer is driven from the nearest net higher up
+its tree with a fanout below 8.
+
 Scan wiring follows the placement. Each chain takes a horizontal band of
 the core and runs through it in 40 um columns, down one column and up the
 next, so neighbouring flops in a chain are a few microns apart.

@@ -1,5 +1,5 @@
 # Clock tree, routing, fill and GDS
-.PHONY: cts route eco final gds insertion-delay
+.PHONY: cts route eco hold final gds insertion-delay
 
 # CLOCK TREE
 cts: $(BUILD)/cts.odb
@@ -40,11 +40,24 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	grep -E "^(corner|eco:|extracted)" $(BUILD)/eco.log
 
+# HOLD ON THE FINAL ROUTES
+# Hold repaired on the extraction that the repair after routing wrote, and the split nets routed
+# again incrementally
+hold: $(BUILD)/hold.odb
+
+$(BUILD)/hold.stamp: FORCE | $(BUILD)/eco.odb
+	@$(call stamp,$(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS CTS_TREE_BUFFER CTS_LEAF_BUFFER $(ROUTE_VARS) $(ECO_VARS) $(HOLD_VARS)) $(BUILD)/eco.odb \
+		$(BUILD)/eco_after_slow.spef $(BUILD)/eco_after_fast.spef $(FUNC_SDC) flow/hold.tcl scripts/libraries.tcl
+
+$(BUILD)/hold.odb: $(BUILD)/hold.stamp
+	$(OPENROAD) flow/hold.tcl > $(BUILD)/hold.log 2>&1 || { tail -20 $(BUILD)/hold.log; exit 1; }
+	grep -E "^(corner|hold:|extracted)" $(BUILD)/hold.log
+
 # FILL AND VIEWS
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.stamp: FORCE | $(BUILD)/eco.odb
-	@$(call stamp,$(COMMON_VARS) $(FINAL_VARS)) $(BUILD)/eco.odb $(FUNC_SDC) flow/final.tcl scripts/libraries.tcl
+$(BUILD)/final.stamp: FORCE | $(BUILD)/hold.odb
+	@$(call stamp,$(COMMON_VARS) $(FINAL_VARS)) $(BUILD)/hold.odb $(FUNC_SDC) flow/final.tcl scripts/libraries.tcl
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 \

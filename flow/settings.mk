@@ -124,7 +124,7 @@ ROUTE_SETUP_REPAIR_PASSES := 100
 ECO_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 ECO_CAP_SCALE_SLOW := 1.12
 ECO_CAP_SCALE_FAST := 0.88
-ECO_SETUP_MARGIN := 0.05
+ECO_SETUP_MARGIN := 0.20
 ECO_HOLD_MARGIN := 0.03
 # Signal wire RC per um for the nets that repair adds or changes: the installed flow's platform
 # values (kOhm and pF), capacitance scaled as the extraction of run 4 read it against the estimate
@@ -141,9 +141,14 @@ ECO_VARS := ECO_RULES ECO_CAP_SCALE_SLOW ECO_CAP_SCALE_FAST ECO_SETUP_MARGIN ECO
 	ECO_WIRE_CAP_SCALE ECO_CLOCK_SLEW_TARGET ECO_ANTENNA_ROUNDS ECO_CLOCK_GOAL
 ROUTE_VARS := ROUTE_SETUP_REPAIR_TNS ROUTE_SETUP_REPAIR_PASSES HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS CONGESTION_TILE ANTENNA_CELL ANTENNA_MARGIN ROUTE_ITERATIONS
 
+# HOLD ON THE FINAL ROUTES
+# Hold repair on the extraction of the routes that the repair after routing left, with this margin
+FINAL_HOLD_MARGIN := 0.06
+HOLD_VARS := FINAL_HOLD_MARGIN
+
 # FINAL
 # Filler cells without decap, since the kit's decap cells break Metal1 spacing in the gaps (M1.b)
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 FINAL_VARS := FILL_CELLS
 
-export $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(FINAL_VARS) INSERTION_LIMIT STDCELL_TYPICAL_LIB KIT
+export $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(HOLD_VARS) $(FINAL_VARS) INSERTION_LIMIT STDCELL_TYPICAL_LIB KIT

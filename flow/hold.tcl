@@ -1,0 +1,174 @@
+source scripts/libraries.tcl
+read_db build/flow/eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
+set_wire_rc -clock -layers [list $lowest $highest]
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_dont_use $::env(REPAIR_DONT_USE)
+
+set block [ord::get_db_block]
+
+proc report_corners {} {
+    foreach name {slow fast} {
+        set scene [sta::find_scene $name]
+        puts [format "corner %s: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns, TNS %.3f ns" $name \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+}
+
+# HOLD ON THE FINAL ROUTES
+# The repair after routing fixes hold on the extraction of the old routes, with the clock nets that
+# it changed on a placement estimate, and then routes every net again. Run 6 came out of it with 22
+# hold misses at the fast corner on its own extraction (worst -0.142 ns, mostly scan inputs of
+# u_factor_control and u_reciprocal). They are repaired here on the extraction of the final routes
+# with delay cells, which are placed beside their loads, and only the nets that the cells split
+# are routed again, incrementally, around the wires that stay.
+foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/eco_after_$corner.spef
+}
+puts "extracted routes of the repair after routing"
+report_corners
+
+set before [lmap inst [$block getInsts] {$inst getName}]
+global_route -start_incremental
+
+# CLOCK NETS
+# The repair after routing drives a late register's own leaf buffer from higher up its tree. In
+# run 6 two of them went onto clk_tree_123_root_net, whose load rose to 0.626 pF: its next level
+# then took 0.70 ns and u_factor_control.after_high_offset[3] saw 2.862 ns. A tree net that drives
+# both tree buffers and own leaf buffers therefore gets one more tree buffer beside its driver for
+# the own leaf buffers, and the tree keeps its old load.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clk_tree_* [$inst getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set own {}
+    set tree 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name [[$iterm getInst] getName]
+        if {[string match clk_slew_* $name]} {
+            lappend own [get_pins $name/[[$iterm getMTerm] getName]]
+        } elseif {[string match clk_tree_* $name]} {
+            incr tree
+        }
+    }
+    if {![llength $own] || !$tree} continue
+    lassign [$inst getLocation] x y
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set options [list -buffer_cell $::env(CTS_TREE_BUFFER) -load_pins $own -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name clk_own_[$inst getId] -net_name clk_own_[$inst getId]]
+    if {[llength $own] > 1} {
+        lappend options -net [$net getName]
+    }
+    insert_buffer {*}$options
+    incr split
+}
+puts "hold: $split tree nets give their own leaf buffers a buffer of their own"
+
+# A clock pin still over the slew target on the final routes gets a leaf buffer of its own (run 6:
+# u_row_table.base[2][41] at 153.9 ps at the typical corner in signoff)
+set own 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_TARGET)} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    puts [format "hold: clock pin %s at %.3f ns gets a leaf buffer" [get_full_name $pin] [get_property $pin slew_max]]
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pin -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name clk_slew_hold_[$inst getId] -net_name clk_slew_hold_[$inst getId]
+    incr own
+}
+puts "hold: $own clock pins given a leaf buffer for slew"
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(FINAL_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_CELLS)
+
+# Only the new cells move in legalization
+set old [dict create]
+foreach name $before {
+    dict set old $name 1
+}
+set added {}
+foreach inst [$block getInsts] {
+    if {[dict exists $old [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend added $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $old [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+
+# Nets on the new cells lose their wires and are routed again
+set touched 0
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+}
+puts "hold: [llength $added] cells added, wires of $touched nets taken off"
+global_route -end_incremental
+detailed_route -output_drc build/flow/reports/hold_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set round 0
+while {[set violations [check_antennas]] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+    incr round
+    puts "hold: antenna round $round on $violations nets"
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    global_connect
+    detailed_route -output_drc build/flow/reports/hold_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+puts "hold: [check_antennas -verbose] antenna nets after $round rounds of diodes"
+write_db build/flow/hold.odb
+
+# Extraction as in the repair after routing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RULES)
+write_spef build/flow/hold.spef
+set file [open build/flow/hold.spef]
+set text [read $file]
+close $file
+foreach {corner scale} [list slow $::env(ECO_CAP_SCALE_SLOW) fast $::env(ECO_CAP_SCALE_FAST)] {
+    regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled
+    set file [open build/flow/hold_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner build/flow/hold_$corner.spef
+}
+puts "extracted after hold repair"
+report_corners
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+puts [format "hold: latest register clock arrival %.3f ns" $latest]
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
+    > build/flow/reports/hold_timing.txt

@@ -89,10 +89,13 @@ simulation in Icarus) and `scripts/test_reset_domains.sh`.
 `make signoff` rebuilds the design from a clean checkout to GDS (synthesis,
 floorplan, scan, power grid, placement, clock tree, routing, repair on the
 extracted routes, after which every net is routed again (`make eco`), fill,
-GDS), runs the own checks on the final database (`make insertion-delay
-checks`: insertion delay, scan shift, utilization, idle power ratio,
-clock-pin slew) and then the whole signoff run; it fails if any of them
-fails. Run 5 was one `make signoff SIGNOFF_ARGS=--record` from a clean
+GDS), writes the hand-off views (`make views`: abstract LEF, Liberty
+models at the slow, typical and fast corners, SPEF per corner, netlist,
+SDC by mode and GDS under build/flow/views/, read back and checked), runs
+the own checks on the final database (`make insertion-delay checks`:
+insertion delay, scan shift, utilization, idle power ratio, clock-pin
+slew) and then the whole signoff run; it fails if any of them fails. The
+views are described in doc/integration.rst. Run 5 was one `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout on THREADS = 6 and `-j 6` (SIGNOFF_JOBS) beside other runs on
 this machine's 15 cores: GDS after 2 h 46 min (route stage 73 minutes,
 repair after routing 78), the own checks 28 minutes, and the whole signoff
@@ -143,8 +146,10 @@ Each item below also stands in signoff/pending with its figure.
   59,467; the measured 57,555 is within it, but the locked goal stays open.
 - **Size.** 73,714 logic cells against the plan's 33,000 (the lanes are about
   7,400 cells each in this kit, which has no full-adder cell).
-- **Hand-off views.** The Makefile builds GDS, the netlist and SPEF; LEF and
-  Liberty views of the block are not built yet.
+- **Hand-off views.** `make views` builds them, but `make signoff` has not
+  yet run with them from a clean checkout; they were written from the final
+  databases of runs 5b and 6 (doc/integration.rst). The Liberty models list
+  VDD and VSS as input pins without arcs.
 - **Power grid.** Metal5 carries supply straps over the SRAMs only; the core
   is fed from TopMetal1 through stacked vias to the Metal1 rails.
 - **Own checks.** The power-ratio check was seen to fail on a bad input
