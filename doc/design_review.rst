@@ -91,7 +91,7 @@ run exists and passes at the commit named in the README.
        budget counts that stage.
      - insertion-delay script at every corner; clock checks of the whole
        signoff run
-     - partly met: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl); signoff electrical finds no fanout or load miss, and signoff clocks no clock pin over 150 ps, in run 5b (the repair after routing gave nine registers far from their leaf a leaf buffer of their own). Open: the insertion delay is 3.258 ns at the slow corner against 2.7 ns (2.320 typical, 1.774 fast, scripts/insertion_delay.tcl on run 5b)
+     - partly met: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl); signoff electrical finds no fanout or load miss, and signoff clocks no clock pin over 150 ps, in run 6 (97.5 ps at most at the typical corner, scripts/clock_slew.tcl). Open: the insertion delay is 2.740 ns at the slow corner against 2.7 ns (1.917 typical, 1.423 fast, scripts/insertion_delay.tcl on run 6; 3.258 ns in run 5b before the repair after routing read the routed arrivals)
    * - R9
      - The SRAMs' input hold (1.05 ns on A_DIN and A_BM at the slow corner)
        misses by about 0.5 ns on some 1,100 pins with the SRAM clock only
@@ -101,7 +101,7 @@ run exists and passes at the commit named in the README.
        padding budgeted.
      - hold at the slow and fast corners in the whole signoff run; hold-cell
        count in runs/
-     - met in run 5b: SRAM clocks lead the registers' mean by 0.991 to 1.360 ns at the slow corner, 0.660 to 0.976 typical and 0.468 to 0.743 fast (scripts/insertion_delay.tcl); 410 hold cells (392 at the tree and 3 on the global routes in run 5, 15 in the repair after routing of run 5b); hold is met in both modes at the slow, typical and fast corners (signoff slack, run 5b)
+     - met in run 6: SRAM clocks lead the registers' mean by 0.834 to 1.204 ns at the slow corner, 0.563 to 0.881 typical and 0.410 to 0.682 fast (scripts/insertion_delay.tcl); 716 hold cells (392 at the tree and 3 on the global routes in run 5, 90 in the repair after routing and 231 in the hold stage of run 6); hold is met in both modes at the slow, typical and fast corners (signoff slack, run 6)
    * - R10
      - 8,000 scan flops leave 7.1 um2 for each other cell, and the fanout
        buffers on ``scan_en`` and the resets were not counted.

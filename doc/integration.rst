@@ -94,16 +94,19 @@ The read-back fails ``make views`` unless:
   and setup and hold arcs on ``s_axis_tdata[0]``
 * the fast clock-to-output delay is below 90% of the slow one
 
-On the final database of run 5b the models give these figures, in ns, for
+The read-back was seen to fail once, with the functional SDC copy emptied
+and the slow model put in place of the fast one.
+
+On the final database of run 6 the models give these figures, in ns, for
 bit 0 of the input stream and at the model pin's own load:
 
-=======  ====================  ==================  =================  ==============
-corner   clk to m_axis_tvalid  s_axis_tdata setup  s_axis_tdata hold  clk latency
-=======  ====================  ==================  =================  ==============
-slow     3.185                 -1.058              1.235              1.288 to 3.204
-typical  2.081                 -0.775              0.897              0.817 to 2.192
-fast     1.447                 -0.595              0.681              0.556 to 1.597
-=======  ====================  ==================  =================  ==============
+=======  ====================  ==================  =================
+corner   clk to m_axis_tvalid  s_axis_tdata setup  s_axis_tdata hold
+=======  ====================  ==================  =================
+slow     3.013                 -0.611              0.796
+typical  1.968                 -0.508              0.633
+fast     1.373                 -0.418              0.510
+=======  ====================  ==================  =================
 
 Note that the models have no arcs on ``scan_en`` and ``scan_mode``, which
 the functional mode holds low, nor on outputs driven by tie cells and inputs

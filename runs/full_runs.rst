@@ -350,3 +350,84 @@ to 1.360 ns slow; scan shift through 8 chains and 10,884 flops passes;
 utilization 52.90%; idle power ratio 2.44% (1.605 mW over 65.86 mW);
 clock-pin slew at most 98.4 ps at the typical corner in both modes
 (passes).
+
+Run 6: clock arrival and hold on the final routes
+-------------------------------------------------
+
+Run 6 takes run 5's routed database (route stage unchanged since a97a8f9)
+through the repair after routing of b930b0b with a setup margin of
+0.20 ns, the hold stage of 657df82 (flow/hold.tcl), fill, GDS, the hand-off
+views, the own checks and the whole signoff run, on 7 to 10 threads beside
+other runs.
+
+**Cause.** On run 5b's extracted database the insertion-delay script read
+3.258 ns at reciprocal_raised, a mean of 2.594 ns and a spread of
+1.274 ns; 906 register clock pins were past 2.7 ns and 199 past 2.8 ns.
+The clock path of reciprocal_raised::
+
+  clk to u_gate_factor CLK (trunk, feed)      0.874
+  gate                                        0.208
+  three delay buffers (sg13g2_buf_4)          0.413
+  group root and three tree levels            1.351
+  own leaf buffer for slew                    0.176
+  latest arrival                              3.258 (less 0.014 at the port)
+
+The tree stage pads every register group with delay buffers up to the
+latest group's arrival on the placement estimate (2.323 ns in run 5).
+Routed, the groups come out 12 to 24% slower and not evenly, so groups
+padded on the estimate end later than the group that set the target: on
+the repair's extraction 874 of the 889 pins past 2.7 ns sat below delay
+chains. The latest registers of all had a leaf buffer of their own for
+slew, one stage deeper than their neighbours. The repair after routing
+also gave 9 such buffers in run 5b where 2 were needed, because it chose
+the pins before the first buffer relieved the others on the same leaf.
+
+**Fix.** The repair after routing now reads the arrivals on its
+extraction and takes delay buffers out of the head of each chain whose
+group's latest register is past 2.60 ns there (142 buffers out of 105 of
+107 chains), drives a late register's own leaf buffer from the nearest net
+up its tree with a fanout below 8 (6 of 8), and checks the slew again
+before each own leaf buffer. On run 5's routes this moved the latest
+arrival on the repair's extraction (the kit's rules, capacitance times
+1.12) from 3.443 to 2.773 ns and the mean from 2.688 to 2.489 ns.
+
+**First attempt.** The nets whose loads moved kept their old guides, since
+global routing after the repair routes only nets without guides. Detailed
+routing left 32 shorts between clk_tree_123_root_net, stretched to a
+distant register, and the supply vias on Metal5. The repair now clears
+the guides and wires of those 108 nets (b930b0b), and the rerun routed to
+0 violations with 0 antenna nets after one round of diodes.
+
+**Hold.** The repair fixes hold on the old routes, with the changed clock
+nets on a placement estimate, and then routes every net again. On its own
+extraction afterwards the fast corner missed hold by 0.142 ns on 22
+endpoints, mostly scan inputs of u_factor_control and u_reciprocal, and
+a whole signoff run of that database (stopped after the timing checks)
+read -0.106 ns on 21 endpoints and 153.9 ps of clock slew on
+u_row_table.base[2][41] at the typical corner. The new hold stage repairs
+hold on the extraction of the final routes (231 delay cells at a margin
+of 0.06 ns), gives own leaf buffers that hang on a tree net a tree buffer
+of their own (3 nets: clk_tree_123_root_net had reached 0.626 pF and made
+its next level take 0.70 ns), gives the clock pin over the slew target a
+leaf buffer, and routes the 234 split nets again incrementally around the
+other wires (0 violations, 12 minutes on 10 threads).
+
+=================================  ==================  ==================
+figure                             run 5b              run 6
+=================================  ==================  ==================
+insertion delay, slow              3.258 ns            2.740 ns
+insertion delay, typical / fast    2.320 / 1.774 ns    1.917 / 1.423 ns
+mean arrival, slow                 2.594 ns            2.437 ns
+spread, slow                       1.274 ns            0.911 ns
+SRAM lead, slow                    0.991 to 1.360 ns   0.834 to 1.204 ns
+SRAM lead, typical                 0.660 to 0.976 ns   0.563 to 0.881 ns
+SRAM lead, fast                    0.468 to 0.743 ns   0.410 to 0.682 ns
+repair's extraction, slow setup    -0.290 ns           -0.076 ns
+repair's extraction, fast hold     +0.009 ns           +0.016 ns
+cells added after routing          405                 465 + 235
+=================================  ==================  ==================
+
+The latest register of run 6 is u_factor_control.reciprocal_y1_held[2],
+in a group below a leaf gate behind the factor unit's gate that carries no
+delay buffer, so the repair has nothing left to take out there. It misses
+2.7 ns by 0.040 ns.
