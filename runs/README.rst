@@ -284,3 +284,14 @@ records beside this table give the cause, the fix and the reports.
      - 0 (router), DRC and LVS clean
      - 57%
      - full_runs.rst
+   * - full-6
+     - commit 701e616, flows b930b0b and 657df82 (run 5's routes)
+     - GDS after the repair on extracted routes and the hold stage; whole signoff run
+     - 73,714
+     - +0.122 (signoff); -0.076 at maximum RC (flow)
+     - 0 (signoff)
+     - +0.059 (signoff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 57.45%
+     - full_runs.rst

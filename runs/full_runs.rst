@@ -431,3 +431,22 @@ The latest register of run 6 is u_factor_control.reciprocal_y1_held[2],
 in a group below a leaf gate behind the factor unit's gate that carries no
 delay buffer, so the repair has nothing left to take out there. It misses
 2.7 ns by 0.040 ns.
+
+Run 6's signoff run, ``signoff run signoff/jd_solver.toml -j 6 --record``
+in a copy of the checkout at 657df82, took 86 minutes, most of it in DRC.
+Verdict SIGNOFF FAIL: 27 checks passed (lock, design, size, placement,
+structure, antenna, bench, grid, equivalence, crossings, coverage,
+parasitics, electrical, corners, macros, constrained, exceptions, clocks,
+sdc, power at 78.9 mW, gate simulation, routing, IR drop, LVS, mutants,
+RTL and DRC). Slack failed only because its pending row, written for run
+5b, named nothing that failed: setup is met with a worst slack of
++0.122 ns and hold with +0.059 ns in both modes at every corner. Goals
+(the cycle goal) and faults (long_clock_root, whose clean copy fails the
+insertion limit) were open. It wrote runs/signoff.csv. The own checks on
+run 6: insertion delay 2.740 ns slow (fails), 1.917 typical, 1.423 fast;
+scan shift through 8 chains and 10,884 flops passes; utilization 52.90%
+at the floorplan and 57.45% final; idle power ratio 2.42% (1.592 mW over
+65.70 mW); clock-pin slew at most 97.5 ps at the typical corner in both
+modes (passes). ``make views`` on the final database passed its read-back
+(199 LEF pins for 199 ports, clk to m_axis_tvalid 3.013 ns slow and
+1.373 ns fast).

@@ -10,7 +10,7 @@ per carrier.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of run 5b (runs/full_runs.rst): three
+The picture is the routed layout of run 6 (runs/full_runs.rst): three
 factor banks along the north edge, two banks and the vector RAM along the
 south edge, the response and Gram RAMs as an island in the west of the
 central band.
@@ -18,17 +18,17 @@ central band.
 **Status: not signed off.** `make signoff` took the full-size design from a
 clean checkout of commit a97a8f9 to GDS, the own checks and the whole
 signoff run in both modes at the slow, typical and fast corners as one
-command (run 5, runs/full_runs.rst). Run 5b is run 5's routed database
-through the repair after routing of commit 097a833, the database that
-`make signoff` builds from this flow, and it went through the same whole
-signoff run. In run 5b every check passes but these: setup misses by
-0.030 ns on one endpoint of 22,954 (u_solve_control.task_valid to
-memory_address[29]), the insertion delay of `clk` is 3.3 ns at the slow
-corner against 2.7 ns, the locked cycle goal is written for LANES = 4 while
-the design has LANES = 3, and the fault long_clock_root cannot be judged
-while the clean database misses the insertion limit. Hold, clock-pin slew,
-electrical limits and antennas pass. DRC and LVS are clean. Its verdict, SIGNOFF FAIL with 26 checks passed, also counts clocks as failed only because the pending row written for run 4c named nothing that failed; that row is removed. The verdicts of
-runs 4c, 5 and 5b and the remaining checks are in runs/full_runs.rst.
+command (run 5, 4 h 55 min on 6 threads). Run 6 is run 5's routed database
+(the stages up to routing are unchanged since) through the current repair
+after routing, the hold stage on the final routes, fill, GDS, the hand-off
+views, the own checks and the same whole signoff run. In run 6 setup
+(worst slack +0.122 ns), hold, clock-pin slew, electrical limits, antennas, DRC and LVS
+pass; the verdict is SIGNOFF FAIL with 27 checks passed, but slack counts as failed only because the pending row written for run 5b named nothing that failed, and that row is removed. Open are the insertion delay of `clk`,
+2.740 ns at the slow corner against 2.7 ns (four registers past it), the
+locked cycle goal, which is written for LANES = 4 while the design has
+LANES = 3, and the fault long_clock_root, which cannot be judged while the
+clean database misses the insertion limit. The verdicts of runs 4c, 5, 5b
+and 6 are in runs/full_runs.rst.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
@@ -39,31 +39,33 @@ RTL change needs a reason from a report, a review or a failing test, and
 
 | target | specification | measured | run |
 |---|---|---|---|
-| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim, run 5b; scripts/run_lanes.sh |
-| testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage, run 5b |
+| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim, run 6; scripts/run_lanes.sh |
+| testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage, run 6 |
 | cycles of a 16-code timeslot | 45,000 at LANES = 4; 59,467 at LANES = 3 | 57,555 at LANES = 3 (40,260 at 4, 35,532 at 5) | signoff bench, run `test=workload` |
 | size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops | synthesis of 701e616 (run 5) |
-| compute clock | 10 ns, slow corner | -0.030 ns on 1 of 22,954 endpoints (run 5b); -0.235 ns on 3 endpoints (TNS -0.357 ns) (run 5); -0.008 ns on 1 (run 4c) | signoff slack |
-| hold, every corner and mode | met | met (runs 5b, 5 and 4c) | signoff slack |
-| insertion delay of clk | at most 2.7 ns, slow | 3.258 ns slow, 2.320 typical, 1.774 fast (run 5b); 3.294 ns slow, 2.350 typical, 1.798 fast (run 5) | scripts/insertion_delay.tcl |
-| SRAM clock lead | about 0.9 ns | 0.991 to 1.360 ns slow, 0.660 to 0.976 typical, 0.468 to 0.743 fast (run 5b) | scripts/insertion_delay.tcl |
-| clock-pin slew | 150 ps, typical | met on all 10,887 pins (run 5b); 179.2 ps on 1 pin (run 5); 153.1 ps on 1 pin (run 4c) | signoff clocks; scripts/clock_slew.tcl (98.4 ps at most on run 5b) |
-| electrical limits | Liberty's | met (runs 5b and 4c); 46 SRAM input pins over their slew limit at the slow corner, worst 1.349 ns against 0.595 ns (run 5) | signoff electrical |
-| outline | rectangle, 1.58 to 1.62 | 1.600 (die 3,072.48 x 1,920.24 um) | run 5b |
-| starting utilization | 53% | 52.9% at the floorplan, 57% final | scripts/utilization.tcl, run 5b |
+| compute clock | 10 ns, slow corner | +0.122 ns worst slack, met (run 6); -0.030 ns on 1 of 22,954 endpoints (run 5b); -0.235 ns on 3 endpoints (run 5) | signoff slack |
+| hold, every corner and mode | met | +0.059 ns worst slack, met (run 6); met (runs 5b and 5) | signoff slack |
+| insertion delay of clk | at most 2.7 ns, slow | 2.740 ns slow, 1.917 typical, 1.423 fast (run 6); 3.258 ns slow (run 5b); 3.294 ns slow (run 5) | scripts/insertion_delay.tcl |
+| SRAM clock lead | about 0.9 ns | 0.834 to 1.204 ns slow, 0.563 to 0.881 typical, 0.410 to 0.682 fast (run 6) | scripts/insertion_delay.tcl |
+| clock-pin slew | 150 ps, typical | met on all pins (runs 6 and 5b); 179.2 ps on 1 pin (run 5) | signoff clocks; scripts/clock_slew.tcl (97.5 ps typical at most on run 6) |
+| electrical limits | Liberty's | met (runs 6 and 5b); 46 SRAM input pins over their slew limit at the slow corner (run 5) | signoff electrical |
+| outline | rectangle, 1.58 to 1.62 | 1.600 (die 3,072.48 x 1,920.24 um) | run 6 |
+| starting utilization | 53% | 52.9% at the floorplan, 57.45% final | scripts/utilization.tcl, run 6 |
 | pin edges | input, register port, clocks west; output east | met | make check-floorplan |
-| scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh, runs 5 and 5b |
-| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | runs 5 and 5b |
-| DRC, LVS | clean | clean, LVS clean (run 5b); DRC and LVS clean (run 5) | signoff drc and lvs |
-| antennas | clean | clean (runs 5b and 4c); 1 net at a ratio of 247.0 (run 5) | signoff antenna |
-| static IR drop | 3% per rail | pass | signoff ir, run 5b |
-| power | no limit in the specification | 79.1 mW (run 5b); 79.1 mW (run 4c); 78.9 mW (run 5) | signoff power |
-| idle power | at most 15% of full load | 2.44% (1.605 mW idle over 65.86 mW, run 5b); 2.44% (1.605 mW idle over 65.69 mW, run 5) | scripts/power_ratio.sh |
+| scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh, runs 5 and 6 |
+| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | runs 5 and 6 |
+| DRC, LVS | clean | DRC and LVS clean (run 6); clean (runs 5b and 5) | signoff drc and lvs |
+| antennas | clean | clean (runs 6 and 5b); 1 net at a ratio of 247.0 (run 5) | signoff antenna |
+| static IR drop | 3% per rail | pass (run 6) | signoff ir |
+| power | no limit in the specification | 78.9 mW (run 6); 79.1 mW (run 5b); 78.9 mW (run 5) | signoff power |
+| idle power | at most 15% of full load | 2.42% (1.592 mW idle over 65.70 mW, run 6); 2.44% (run 5b) | scripts/power_ratio.sh |
+| hand-off views | GDS, LEF, netlist, SDC, SPEF, Liberty at slow and fast | built and read back: 199 LEF pins for 199 ports, clk to m_axis_tvalid 3.013 ns slow and 1.373 ns fast (run 6) | make views |
 
 Figures come from the runs named, on the RTL of commit 701e616. Run 5 is
-one `make signoff` from a clean checkout of a97a8f9; run 5b is its routed
-database through the repair after routing of 097a833, and run 4c run 4's
-routed database through that of 328826b (runs/full_runs.rst).
+one `make signoff` from a clean checkout of a97a8f9. Run 6 is run 5's
+routed database through the repair after routing of b930b0b (setup margin
+0.20 ns) and the hold stage of 657df82 (runs/full_runs.rst), and run 5b
+run 5's routed database through the repair of 097a833.
 
 ## Building and testing
 
@@ -123,27 +125,33 @@ now.
 
 ## Open items
 
-Each item below also stands in signoff/pending with its figure.
+The first three items stand in signoff/pending with their figures.
 
-- **Setup.** Run 5b misses by 0.030 ns on one endpoint
-  (u_solve_control.task_valid to memory_address[29]; run 4c: 0.008 ns on
-  pivot_data[0]). The repair after routing reaches +0.05 ns on its own
-  estimate and about -0.29 ns on its own extraction, which timed run 4b's
-  worst path 0.23 ns slower than signoff did (the repair reads the kit's
-  Liberty, revision 0.1.4; signoff the installed flow's copy, revision
-  0.1.3); the new nets are timed on a placement estimate until they are
-  routed. Next: a second repair round on the
-  routed and extracted database, and the clock gates' enable paths, whose
-  gate clock arrives about 1.1 ns before the launching register's.
-- **Clock tree.** The insertion delay of `clk` is 3.258 ns (run 5b) at
-  the slow corner (limit 2.7 ns). The latest registers sit behind a unit
-  gate and a leaf gate, eleven stages from the port, and the routed tree is
-  15 to 30% slower than the estimate that the tree builder balances on.
+- **Clock tree.** The insertion delay of `clk` is 2.740 ns (run 6) at the
+  slow corner against 2.7 ns. The four registers past the limit sit below
+  the leaf gate _279011_ behind the factor unit's gate, a group that
+  carries no delay buffer, so the repair after routing cannot take time
+  out there. The tree stage balances on a placement estimate that the
+  routed tree misses by 12 to 24%; the next step is a tree whose latest
+  groups, below a unit gate and a leaf gate, have fewer stages.
 - **Faults.** long_clock_root cannot be judged while the clean database
   misses the insertion limit.
 - **Cycle goal.** The locked goal of 45,000 cycles is written for LANES = 4.
   LANES = 3 was chosen by the first synthesis's cell count, and its bound is
   59,467; the measured 57,555 is within it, but the locked goal stays open.
+- **Clock repair in two stages.** The repair after routing drives a late
+  register's own leaf buffer from higher up its tree, and the hold stage
+  then gives such buffers a tree buffer of their own where they share a
+  tree net. The second step belongs in the first; it was added to the hold
+  stage in run 6 so that the routed repair did not have to run again.
+- **Clean rebuild.** Run 6 took run 5's routed database through the
+  stages that changed since; `make signoff` has not run from a clean
+  checkout of the current flow. The stage hashes of synthesis through
+  routing are those of run 5.
+- **Timing correlation.** The repair after routing and the hold stage time
+  the design on the kit's Liberty and their own extraction, which read
+  run 6's worst setup path 0.076 ns short where signoff found it met; the
+  margin of 0.20 ns covers that difference.
 - **Size.** 73,714 logic cells against the plan's 33,000 (the lanes are about
   7,400 cells each in this kit, which has no full-adder cell).
 - **Hand-off views.** `make views` builds them, but `make signoff` has not
