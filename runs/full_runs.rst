@@ -450,3 +450,9 @@ at the floorplan and 57.45% final; idle power ratio 2.42% (1.592 mW over
 modes (passes). ``make views`` on the final database passed its read-back
 (199 LEF pins for 199 ports, clk to m_axis_tvalid 3.013 ns slow and
 1.373 ns fast).
+
+With the slack row removed from the pending list (0cebbe4),
+``signoff run signoff/jd_solver.toml --only slack,goals,faults -j 6`` on
+the same database passed slack on 42 of 42 items and left faults open
+(long_clock_root); goals could not be judged in that partial run, since
+it measured no bench or layout figures. The whole run was not repeated.

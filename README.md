@@ -23,7 +23,7 @@ command (run 5, 4 h 55 min on 6 threads). Run 6 is run 5's routed database
 after routing, the hold stage on the final routes, fill, GDS, the hand-off
 views, the own checks and the same whole signoff run. In run 6 setup
 (worst slack +0.122 ns), hold, clock-pin slew, electrical limits, antennas, DRC and LVS
-pass; the verdict is SIGNOFF FAIL with 27 checks passed, but slack counts as failed only because the pending row written for run 5b named nothing that failed, and that row is removed. Open are the insertion delay of `clk`,
+pass; the verdict is SIGNOFF FAIL with 27 checks passed, but slack counts as failed only because the pending row written for run 5b named nothing that failed, and that row is removed; `signoff run --only slack,goals,faults` with the row removed then passed slack on all 42 items (goals could not be judged without the bench in that partial run). Open are the insertion delay of `clk`,
 2.740 ns at the slow corner against 2.7 ns (four registers past it), the
 locked cycle goal, which is written for LANES = 4 while the design has
 LANES = 3, and the fault long_clock_root, which cannot be judged while the
