@@ -28,7 +28,7 @@ run exists and passes at the commit named in the README.
        formation overlaps the matched-filter words.
      - cycle model (model/cycle_model.py) per phase; testbench run
        ``test=workload`` prints ``FIGURE timeslot_cycles``
-     - met: the RTL of 701e616 takes 57,555 cycles at LANES = 3 (bound 59,467), 40,260 at LANES = 4 (target 42,750) and 35,532 at LANES = 5 (bound 36,320) (signoff bench and scripts/run_lanes.sh, run test=workload). The cycle model reads 57,286, 39,914 and 35,197, so the RTL now takes 269 to 346 cycles more than the model; where that difference arises has not been traced
+     - met: the RTL of 701e616 takes 57,555 cycles at LANES = 3 (bound 59,466), 40,260 at LANES = 4 (target 42,750) and 35,532 at LANES = 5 (bound 36,320) (signoff bench and scripts/run_lanes.sh, run test=workload). The cycle model reads 57,286, 39,914 and 35,197, so the RTL now takes 269 to 346 cycles more than the model; where that difference arises has not been traced
    * - R2
      - Choosing LANES by cell count against a goal fixed for four lanes:
        three lanes miss 45,000, and the schedule and solve map were defined

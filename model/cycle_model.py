@@ -1008,7 +1008,7 @@ def main():
         machine = Machine(args.k, lanes, out_shift=out_shift, user_map=user_map, trace=trace)
         total = machine.run(words)
         check(machine, taps, variances, e1, e2)
-        bound = round(1600 + 43400 * 4 / lanes)
+        bound = 1600 + 43400 * 4 // lanes
         phases = machine.phase_cycles
         print(f"LANES {lanes} K {args.k}")
         starts = machine.phase_starts

@@ -37,6 +37,6 @@ trees). Most of the excess is in the control units, which hold the per-lane
 task state, write queues and row tables in flops with wide read multiplexers.
 
 Decision: LANES = 3, the value within 3 to 5 nearest 33,000 cells (each lane
-is about 8,500 cells). The cycle bound at three lanes is 59,467 (see the
+is about 8,500 cells). The cycle bound at three lanes is 59,466 (see the
 specification, section Sizing and LANES). The size of the control units is
 the first open item: the signoff size check allows 99,000 logic cells.

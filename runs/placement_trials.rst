@@ -245,7 +245,7 @@ log reports no logic loop, and Yosys's check finds no problem::
   u_sequencer.saturations[*]                    -0.38  11 endpoints
 
 Every run kept the bench bit-exact (all ten runs pass), and the workload
-takes 57,555 cycles against the bound of 59,467 at LANES = 3 (57,286 at the
+takes 57,555 cycles against the bound of 59,466 at LANES = 3 (57,286 at the
 start). Every macro input comes from a flop, and the 1,059 timed macro input
 pins of run N had at least 5.76 ns of slack with ideal clocks
 (``u_vector_ram`` A_MEN), against the 1.5 ns that the early macro clocks

@@ -8,7 +8,7 @@
   real last_output_ns = 0.0;
 
   function automatic int cycle_bound(input int lanes);
-    return 1600 + (173600 + lanes - 1) / lanes;
+    return 1600 + 173600 / lanes;
   endfunction
 
   // one timeslot from a case, from apply to status check
