@@ -19,7 +19,7 @@ export RTL_FILES
 settings = $(foreach name,$(1),$(name)=$($(name)))
 stamp = scripts/stamp.sh $@ "$(call settings,$(1))"
 
-.PHONY: all synth floorplan scan pdn global_place place place-report sources ci-flow early check-floorplan ci signoff clean-flow FORCE
+.PHONY: all synth unit-count floorplan scan pdn global_place place place-report sources ci-flow early check-floorplan ci signoff xprop-reset clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -33,6 +33,13 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(YOSYS) -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	python3 scripts/cell_count.py $(BUILD)/synth.json $(BUILD)/synth_units.txt $(STDCELL_SLOW_LIB) \
 		$(BUILD)/synth_cells.txt --total $(BUILD)/CELLCOUNT.txt
+
+# CELLS BY UNIT
+# The flat synthesis's count split by unit, beside a synthesis that keeps each unit as a module
+unit-count: $(BUILD)/synth.v
+	$(YOSYS) -c scripts/unit_count.tcl > $(BUILD)/unit_count.log 2>&1 || { tail -20 $(BUILD)/unit_count.log; exit 1; }
+	python3 scripts/unit_count.py $(BUILD)/synth.json $(BUILD)/CELLCOUNT.txt $(BUILD)/units/elaborated.json \
+		$(BUILD)/units/hierarchical.json $(BUILD)/units/unit_count.rst --instances $(BUILD)/units/unit_count.txt
 
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan.odb
@@ -140,9 +147,13 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	for check in views insertion-delay checks; do $(MAKE) $$check || status=1; done; \
+	for check in views insertion-delay checks check-floorplan xprop-reset; do $(MAKE) $$check || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# Four-state reset simulation of the RTL
+xprop-reset:
+	bash scripts/xprop_reset.sh
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -19,7 +19,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 route: $(BUILD)/route.odb
 
 $(BUILD)/route.stamp: FORCE | $(BUILD)/cts.odb
-	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS $(ROUTE_VARS)) $(BUILD)/cts.odb $(FUNC_SDC) \
+	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS CLOCK_WIRE_RES CLOCK_WIRE_CAP $(ROUTE_VARS)) $(BUILD)/cts.odb $(FUNC_SDC) \
 		flow/route.tcl scripts/libraries.tcl
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
@@ -33,7 +33,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.stamp: FORCE | $(BUILD)/route.odb
-	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS $(ROUTE_VARS) $(ECO_VARS)) $(BUILD)/route.odb \
+	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS CLOCK_WIRE_RES CLOCK_WIRE_CAP CTS_TREE_BUFFER CTS_LEAF_BUFFER $(ROUTE_VARS) $(ECO_VARS)) $(BUILD)/route.odb \
 		$(FUNC_SDC) flow/eco.tcl scripts/libraries.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
@@ -46,7 +46,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 hold: $(BUILD)/hold.odb
 
 $(BUILD)/hold.stamp: FORCE | $(BUILD)/eco.odb
-	@$(call stamp,$(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS CTS_TREE_BUFFER CTS_LEAF_BUFFER $(ROUTE_VARS) $(ECO_VARS) $(HOLD_VARS)) $(BUILD)/eco.odb \
+	@$(call stamp,$(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS CLOCK_WIRE_RES CLOCK_WIRE_CAP $(ROUTE_VARS) $(ECO_VARS) $(HOLD_VARS)) $(BUILD)/eco.odb \
 		$(BUILD)/eco_after_slow.spef $(BUILD)/eco_after_fast.spef $(FUNC_SDC) flow/hold.tcl scripts/libraries.tcl
 
 $(BUILD)/hold.odb: $(BUILD)/hold.stamp

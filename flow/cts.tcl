@@ -7,8 +7,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Clock nets are routed on Metal4 and Metal5 and estimated so, since on the lower layers a tree
 # across the die cannot meet the insertion limit.
-lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
-set_wire_rc -clock -layers [list $lowest $highest]
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use $::env(REPAIR_DONT_USE)
 file mkdir build/flow/reports
@@ -121,8 +120,8 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK
-# Large buffers at most CTS_TRUNK_SPACING apart carry clk from its west pin to the core centre,
-# where the tree starts.
+# Large buffers at most CTS_TRUNK_SPACING apart carry clk from its west pin towards the core centre.
+# The buffers that feed the unit gates form its last stage at the centre.
 lassign [microns [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_left pin_bottom pin_right pin_top
 lassign [microns [$block getCoreArea]] core_left core_bottom core_right core_top
 set start_x [expr {$core_left + 5.0}]
@@ -134,7 +133,7 @@ set stages [expr {int(ceil($length / $::env(CTS_TRUNK_SPACING))) + 1}]
 
 set net [[$block findBTerm clk] getNet]
 set trunk_stages {}
-for {set stage 0} {$stage < $stages} {incr stage} {
+for {set stage 0} {$stage < $stages - 1} {incr stage} {
     set fraction [expr {$stage / double($stages - 1)}]
     set x [expr {$start_x + $fraction * ($centre_x - $start_x)}]
     set y [expr {$start_y + $fraction * ($centre_y - $start_y)}]
@@ -145,11 +144,11 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     set net [driven_net $trunk]
 }
 set trunk_net $net
-puts "trunk of $stages $::env(CTS_TRUNK_BUFFER) over [format %.0f $length] um"
+puts "trunk of [expr {$stages - 1}] $::env(CTS_TRUNK_BUFFER) and a last stage of feed buffers over [format %.0f $length] um"
 
 # COARSE GATES
-# The unit gates (jd_clock_gate) sit at the trunk's end and are fed from it directly, at most 8 to
-# a feed buffer. Each SRAM's gate is fed from the trunk stage nearest to its macro instead, which
+# The unit gates (jd_clock_gate) sit at the core centre, at most 8 to a feed buffer of the trunk's
+# last stage. Each SRAM's gate is fed from the trunk stage nearest to its macro instead, which
 # gives the macro's clock its lead. Leaf gates from synthesis stay beside their registers, and they
 # and the ungated registers take a tree of their own.
 proc nearest_stage {x y} {
@@ -169,11 +168,12 @@ proc pin_item {inst name} {
     return [lrange [sink_item [$inst findITerm $name]] 1 2]
 }
 
-# Feeds GATES from STAGE through buffers of at most 8 loads each, with the gates beside them
-proc feed_gates {stage gates name} {
+# Feeds GATES from STAGE through buffers of at most 8 loads each, with the gates beside them, at
+# the stage or at POINT
+proc feed_gates {stage gates name {point {}}} {
     set row_height 3.78
     set net [driven_net $stage]
-    lassign [centre $stage] x y
+    lassign [expr {[llength $point] ? $point : [centre $stage]}] x y
     set feeds [expr {int(ceil([llength $gates] / 8.0))}]
     for {set feed 0} {$feed < $feeds} {incr feed} {
         set members [lrange $gates [expr {8 * $feed}] [expr {8 * $feed + 7}]]
@@ -208,7 +208,7 @@ foreach iterm [loads $trunk_net] {
         lappend others $iterm
     }
 }
-feed_gates $trunk $unit_gates clk_unit_feed
+feed_gates $trunk $unit_gates clk_unit_feed [list $centre_x $centre_y]
 
 set by_stage [dict create]
 foreach entry $sram_clocks {
@@ -219,8 +219,30 @@ foreach entry $sram_clocks {
         }
     }
 }
+# An SRAM nearer the core centre than to any trunk buffer is fed at the centre, like the unit gates
+# (a trial fed the east SRAMs from the trunk's middle and left bank 2 0.37 ns of lead)
 dict for {stage gates} $by_stage {
-    feed_gates $stage $gates clk_memory_feed_[$stage getId]
+    set near_centre {}
+    set near_stage {}
+    foreach gate $gates {
+        set sram_pin [lindex [lmap entry $sram_clocks {
+            if {[lindex $entry 1] ne [[$gate findITerm GCLK] getNet]} continue
+            pin_item [lindex $entry 0] A_CLK
+        }] 0]
+        lassign $sram_pin x y
+        lassign [centre $stage] stage_x stage_y
+        if {abs($centre_x - $x) + abs($centre_y - $y) < abs($stage_x - $x) + abs($stage_y - $y)} {
+            lappend near_centre $gate
+        } else {
+            lappend near_stage $gate
+        }
+    }
+    if {[llength $near_stage]} {
+        feed_gates $stage $near_stage clk_memory_feed_[$stage getId]
+    }
+    if {[llength $near_centre]} {
+        feed_gates $trunk $near_centre clk_memory_centre_[$stage getId] [list $centre_x [expr {$centre_y - 40.0}]]
+    }
 }
 puts "gates fed from the trunk: [llength $unit_gates] unit gates at its end, [llength $memory_gates] SRAM gates from [dict size $by_stage] stages"
 
@@ -240,7 +262,32 @@ set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$tap getNa
     -load_pins [lmap iterm $others {sta_pin $iterm}] -location [list $others_x $others_y] \
     -buffer_name clk_ungated -net_name clk_ungated]
 set ungated_net [driven_net [$block findInst [get_full_name $buffer]]]
+
+# In run 6 the wire from the trunk stage to that buffer (730 um) loaded the trunk, which then took
+# 0.35 ns for that stage at the slow corner and passed a 0.30 ns slew to the next. A buffer beside the
+# stage drives it instead.
+lassign [centre $nearest] x y
+insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins [get_full_name $buffer]/A] \
+    -location [list [expr {$x + 10.0}] [expr {$y - 8.0}]] -buffer_name clk_ungated_tap -net_name clk_ungated_tap
 puts "[llength $others] other loads on [$ungated_net getName]"
+detailed_placement
+
+# LEAF GATES
+# Synthesis's leaf gates are placed beside their enable logic, which can lie at the edge of their
+# registers: in run 6 _279011_ sat 590 um from the centre of its 29 registers. Each moves to that
+# centre, so that its tree fans out from the middle.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![is_gate $inst] || [string match u_gate*.u_cell [$inst getName]] || [string match g_memory_gate*.u_cell [$inst getName]]} continue
+    set items [lmap iterm [loads [[$inst findITerm GCLK] getNet]] {sink_item $iterm}]
+    if {![llength $items]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+}
+puts "leaf gates moved to the centre of their registers: $moved_gates"
 detailed_placement
 
 # TREE
@@ -278,7 +325,23 @@ proc new_buffer {master name x y input} {
     return $output
 }
 
-proc build_tree {net items levels name {capacity 8}} {
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [centre [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [microns [[lindex [$bterm getBPins] 0] getBBox]] left bottom right top
+        return [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+    }
+    error "no driver on [$net getName]"
+}
+
+# A buffer that drives other buffers or gates sits CTS_BRANCH_PULL of the way back from the centre
+# of its part towards its driver, which shares the long wires between the two levels. Leaf buffers
+# sit at the centre of their registers.
+proc build_tree {net items levels name {capacity 8} {leaf_pull 0}} {
     if {$levels == 0} {
         foreach item $items {
             set iterm [lindex $item 0]
@@ -292,12 +355,16 @@ proc build_tree {net items levels name {capacity 8}} {
         set parts [expr {min(8, [llength $items])}]
     }
     set master [expr {$levels == 1 ? $::env(CTS_LEAF_BUFFER) : $::env(CTS_TREE_BUFFER)}]
+    set pull [expr {$levels > 1 || $leaf_pull ? $::env(CTS_BRANCH_PULL) : 0.0}]
+    lassign [driver_point $net] from_x from_y
     set index 0
     foreach part [split_items $items $parts] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+        set x [expr {$x + $pull * ($from_x - $x)}]
+        set y [expr {$y + $pull * ($from_y - $y)}]
         set output [new_buffer $master ${name}_$index $x $y $net]
-        build_tree $output $part [expr {$levels - 1}] ${name}_$index $capacity
+        build_tree $output $part [expr {$levels - 1}] ${name}_$index $capacity $leaf_pull
         incr index
     }
 }
@@ -363,8 +430,12 @@ foreach entry $tree_roots {
         set xs [lmap item $items {lindex $item 1}]
         set ys [lmap item $items {lindex $item 2}]
         set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        # A level costs about 0.24 ns at the slow corner, so smaller leaves are taken only where they
+        # add none: in run 6 the 29 registers of _279011_ got three levels instead of two and were
+        # the latest of all.
         set capacity 8
-        if {$class eq $other_sinks && $spread > $::env(CTS_SPREAD_LIMIT)} {
+        if {$class eq $other_sinks && $spread > $::env(CTS_SPREAD_LIMIT)
+                && [depth_for [llength $items] $::env(CTS_SPREAD_LEAF)] == [depth_for [llength $items] 8]} {
             set capacity $::env(CTS_SPREAD_LEAF)
             incr spread_trees
         }
@@ -372,7 +443,7 @@ foreach entry $tree_roots {
             set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
             set root [new_buffer $::env(CTS_TREE_BUFFER) ${name}_root $x $y $net]
-            build_tree $root $items [expr {max(1, [depth_for [llength $items] $capacity])}] $name $capacity
+            build_tree $root $items [expr {max(1, [depth_for [llength $items] $capacity])}] $name $capacity [expr {$class eq $gate_sinks}]
         } elseif {$gated} {
             lassign [centre [[lindex [lmap iterm [$net getITerms] {
                 if {![$iterm isOutputSignal]} continue
@@ -382,9 +453,9 @@ foreach entry $tree_roots {
             set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
             set root [reach $root [list $x $y] [list $cx $cy] ${name}_reach]
-            build_tree $root $items [depth_for [llength $items] $capacity] $name $capacity
+            build_tree $root $items [depth_for [llength $items] $capacity] $name $capacity [expr {$class eq $gate_sinks}]
         } else {
-            build_tree $net $items [expr {max(1, [depth_for [llength $items] $capacity])}] $name $capacity
+            build_tree $net $items [expr {max(1, [depth_for [llength $items] $capacity])}] $name $capacity [expr {$class eq $gate_sinks}]
         }
         incr index
     }
@@ -454,9 +525,11 @@ estimate_clock_parasitics
 
 # BALANCE
 # Registers are grouped by the gate, or the ungated tree, whose buffers reach them without another
-# gate between. Each group's mean arrival at the slow corner is brought up to the latest group's by
-# delay buffers at its root, and each SRAM's clock pin to SRAM_CLOCK_LEAD ahead of that. This takes
-# a few rounds, since a buffer's delay depends on what it drives.
+# gate between. Each group's latest register at the slow corner is brought up towards the latest
+# group's, but no further than CTS_INSERTION_BUDGET, by delay buffers at its root, and each SRAM's
+# clock pin to SRAM_CLOCK_LEAD ahead of that target. This takes a few rounds, since a buffer's delay
+# depends on what it drives. Run 5 padded every group's mean to the latest group's mean, and groups
+# with a wide spread then ended past the group that set the target.
 proc group_below {net} {
     set roots {}
     set pins {}
@@ -484,12 +557,15 @@ proc group_below {net} {
     return [list $roots $pins]
 }
 
-proc mean_arrival {pins} {
+proc arrivals {pins} {
     set total 0.0
+    set latest 0.0
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set arrival [get_property $pin arrival_max_rise]
+        set total [expr {$total + $arrival}]
+        set latest [expr {max($latest, $arrival)}]
     }
-    return [expr {$total / max(1, [llength $pins])}]
+    return [list $latest [expr {$total / max(1, [llength $pins])}]]
 }
 
 set sources [list $ungated_net]
@@ -506,22 +582,26 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     foreach source $sources {
         lassign [group_below $source] roots pins
         if {![llength $pins] || [get_full_name [get_property [lindex $pins 0] clocks]] ne "clk"} continue
-        lappend groups [list $source $roots [mean_arrival $pins] [llength $pins]]
+        lappend groups [list $source $roots {*}[arrivals $pins] [llength $pins]]
     }
     set groups [lsort -real -decreasing -index 2 $groups]
     if {$target eq ""} {
-        set target [lindex $groups 0 2]
+        set latest_group [lindex $groups 0 2]
         foreach group [lrange $groups 0 4] {
-            lassign $group source roots mean size
-            puts [format "  latest groups: %-40s %4d registers, mean %.3f ns" [$source getName] $size $mean]
+            lassign $group source roots latest mean size
+            puts [format "  latest groups: %-40s %4d registers, latest %.3f ns, mean %.3f ns" [$source getName] $size $latest $mean]
         }
+        puts [format "latest group %.3f ns against a budget of %.2f ns: %s" $latest_group $::env(CTS_INSERTION_BUDGET) \
+            [expr {$latest_group <= $::env(CTS_INSERTION_BUDGET) ? "within" : "OVER BUDGET"}]]
+        set target [expr {min($latest_group, $::env(CTS_INSERTION_BUDGET))}]
+        set reference $target
     }
 
     # Rounded down, so that no group passes the target
     set padded 0
     foreach group $groups {
-        lassign $group source roots mean
-        set count [expr {int(floor(($target - $mean) / $step))}]
+        lassign $group source roots latest
+        set count [expr {int(floor(($target - $latest) / $step))}]
         if {$count > 0} {
             lassign [centre [[lindex $roots 0] getInst]] x y
             buffer_chain $::env(CTS_DELAY_BUFFER) $source $roots $count [list $x $y] [list $x $y] clk_balance_${round}_[$source getId]
@@ -531,7 +611,7 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     foreach entry $sram_clocks {
         lassign $entry sram
         set pin [$sram findITerm A_CLK]
-        set count [expr {int(floor(($target - $lead - [get_property [sta_pin $pin] arrival_max_rise]) / $step))}]
+        set count [expr {int(floor(($reference - $lead - [get_property [sta_pin $pin] arrival_max_rise]) / $step))}]
         if {$count > 0} {
             lassign [$pin getAvgXY] found x y
             set point [list [expr {$x / $units}] [expr {$y / $units}]]
@@ -548,7 +628,7 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 foreach entry $sram_clocks {
     lassign $entry sram
     set arrival [get_property [sta_pin [$sram findITerm A_CLK]] arrival_max_rise]
-    puts [format "  %-44s clock %.3f ns, lead %.3f ns" [$sram getName] $arrival [expr {$target - $arrival}]]
+    puts [format "  %-44s clock %.3f ns, lead %.3f ns" [$sram getName] $arrival [expr {$reference - $arrival}]]
 }
 
 # SETUP REPAIR

@@ -5,8 +5,7 @@ read_sdc $::env(FUNC_SDC)
 
 # Wire parasitics of the nets that repair adds, as correlated for the kit by the installed flow
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
-set_wire_rc -clock -layers [list $lowest $highest]
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 # Nets that repair adds or changes are estimated from the placement (Steiner trees), with the signal
 # wire RC of the installed flow's platform and its capacitance scaled by ECO_WIRE_CAP_SCALE and by
@@ -62,6 +61,19 @@ proc read_parasitics {name} {
     foreach corner {slow fast} {
         read_spef -corner $corner build/flow/${name}_$corner.spef
     }
+}
+
+# Each cell's master and nets before any change, so that only the nets that change are routed again
+proc cell_state {inst} {
+    set nets [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        expr {$net eq "NULL" ? "" : [$net getName]}
+    }]
+    return [list [[$inst getMaster] getName] $nets]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 extract eco_before
@@ -224,10 +236,8 @@ foreach chain $chains {
     lappend removed {*}$taken
     incr shortened
 }
-set moved_nets {}
 foreach inst $removed {
     set input [[$inst findITerm A] getNet]
-    lappend moved_nets [$input getName]
     set output [driven_net $inst]
     foreach iterm [net_loads $output] {
         $iterm disconnect
@@ -268,7 +278,6 @@ foreach inst $own_buffers {
     set input [$inst findITerm A]
     $input disconnect
     $input connect $parent
-    lappend moved_nets [$parent getName] [[driven_net $leaf] getName]
     incr raised
     set output [driven_net $leaf]
     if {![llength [net_loads $output]]} {
@@ -278,31 +287,61 @@ foreach inst $own_buffers {
 }
 puts "eco: $raised of [llength $own_buffers] own leaf buffers driven from higher up their tree"
 
-# Global routing below routes only nets without guides. A net that has lost delay buffers or gained
-# an own leaf buffer keeps its old guides otherwise, and run 6's first attempt then left 32 shorts
-# between clk_tree_123_root_net, stretched to a distant register, and the supply vias on Metal5.
-set cleared 0
-foreach name [lsort -unique $moved_nets] {
-    set net [$block findNet $name]
+read_parasitics eco_before
+
+# A tree net that drives both tree buffers and own leaf buffers gives the own leaf buffers one more
+# tree buffer beside its driver, and the tree keeps its old load. In run 6 two own leaf buffers went
+# onto clk_tree_123_root_net, whose load rose to 0.626 pF: its next level then took 0.70 ns and
+# u_factor_control.after_high_offset[3] saw 2.862 ns.
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clk_tree_* [$inst getName]]} continue
+    set net [driven_net $inst]
     if {$net eq "NULL"} continue
-    $net clearGuides
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set own {}
+    set tree 0
+    foreach iterm [net_loads $net] {
+        set name [[$iterm getInst] getName]
+        if {[string match clk_slew_* $name]} {
+            lappend own [sta_pin $iterm]
+        } elseif {[string match clk_tree_* $name]} {
+            incr tree
+        }
     }
-    incr cleared
+    if {![llength $own] || !$tree} continue
+    lassign [$inst getLocation] x y
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set options [list -buffer_cell $::env(CTS_TREE_BUFFER) -load_pins $own -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name clk_own_[$inst getId] -net_name clk_own_[$inst getId]]
+    if {[llength $own] > 1} {
+        lappend options -net [$net getName]
+    }
+    insert_buffer {*}$options
+    incr split
 }
-puts "eco: guides cleared on $cleared clock nets whose loads moved"
+puts "eco: $split tree nets give their own leaf buffers a buffer of their own"
+read_parasitics eco_before
+
+# A clock pin still over the slew target after these changes gets a leaf buffer of its own as well
+# (run 6: u_row_table.base[2][41] at 153.9 ps at the typical corner in signoff)
+set own 0
+foreach pin [slow_clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    puts [format "eco: clock pin %s at %.3f ns gets a leaf buffer after the tree changes" [get_full_name $pin] [get_property $pin slew_max]]
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pin -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name clk_slew_late_[$inst getId] -net_name clk_slew_late_[$inst getId]
+    incr own
+}
+puts "eco: $own clock pins given a leaf buffer after the tree changes"
 read_parasitics eco_before
 puts "eco: clock arrival after the delay chains are shortened: [clock_arrivals]"
 
 # REPAIR
 # Repair works on the extracted parasitics, with the placement estimate on the nets it touches.
 # Incremental global routing cannot run beside that estimate (EST-0104, inconsistent parasitics
-# state), so every net is routed globally again after the repair, with the route stage's layer
-# adjustments, and detailed routing then starts again from those global routes: with the other
-# wires kept, the router read them back with over a million violations and did not converge in run
-# 3 (1,215,276, then 1,203,787), and it refused kept wires that end off the track grid at SRAM pins
-# and ports (DRT-1010).
+# state), so global routing runs whole after the repair and routes the nets that have no guides.
 set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
     -max_wire_length $::env(REPAIR_MAX_WIRE)
@@ -313,10 +352,84 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
+
+# LEGALIZATION
+# Cells that kept their master and nets stay where they are, so only new and changed cells move
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_placement -verbose
 global_connect
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $changed] cells new or changed"
+
+# Nets on new and changed cells, and the nets of cells taken out, lose their guides and wires
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set present [dict create]
+foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+}
+dict for {name state} $before {
+    if {[dict exists $present $name]} continue
+    foreach net [lindex $state 1] {
+        if {$net ne ""} {
+            dict set touched $net 1
+        }
+    }
+}
+set cleared 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr cleared
+}
+puts "eco: guides and wires taken off $cleared nets"
+
+# The detailed router misreads some kept wires at ports and SRAM pins as non-orthogonal and stops
+# (DRT-1010 on cfg_rdata[12] and m_axis_tvalid in the first trial of this stage), so those nets
+# lose their wires too and are routed again along their old guides.
+set pin_nets {}
+foreach bterm [$block getBTerms] {
+    lappend pin_nets [$bterm getNet]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        lappend pin_nets [$iterm getNet]
+    }
+}
+set unwired 0
+foreach net [lsort -unique $pin_nets] {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+}
+puts "eco: wires taken off $unwired more nets on ports and SRAM pins"
 foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENT) {
     lassign [split $adjustment =] layer value
     set_global_routing_layer_adjustment $layer $value
@@ -332,16 +445,8 @@ puts "eco: global route overflow $overflow"
 if {$overflow > 0} {
     error "global routing after the repair overflowed on $overflow tracks"
 }
+write_db build/flow/eco_global_route.odb
 
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-    }
-}
-puts "eco: wires of $unrouted nets taken off for detailed routing"
 detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 # Rounds of diodes until no net breaks the rule: one round left 2 nets in run 4b, which signoff
 # read at ratios of 222.3 and 213.9.

@@ -45,22 +45,21 @@ set units [$block getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / $units / $units}]
 set macro_area [expr {$macro_area / $units / $units}]
 
-# The die is 1.6 times as wide as tall, with the core inside a margin that holds the pins.
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set aspect $::env(DIE_ASPECT)
+# The outline is frozen (specification, Floorplan): the die that 53% starting utilization gave the
+# frozen netlist at 1.6:1, with the core inside a margin that holds the pins. The utilization that
+# it gives is reported here and checked at the floorplan.
 set margin $::env(CORE_MARGIN)
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set offset [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$offset + sqrt($offset * $offset + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $core_height + $offset) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -4,8 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
-set_wire_rc -clock -layers [list $lowest $highest]
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use $::env(REPAIR_DONT_USE)
 
@@ -21,12 +20,12 @@ proc report_corners {} {
 }
 
 # HOLD ON THE FINAL ROUTES
-# The repair after routing fixes hold on the extraction of the old routes, with the clock nets that
-# it changed on a placement estimate, and then routes every net again. Run 6 came out of it with 22
-# hold misses at the fast corner on its own extraction (worst -0.142 ns, mostly scan inputs of
-# u_factor_control and u_reciprocal). They are repaired here on the extraction of the final routes
-# with delay cells, which are placed beside their loads, and only the nets that the cells split
-# are routed again, incrementally, around the wires that stay.
+# The repair after routing fixes hold on the extraction of the old routes, with the nets that it
+# changed on a placement estimate. Run 6 came out of it with 22 hold misses at the fast corner on
+# its own extraction (worst -0.142 ns, mostly scan inputs of u_factor_control and u_reciprocal).
+# They are repaired here on the extraction of the final routes with delay cells, which are placed
+# beside their loads, and only the nets that the cells split are routed again, incrementally,
+# around the wires that stay. The clock tree is not changed here.
 foreach corner {slow fast} {
     read_spef -corner $corner build/flow/eco_after_$corner.spef
 }
@@ -36,63 +35,6 @@ report_corners
 set before [lmap inst [$block getInsts] {$inst getName}]
 global_route -start_incremental
 
-# CLOCK NETS
-# The repair after routing drives a late register's own leaf buffer from higher up its tree. In
-# run 6 two of them went onto clk_tree_123_root_net, whose load rose to 0.626 pF: its next level
-# then took 0.70 ns and u_factor_control.after_high_offset[3] saw 2.862 ns. A tree net that drives
-# both tree buffers and own leaf buffers therefore gets one more tree buffer beside its driver for
-# the own leaf buffers, and the tree keeps its old load.
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-set split 0
-foreach inst [$block getInsts] {
-    if {![string match clk_tree_* [$inst getName]]} continue
-    set net [output_net $inst]
-    if {$net eq "NULL"} continue
-    set own {}
-    set tree 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set name [[$iterm getInst] getName]
-        if {[string match clk_slew_* $name]} {
-            lappend own [get_pins $name/[[$iterm getMTerm] getName]]
-        } elseif {[string match clk_tree_* $name]} {
-            incr tree
-        }
-    }
-    if {![llength $own] || !$tree} continue
-    lassign [$inst getLocation] x y
-    set units [expr {double([$block getDbUnitsPerMicron])}]
-    set options [list -buffer_cell $::env(CTS_TREE_BUFFER) -load_pins $own -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-        -buffer_name clk_own_[$inst getId] -net_name clk_own_[$inst getId]]
-    if {[llength $own] > 1} {
-        lappend options -net [$net getName]
-    }
-    insert_buffer {*}$options
-    incr split
-}
-puts "hold: $split tree nets give their own leaf buffers a buffer of their own"
-
-# A clock pin still over the slew target on the final routes gets a leaf buffer of its own (run 6:
-# u_row_table.base[2][41] at 153.9 ps at the typical corner in signoff)
-set own 0
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_TARGET)} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [[$inst findITerm CLK] getAvgXY] found x y
-    set units [expr {double([$block getDbUnitsPerMicron])}]
-    puts [format "hold: clock pin %s at %.3f ns gets a leaf buffer" [get_full_name $pin] [get_property $pin slew_max]]
-    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pin -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-        -buffer_name clk_slew_hold_[$inst getId] -net_name clk_slew_hold_[$inst getId]
-    incr own
-}
-puts "hold: $own clock pins given a leaf buffer for slew"
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(FINAL_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)

@@ -8,8 +8,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Clock nets are routed on Metal4 and Metal5 and estimated so, since on the lower layers a tree
 # across the die cannot meet the insertion limit.
-lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
-set_wire_rc -clock -layers [list $lowest $highest]
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use $::env(REPAIR_DONT_USE)
 file mkdir build/flow/reports

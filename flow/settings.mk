@@ -27,13 +27,16 @@ ABC_LOAD_PF := 0.006
 SYNTH_VARS := DONT_USE CLOCK_GATE_MIN_FLOPS ABC_SCRIPT ABC_DRIVER ABC_LOAD_PF
 
 # FLOORPLAN
+# Frozen outline: 53% starting utilization for the frozen netlist at 1.6:1 (run 6), under the locked
+# die area of 5,900,000 um2
 CORE_UTILIZATION := 53
-DIE_ASPECT := 1.6
+DIE_WIDTH := 3072.48
+DIE_HEIGHT := 1920.24
 CORE_MARGIN := 20
 MACRO_HALO := 20
 ISLAND_WEST_OFFSET := 100
 ROUTING_LAYERS := Metal2-Metal5
-FLOORPLAN_VARS := CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO ISLAND_WEST_OFFSET ROUTING_LAYERS
+FLOORPLAN_VARS := CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO ISLAND_WEST_OFFSET ROUTING_LAYERS
 
 # SCAN
 SCAN_CHAINS := 8
@@ -72,6 +75,14 @@ export $(COMMON_VARS) $(SYNTH_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(PDN_VARS) $
 # A trunk of large buffers from the west pin to the core centre, then trees with a fanout of at most
 # 8 at every level, the limit of the kit's Liberty. Clock nets take the upper signal layers.
 CLOCK_ROUTING_LAYERS := Metal4-Metal5
+# Clock wire RC per um (kOhm, pF) before extraction, fitted to the slow corner's extraction of run 6's
+# routed tree (the kit's rules, capacitance times 1.12): 1.07 ohm and 0.160 fF per um over the
+# 38 clock nets longer than 600 um. The nominal Metal4 and Metal5 values (0.66 ohm, 0.126 fF) put
+# that tree's latest register at 2.301 ns where the extraction read 2.853 ns.
+CLOCK_WIRE_RES := 1.07E-03
+CLOCK_WIRE_CAP := 1.80E-04
+# Plan's budget for the latest register group at the slow corner on the tree stage's estimate
+CTS_INSERTION_BUDGET := 2.4
 CTS_TRUNK_BUFFER := sg13g2_buf_16
 CTS_TRUNK_SPACING := 850
 CTS_TREE_BUFFER := sg13g2_buf_16
@@ -82,6 +93,10 @@ CTS_SPREAD_LEAF := 2
 CLOCK_SLEW_TARGET := 0.15
 # Longest wire from a gate toward its registers' centre before another tree buffer
 CTS_MAX_BRANCH := 700
+# A tree buffer that drives buffers or gates moves this fraction of the way back towards its driver.
+# In run 6 a root at its gate drove eight branches at their parts' centres and took 0.48 ns at the
+# slow corner (u_gate_operand), where the next level took 0.29 ns.
+CTS_BRANCH_PULL := 0.5
 # Delay buffers that balance the gated branches and set the SRAM clocks' lead, about 0.14 ns
 # each. The step is taken long, so that no group passes the latest one.
 CTS_DELAY_BUFFER := sg13g2_buf_4
@@ -95,7 +110,7 @@ SETUP_REPAIR_PASSES := 100
 HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 HOLD_MARGIN := 0.05
 HOLD_BUFFER_PERCENT := 10
-CTS_VARS := CTS_MAX_BRANCH CLOCK_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TREE_BUFFER CTS_LEAF_BUFFER CTS_SPREAD_LIMIT CTS_SPREAD_LEAF CLOCK_SLEW_TARGET \
+CTS_VARS := CTS_MAX_BRANCH CTS_BRANCH_PULL CLOCK_ROUTING_LAYERS CLOCK_WIRE_RES CLOCK_WIRE_CAP CTS_INSERTION_BUDGET CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TREE_BUFFER CTS_LEAF_BUFFER CTS_SPREAD_LIMIT CTS_SPREAD_LEAF CLOCK_SLEW_TARGET \
 	CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_ROUNDS SRAM_CLOCK_LEAD SRAM_CHAIN_SPACING SETUP_REPAIR_TNS \
 	SETUP_REPAIR_PASSES HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
 

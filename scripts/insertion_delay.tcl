@@ -43,10 +43,9 @@ if {$routed} {
     read_spef $spef
     set parasitics extracted
 } else {
-    lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
-    set_wire_rc -clock -layers [list $lowest $highest]
+    set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
     estimate_parasitics -placement
-    set parasitics "placement estimate, clock on $::env(CLOCK_ROUTING_LAYERS)"
+    set parasitics "placement estimate, clock wires at the tree stage's fitted RC"
 }
 
 # SINKS
