@@ -381,13 +381,48 @@ LANES is set to the value within 3 to 5 that comes nearest 33,000 cells,
 which is 3 (one lane less saves about 8,500 cells, one more adds as much).
 The cycle bound then follows the plan's derivation: of the 45,000-cycle bound
 at four lanes, 1,600 cycles are fixed and 43,400 scale as 4/LANES, so the
-bound at three lanes is 1,600 + 43,400 x 4/3 = 59,467 cycles. The locked goal
-of 45,000 cycles is written for four lanes, so it stands open in the pending
-list with the measured figure and this bound.
+bound at three lanes is 1,600 + 43,400 x 4/3 = 59,466.7 cycles, rounded down
+to 59,466 because a count of 59,467 would exceed it. The locked cycle goal is
+59,466, and the testbench checks every timeslot against 1,600 + 173,600 /
+LANES in integer division.
 
 After the control units were restructured and the area reductions applied
-(runs/placement_trials.rst, runs H to K), the design synthesizes to about
-73,000 cells at LANES = 3, with about 10,900 flops.
+(runs/placement_trials.rst, runs H to K), the frozen RTL (commit 701e616)
+synthesizes flat at LANES = 3 to 73,714 logic cells and 10,884 flops,
+buffers and ties aside. The table splits that count by unit (run record
+runs/unit_count.rst, ``make unit-count``). The flat columns assign each cell
+of the flat netlist to a unit and add up to the flow's count. The kept
+columns come from the same synthesis with every unit kept as a module. It
+cannot optimize across unit boundaries, so it comes to 89,792 cells and
+11,038 flops. For one unit's own size the kept column is the better guide,
+and for the block the flat total is.
+
+=====================  =========  ===========  ======  =================  =================
+unit                   instances  logic cells   flops  cells, units kept  flops, units kept
+=====================  =========  ===========  ======  =================  =================
+jd_mac_lane                    3       23,964   1,803             23,481              1,818
+jd_factor_control              1       14,246   1,883             17,639              1,883
+jd_pivot_buffer                1        9,897   2,316             14,146              2,316
+jd_operand_network             1        8,863   1,129              7,578              1,216
+jd_sequencer                   1        3,480     990              4,262              1,044
+jd_pivot_reciprocal            1        3,104      77              4,214                 77
+jd_row_table                   1        2,830     493              6,839                493
+jd_solve_control               1        2,749     522              4,003                517
+jd_output_formatter            1        1,387     182              1,615                182
+jd_register_port               1        1,021     520              1,139                520
+jd_gram_former                 1          829      97              2,155                 95
+jd_input_stream                1          758     353                829                358
+jd_sram_1024x64                5          325     320                320                320
+jd_sram_256x64                 2          130     128                128                128
+jd_sram_512x64                 1           65      64                 64                 64
+jd_clock_gate                 17           46       0                 17                  0
+jd_solver (top level)          1           14       3              1,349                  3
+jd_reset_sync                  2            6       4                 14                  4
+=====================  =========  ===========  ======  =================  =================
+total                         42       73,714  10,884             89,792             11,038
+=====================  =========  ===========  ======  =================  =================
+
+Each lane takes 7,827 cells on its own (7,872 to 8,141 flat).
 
 The design works at LANES = 3, 4 and 5 with the same numerics, and the
 testbench runs at all three (scripts/run_lanes.sh).
@@ -428,7 +463,7 @@ forward solve                        8,409       4,328       4,328
 backward solve with diagonal         8,051       4,156       4,156
 output                                 709         709         709
 total                               57,555      40,260      35,532
-bound                               59,467      45,000      36,320
+bound                               59,466      45,000      36,320
 ==============================  ==========  ==========  ==========
 
 The pivot chain, from a finished diagonal accumulation through the
@@ -511,10 +546,23 @@ Write paths and their depths
 Floorplan
 ---------
 
-The core is sized from the synthesized cell area with every flop counted at
-the area of its scan twin (sg13g2_sdfrbpq_1), plus the macros, at 53%
-utilization, and the die is 1.6 times as wide as tall with a 20 um margin for
-the pins. flow/floorplan.tcl finds every macro by query and places it:
+The outline is frozen at 3,072.48 x 1,920.24 um (5,899,898 um2, under the
+locked die area of 5,900,000 um2). We derived it once, for the frozen netlist:
+
+* cell area 1,351,329 um2, with every flop counted at the area of its scan
+  twin (sg13g2_sdfrbpq_1), since the scan stage swaps them all;
+* macro area 1,656,194 um2;
+* at 53% starting utilization the core needs 5,674,572 um2;
+* the die is 1.6 times as wide as tall, with a margin for the pins of
+  20.16 um at the sides and 22.68 um at top and bottom (20 um rounded up to
+  whole sites and rows), so the core is 3,032.16 x 1,874.88 um.
+
+The die size is a setting of the floorplan stage (DIE_WIDTH, DIE_HEIGHT), so a
+change of synthesis settings cannot move it. The stage reports the
+utilization that the outline gives, 52.90% for the frozen netlist, and the
+utilization check holds it within a point of 53%.
+
+flow/floorplan.tcl finds every macro by query and places it:
 
 * factor banks 0 to 2 abut the north core edge in R0, with their pins facing
   south into the central band;
