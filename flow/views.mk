@@ -1,20 +1,36 @@
 # Hand-off views of the routed block
-.PHONY: views
+.PHONY: views views-check views-negative views-table
 
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 VIEWS_SDC := $(BUILD)/views_func.sdc
 VIEW_MODELS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(VIEWS)/$(DESIGN).v \
-	$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds
-export VIEWS_SDC
+VIEW_PARASITICS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.sdc))
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_PARASITICS) $(VIEWS)/$(DESIGN).v $(VIEW_CONSTRAINTS) \
+	$(VIEWS)/$(DESIGN).gds
+export VIEWS_SDC VIEWS
 
-# Each view exists and is not empty, the LEF has a pin on its layer for every port of the netlist,
-# and the models are read back at every corner.
+# Every check runs, and the target fails if any of them failed or could not run. The damaged copies
+# must fail after that.
+VIEW_CHECK := OPENROAD="$(OPENROAD)" VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" VIEW_FILES="$(VIEW_FILES)" \
+	bash scripts/views_check.sh
+
 views: $(VIEW_FILES)
-	VIEW=check VIEW_FILES="$^" $(OPENROAD) flow/views.tcl > $(BUILD)/views_check.log 2>&1 \
-		|| { grep -E "^(pass|FAIL)|[0-9]+ failed|Error" $(BUILD)/views_check.log; exit 1; }
-	grep -E "^(pass|FAIL)|[0-9]+ failed" $(BUILD)/views_check.log
+	$(VIEW_CHECK) all
+
+# Read-back of every view
+views-check: $(VIEW_FILES)
+	$(VIEW_CHECK) check
+
+# Port budgets against the models, for the integration notes
+views-table: $(VIEW_FILES)
+	$(VIEW_CHECK) table
+
+# Read-back of damaged copies
+views-negative: $(VIEW_FILES)
+	$(VIEW_CHECK) negative
 
 # ABSTRACT
 $(BUILD)/views_abstract.stamp: FORCE | $(BUILD)/final.odb
@@ -23,6 +39,7 @@ $(BUILD)/views_abstract.stamp: FORCE | $(BUILD)/final.odb
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views_abstract.stamp
 	mkdir -p $(VIEWS)
 	VIEW=abstract $(OPENROAD) flow/views.tcl > $(BUILD)/views_abstract.log 2>&1 || { tail -20 $(BUILD)/views_abstract.log; exit 1; }
+	grep -E "^abstract" $(BUILD)/views_abstract.log
 
 # TIMING MODELS
 # write_timing_model counts a port's driving cell into every arc from that port, the clock ports'
@@ -39,9 +56,20 @@ $(VIEW_CORNERS:%=$(BUILD)/views_%.stamp): $(BUILD)/views_%.stamp: FORCE | $(BUIL
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views_%.stamp
 	mkdir -p $(VIEWS)
 	start=$$(date +%s); \
-	VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -20 $(BUILD)/views_$*.log; exit 1; }; \
-	grep -E "^corner" $(BUILD)/views_$*.log; \
+	VIEW=model VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -20 $(BUILD)/views_$*.log; exit 1; }; \
+	grep -E "^(corner|model)" $(BUILD)/views_$*.log; \
 	echo "views: $* corner in $$(( $$(date +%s) - start )) s"
+
+# HAND-OFF CONSTRAINTS
+# The flow's SDC of each mode on the final database and that corner's parasitics, with the port
+# budgets written out as plain figures
+define view_constraints
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(VIEWS)/$(DESIGN)_$(2).spef $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)) flow/views.tcl
+	VIEW=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) $(OPENROAD) flow/views.tcl > $(BUILD)/views_sdc_$(1)_$(2)_write.log 2>&1 \
+		|| { tail -20 $(BUILD)/views_sdc_$(1)_$(2)_write.log; exit 1; }
+	grep -E "^sdc" $(BUILD)/views_sdc_$(1)_$(2)_write.log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_constraints,$(mode),$(corner)))))
 
 # COPIES
 $(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb
@@ -49,9 +77,5 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb
 	cp $(BUILD)/final.v $@
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN)_%.sdc: flow/constraints/$(DESIGN)_%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
