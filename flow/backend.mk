@@ -34,11 +34,13 @@ eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.stamp: FORCE | $(BUILD)/route.odb
 	@$(call stamp,$(COMMON_VARS) $(PLACE_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS CLOCK_WIRE_RES CLOCK_WIRE_CAP CTS_TREE_BUFFER CTS_LEAF_BUFFER $(ROUTE_VARS) $(ECO_VARS)) $(BUILD)/route.odb \
-		$(FUNC_SDC) flow/eco.tcl scripts/libraries.tcl
+		$(FUNC_SDC) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl scripts/libraries.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/eco_extract.log 2>&1 || { tail -20 $(BUILD)/eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
-	grep -E "^(corner|eco:|extracted)" $(BUILD)/eco.log
+	$(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_route.log 2>&1 || { tail -20 $(BUILD)/eco_route.log; exit 1; }
+	grep -E "^(corner|eco:|extracted)" $(BUILD)/eco.log $(BUILD)/eco_route.log
 
 # HOLD ON THE FINAL ROUTES
 # Hold repaired on the extraction that the repair after routing wrote, and the split nets routed

@@ -31,26 +31,11 @@ proc report_corners {} {
 }
 
 # EXTRACTION
-# The routed wires are extracted with the kit's rules, which are nominal. The slow corner is timed
-# at maximum RC and the fast one at minimum RC, here the nominal capacitance scaled by
-# ECO_CAP_SCALE_SLOW and ECO_CAP_SCALE_FAST.
-proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(ECO_RULES)
-    write_spef build/flow/$name.spef
-    set file [open build/flow/$name.spef]
-    set text [read $file]
-    close $file
-    foreach {corner scale} [list slow $::env(ECO_CAP_SCALE_SLOW) fast $::env(ECO_CAP_SCALE_FAST)] {
-        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-            error "no capacitance unit in build/flow/$name.spef"
-        }
-        set file [open build/flow/${name}_$corner.spef w]
-        puts -nonewline $file $scaled
-        close $file
-    }
-    read_parasitics $name
-}
+# The routed wires are extracted in a session of their own (flow/eco_extract.tcl) with the kit's
+# rules, which are nominal. The slow corner is timed at maximum RC and the fast one at minimum RC,
+# here the nominal capacitance scaled by ECO_CAP_SCALE_SLOW and ECO_CAP_SCALE_FAST. Extraction
+# rewrites every net's wire in the database, and detailed routing around such wires later read
+# them as non-orthogonal (DRT-1010) or started from 1,191,482 violations (run 7).
 
 # Every net first gets the placement estimate, which makes the estimate the source for the nets
 # that repair touches; the extracted parasitics then replace it on every routed net. Edits made
@@ -76,7 +61,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
-extract eco_before
+read_parasitics eco_before
 puts "extracted before repair"
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/eco_electrical_before.txt
@@ -341,7 +326,7 @@ puts "eco: clock arrival after the delay chains are shortened: [clock_arrivals]"
 # REPAIR
 # Repair works on the extracted parasitics, with the placement estimate on the nets it touches.
 # Incremental global routing cannot run beside that estimate (EST-0104, inconsistent parasitics
-# state), so global routing runs whole after the repair and routes the nets that have no guides.
+# state), so the changed nets are routed in a session of their own (flow/eco_route.tcl).
 set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
     -max_wire_length $::env(REPAIR_MAX_WIRE)
@@ -410,9 +395,9 @@ foreach name [dict keys $touched] {
 }
 puts "eco: guides and wires taken off $cleared nets"
 
-# The detailed router misreads some kept wires at ports and SRAM pins as non-orthogonal and stops
-# (DRT-1010 on cfg_rdata[12] and m_axis_tvalid in the first trial of this stage), so those nets
-# lose their wires too and are routed again along their old guides.
+# Nets on ports and SRAM pins lose their wires too and are routed again along their old guides.
+# The first trial of this stage stopped with DRT-1010 on two of them (cfg_rdata[12] and
+# m_axis_tvalid), then with extraction in the same session; this is kept as a precaution.
 set pin_nets {}
 foreach bterm [$block getBTerms] {
     lappend pin_nets [$bterm getNet]
@@ -430,42 +415,4 @@ foreach net [lsort -unique $pin_nets] {
     incr unwired
 }
 puts "eco: wires taken off $unwired more nets on ports and SRAM pins"
-foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENT) {
-    lassign [split $adjustment =] layer value
-    set_global_routing_layer_adjustment $layer $value
-}
-utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-    -congestion_report_file build/flow/reports/eco_congestion.rpt
-set messages [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
-    error "no congestion total in the global-route report"
-}
-puts "eco: global route overflow $overflow"
-if {$overflow > 0} {
-    error "global routing after the repair overflowed on $overflow tracks"
-}
-write_db build/flow/eco_global_route.odb
-
-detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-# Rounds of diodes until no net breaks the rule: one round left 2 nets in run 4b, which signoff
-# read at ratios of 222.3 and 213.9.
-set round 0
-while {[set violations [check_antennas]] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-    incr round
-    puts "eco: antenna round $round on $violations nets"
-    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-    global_connect
-    detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-}
-puts "eco: [check_antennas -verbose] antenna nets after $round rounds of diodes"
-write_db build/flow/eco.odb
-
-extract eco_after
-puts "extracted after repair"
-report_corners
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/eco_electrical_after.txt
-report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
-    > build/flow/reports/eco_timing.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
-    >> build/flow/reports/eco_timing.txt
+write_db build/flow/eco_placed.odb

@@ -102,7 +102,7 @@ proc stage_class {name} {
             return $class
         }
     }
-    if {[regexp {^clk_tree_\d+((_\d+)+)$} $name -> levels]} {
+    if {[regexp {^clk_tree_\d+(?:h\d)?((_\d+)+)$} $name -> levels]} {
         return "level [expr {[llength [split [string trimleft $levels _] _]]}]"
     }
     if {[regexp {^_\d+_$} $name]} {
