@@ -28,7 +28,7 @@ run exists and passes at the commit named in the README.
        formation overlaps the matched-filter words.
      - cycle model (model/cycle_model.py) per phase; testbench run
        ``test=workload`` prints ``FIGURE timeslot_cycles``
-     - met: the RTL of 701e616 takes 57,555 cycles at LANES = 3 (bound 59,466), 40,260 at LANES = 4 (target 42,750) and 35,532 at LANES = 5 (bound 36,320) (signoff bench and scripts/run_lanes.sh, run test=workload). The cycle model reads 57,286, 39,914 and 35,197, so the RTL now takes 269 to 346 cycles more than the model; where that difference arises has not been traced
+     - met: the RTL of 701e616 takes 57,555 cycles at LANES = 3 against the locked goal of 59,466, 40,260 at LANES = 4 (target 42,750) and 35,532 at LANES = 5 (bound 36,320) (signoff bench and goals, run 7; scripts/run_lanes.sh, run test=workload). The cycle model reads 57,286, 39,914 and 35,197, so the RTL takes 269 to 346 cycles more than the model; where that difference arises has not been traced
    * - R2
      - Choosing LANES by cell count against a goal fixed for four lanes:
        three lanes miss 45,000, and the schedule and solve map were defined
@@ -91,7 +91,7 @@ run exists and passes at the commit named in the README.
        budget counts that stage.
      - insertion-delay script at every corner; clock checks of the whole
        signoff run
-     - partly met: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl); signoff electrical finds no fanout or load miss, and signoff clocks no clock pin over 150 ps, in run 6 (97.5 ps at most at the typical corner, scripts/clock_slew.tcl). Open: the insertion delay is 2.740 ns at the slow corner against 2.7 ns (1.917 typical, 1.423 fast, scripts/insertion_delay.tcl on run 6; 3.258 ns in run 5b before the repair after routing read the routed arrivals)
+     - met in run 7: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl); signoff electrical finds no fanout or load miss and signoff clocks no clock pin over 150 ps (98.3 ps at most at the typical corner, scripts/clock_slew.tcl); the insertion delay is 2.535 ns at the slow corner, 1.773 typical and 1.336 fast (scripts/insertion_delay.tcl). The plan's budget of 2.4 ns is met by every group but the deepest, which the tree stage estimates at up to 2.642 ns (runs/clock_tree.rst)
    * - R9
      - The SRAMs' input hold (1.05 ns on A_DIN and A_BM at the slow corner)
        misses by about 0.5 ns on some 1,100 pins with the SRAM clock only
@@ -101,7 +101,7 @@ run exists and passes at the commit named in the README.
        padding budgeted.
      - hold at the slow and fast corners in the whole signoff run; hold-cell
        count in runs/
-     - met in run 6: SRAM clocks lead the registers' mean by 0.834 to 1.204 ns at the slow corner, 0.563 to 0.881 typical and 0.410 to 0.682 fast (scripts/insertion_delay.tcl); 716 hold cells (392 at the tree and 3 on the global routes in run 5, 90 in the repair after routing and 231 in the hold stage of run 6); hold is met in both modes at the slow, typical and fast corners (signoff slack, run 6)
+     - met in run 7: SRAM clocks lead the registers' mean by 0.760 to 1.137 ns at the slow corner, 0.506 to 0.825 typical and 0.359 to 0.634 fast (scripts/insertion_delay.tcl); hold met in both modes at every corner (signoff slack); 721 hold cells at the tree, 149 on the global routes, 2 in the repair after routing and 82 in the hold stage
    * - R10
      - 8,000 scan flops leave 7.1 um2 for each other cell, and the fanout
        buffers on ``scan_en`` and the resets were not counted.
@@ -124,13 +124,14 @@ ends of each handshake were reset by either reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 26 26 22 22
+   :widths: 4 22 22 18 18 16
 
    * - id
      - case
      - check
      - outcome before any change
      - fix
+     - state
    * - S1
      - ``rst_cfg_n`` falls near the ``clk`` edge at which the ``clk`` end
        takes an apply. Through the combined reset synchronizer it cleared
@@ -151,6 +152,9 @@ ends of each handshake were reset by either reset.
        transfer register has no reset and is loaded one cycle after the
        accept, and the request rises one cycle after the load. The check
        passes.
+     - met: the netlist check passes (make ci); run ``test=reset_config``
+       passes in signoff bench and gatesim, and signoff crossings pass
+       (run 7)
    * - S2
      - A register access meets ``rst_n``. The case expected an ``APPLY``
        acknowledged and then lost, or never acknowledged, and a status read
@@ -180,6 +184,8 @@ ends of each handshake were reset by either reset.
        acknowledges an ``APPLY`` only after ``clk`` has taken the set, holds
        it while either end is in reset and starts it again after, and the
        run passes.
+     - met: the netlist check passes (make ci); run ``test=reset_compute``
+       passes in signoff bench and gatesim (run 7)
    * - S3
      - Chains stitched by placement cross between the clocks in both
        directions, with a lockup latch only from ``clk_cfg`` to ``clk``, so
@@ -195,3 +201,6 @@ ends of each handshake were reset by either reset.
        the other way. The damaged copy failed on chains 5 and 6.
      - None needed in the design, since no chain crosses from ``clk`` to
        ``clk_cfg``. The check now also requires the latch's clock and tie.
+     - met: the chain section of ``make check-floorplan`` passes on run
+       7's placed database, and the scan shift simulation passes through
+       all 8 chains on run 7's final netlist

@@ -8,10 +8,11 @@ is shared between them inside the block. These notes give what the chip
 needs to place and connect the instances and what the block assumes of the
 chip. The ports and their protocol are specified in the interface document.
 
-Every figure below names the run that made it. Run 6 is the current final
-database (run 5's routes through the repair after routing and the hold
-stage, runs/full_runs.rst). Figures marked "views" come from ``make views``
-on that database.
+Every figure below names the run that made it. Run 7 is the current final
+database. It takes run 5's placement through a clock tree built on the slow
+corner's RC, routing, the repair after routing and the hold stage (Full
+runs, section "Run 7: the clock tree on the slow corner's RC"). Figures
+marked "views" come from ``make views`` on that database.
 
 Views
 -----
@@ -67,9 +68,9 @@ The views are made as follows.
 Outline and pins
 ----------------
 
-The die is a rectangle of 3,072.48 x 1,920.24 um (run 6), 1.6 times as wide
+The die is a rectangle of 3,072.48 x 1,920.24 um (run 7), 1.6 times as wide
 as tall. All 199 signal pins are on Metal3, 0.72 x 0.20 um, at the die edge
-(views, run 6):
+(views, run 7):
 
 =====  ====  ==================================================================  ===================
 edge   pins  ports                                                               y range, um
@@ -94,7 +95,7 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps: 30 VDD and 31 VSS straps
-(views, run 6), each 6 um wide and running the full height of the block.
+(views, run 7), each 6 um wide and running the full height of the block.
 The straps of one net are 100 um apart, and VDD and VSS alternate every
 50 um. Metal1 rails under every row reach them through stacked vias, and
 Metal5 straps over the SRAMs join the macros' supply pins.
@@ -106,11 +107,10 @@ supply entering where they cross the block's straps. A sparser chip grid
 needs the analysis run again.
 
 The specification's limit of 3% per rail covers the chip grid's drop and the
-block's own together, since the two add. Run 1 measured the block's own drop
-at 0.092% on VSS and 0.086% on VDD. Run 6 passed the signoff run's drop
-check, but its figures are not in the run records. With run 1's figures the
-chip's grid may drop up to about 2.9% of the supply at each instance's
-straps. Run 6's figures are needed to confirm that share.
+block's own together, since the two add. The signoff run of run 7 measured
+the block's own static drop at 0.072% on VSS (0.863 mV) and 0.082% on VDD
+(0.983 mV). The chip's grid may therefore drop up to 2.93% of the supply on
+VSS and 2.92% on VDD at each instance's straps (run 7).
 
 Clocks
 ------
@@ -121,61 +121,61 @@ so the chip needs no relation between them in functional use.
 
 The insertion delay of ``clk`` from its port to the latest register, and the
 lead of the SRAM clocks over the registers, are from scripts/insertion_delay.tcl
-on run 6:
+on run 7:
 
 =======  ===============  ==================
 corner   insertion delay  SRAM clock lead
 =======  ===============  ==================
-slow     2.740 ns         0.834 to 1.204 ns
-typical  1.917 ns         0.563 to 0.881 ns
-fast     1.423 ns         0.410 to 0.682 ns
+slow     2.535 ns         0.760 to 1.137 ns
+typical  1.773 ns         0.506 to 0.825 ns
+fast     1.336 ns         0.359 to 0.634 ns
 =======  ===============  ==================
 
-The mean arrival at the registers is 2.437 ns at the slow corner (run 6).
+The mean arrival at the registers is 2.259 ns at the slow corner (run 7).
 The specification limits the insertion delay to 2.7 ns at the slow corner,
-and four registers of run 6 are past it (see the README). The SRAM clocks
-are taken from higher up the tree, so that they arrive ahead of the
-registers by the lead above. The models carry the earliest and the latest
+and run 7 meets it with 0.165 ns to spare. The SRAM clocks are taken from
+higher up the tree, so that they arrive ahead of the registers by the lead
+above. The models carry the earliest and the latest
 clock pin behind each clock port, SRAM clock pins included, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the port (rising
-edge, views of run 6). A chip clock tree builder can take them as the pin's
+edge, views of run 7). A chip clock tree builder can take them as the pin's
 insertion delay. They come from the views' own extraction, so the latest
-``clk`` pin at the slow corner reads 2.686 ns there against the 2.740 ns of
+``clk`` pin at the slow corner reads 2.471 ns there against the 2.535 ns of
 the insertion-delay script.
 
 =======  ====================  ====================
 corner   ``clk``, ns           ``clk_cfg``, ns
 =======  ====================  ====================
-slow     1.288 to 2.686        0.230 to 0.882
-typical  0.816 to 1.807        0.150 to 0.575
-fast     0.556 to 1.286        0.107 to 0.399
+slow     1.171 to 2.471        0.233 to 0.887
+typical  0.743 to 1.670        0.152 to 0.577
+fast     0.506 to 1.201        0.108 to 0.399
 =======  ====================  ====================
 
 The port budgets of the specification count from the clock arrival at the
 block's registers. The hand-off SDCs take the register nearest the mean
 arrival, its late arrival for ``-max`` and its early arrival for ``-min``
-(views, run 6):
+(views, run 7):
 
 =======  ======================  ======================
 corner   ``clk`` late / early    ``clk_cfg`` late / early
 =======  ======================  ======================
-slow     2.525 / 2.218 ns        0.792 / 0.687 ns
-typical  1.673 / 1.469 ns        0.510 / 0.438 ns
-fast     1.185 / 1.031 ns        0.346 / 0.296 ns
+slow     2.328 / 2.055 ns        0.845 / 0.734 ns
+typical  1.554 / 1.344 ns        0.543 / 0.468 ns
+fast     1.093 / 0.943 ns        0.368 / 0.315 ns
 =======  ======================  ======================
 
 An input delay in the hand-off SDC is the budget plus that arrival, and an
 output delay the budget less it. At the slow corner the input stream's
-``-max`` of 4.0 ns becomes 6.525 ns, and the output stream's 5.0 ns becomes
-2.475 ns.
+``-max`` of 4.0 ns becomes 6.328 ns, and the output stream's 5.0 ns becomes
+2.672 ns (run 7).
 
 The chip must therefore clock the registers that drive and capture an
 instance's stream ports (in the channel estimator and the demapper) at that
-arrival after the edge at the instance's ``clk`` port, 2.218 to 2.525 ns
-later at the slow corner. The same holds for the register port's requester
-and ``clk_cfg``. A chip tree that clocks them earlier or later moves the
-slack of every port path by the difference. Nothing passes between the
-instances, so they need no balance against each other.
+arrival after the edge at the instance's ``clk`` port, 2.055 to 2.328 ns
+later at the slow corner (run 7). The same holds for the register port's
+requester and ``clk_cfg``. A chip tree that clocks them earlier or later
+moves the slack of every port path by the difference. Nothing passes between
+the instances, so they need no balance against each other.
 
 Resets
 ------
@@ -206,23 +206,23 @@ Scan
 ----
 
 Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,360 and
-1,361 flops each, 10,884 flops in all (runs 5 and 6). In shift both
+1,361 flops each, 10,884 flops in all (run 7). In shift both
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz from one
 tester source. In functional use the chip holds both at 0. The SRAMs are not
 in the chains and need the chip's own memory test. Their BIST inputs are
 tied inactive inside the block.
 
-Each chain takes its ``clk_cfg`` flops first and changes clock once. A
-lockup latch (``sg13g2_dllrq_1``, reset tied high) follows the last
-``clk_cfg`` flop and is open while ``clk_cfg`` is low, so the ``clk`` flop
-after it can take its clock up to half a shift period (20 ns) before or after
-``clk_cfg``. The chip's two test clock paths may therefore differ by that
-much in shift. Note that this tolerance follows from the latch and was not
-timed: the shift mode is signed off with both clocks in phase at the ports,
-and hold is met there in run 6. The shift SDC gives ``scan_in`` and
-``scan_out`` 10 ns each from the mean clock arrival, and the scan shift
-simulation (scripts/scan_shift.sh) passes through all eight chains in runs 5
-and 6.
+Three chains (5, 6 and 7 in run 7) hold ``clk_cfg`` flops. Each of them
+takes its ``clk_cfg`` flops first and changes clock once. A lockup latch
+(``sg13g2_dllrq_1``, reset tied high) follows the last ``clk_cfg`` flop and
+is open while ``clk_cfg`` is low, so the ``clk`` flop after it can take its
+clock up to half a shift period (20 ns) before or after ``clk_cfg``. The
+chip's two test clock paths may therefore differ by that much in shift. Note
+that this tolerance follows from the latch and was not timed: the shift mode
+is signed off with both clocks in phase at the ports, and hold is met there
+in run 7. The shift SDC gives ``scan_in`` and ``scan_out`` 10 ns each from
+the mean clock arrival, and the scan shift simulation
+(scripts/scan_shift.sh) passes through all eight chains in run 7.
 
 Between timeslots
 -----------------
@@ -236,10 +236,11 @@ sequencer and the register port keep their clocks. The register port's
 status copies are refreshed by a handshake that keeps running while both
 resets are released.
 
-Standard-cell power between timeslots is 1.592 mW against 65.70 mW at full
-load, 2.42% (run 6, scripts/power_ratio.sh, from the testbench's idle and
+Standard-cell power between timeslots is 1.588 mW against 58.55 mW at full
+load, 2.71% (run 7, scripts/power_ratio.sh, from the testbench's idle and
 sustained activity), within the specification's 15%. The signoff power
-check read 78.9 mW for the whole block in run 6.
+check read 71.81 mW for the whole block in run 7, on the workload test in
+the functional mode at the typical corner.
 
 Port budgets against the models
 -------------------------------
@@ -252,19 +253,19 @@ parasitics (the read-back of the hand-off SDC). The model arc is the
 group's largest setup or hold arc, or its latest clock-to-output delay for
 setup and its earliest for hold, at the SDC's load. scripts/views_ports.tcl
 writes the tables (``make views-table``), and these are from the views of
-run 6.
+run 7.
 
 Slow corner:
 
 ========  ======================  =============  =============  ===========================  ======================  ==============
 ports     check                   model arc, ns  SDC delay, ns  slack through the model, ns  slack of the block, ns  difference, ns
 ========  ======================  =============  =============  ===========================  ======================  ==============
-s_axis_*  setup                   0.884          6.525          2.290                        2.061                   +0.229
-s_axis_*  hold                    1.512          2.218          0.660                        0.528                   +0.132
-m_axis_*  clock to output, setup  3.298          2.475          3.749                        3.836                   -0.088
-m_axis_*  clock to output, hold   2.958          -2.218         0.554                        0.424                   +0.130
-cfg_ack   clock to output, setup  1.424          8.208          9.663                        9.678                   -0.015
-cfg_ack   clock to output, hold   1.401          -0.687         0.624                        0.586                   +0.038
+s_axis_*  setup                   1.720          6.328          1.650                        1.439                   +0.211
+s_axis_*  hold                    1.402          2.055          0.599                        0.448                   +0.151
+m_axis_*  clock to output, setup  3.121          2.672          3.737                        3.824                   -0.087
+m_axis_*  clock to output, hold   2.790          -2.055         0.558                        0.419                   +0.139
+cfg_ack   clock to output, setup  1.428          8.155          9.702                        9.714                   -0.012
+cfg_ack   clock to output, hold   1.406          -0.734         0.591                        0.556                   +0.035
 ========  ======================  =============  =============  ===========================  ======================  ==============
 
 Fast corner:
@@ -272,12 +273,12 @@ Fast corner:
 ========  ======================  =============  =============  ===========================  ======================  ==============
 ports     check                   model arc, ns  SDC delay, ns  slack through the model, ns  slack of the block, ns  difference, ns
 ========  ======================  =============  =============  ===========================  ======================  ==============
-s_axis_*  setup                   0.119          5.185          4.396                        4.322                   +0.074
-s_axis_*  hold                    0.796          1.031          0.185                        0.125                   +0.060
-m_axis_*  clock to output, setup  1.471          3.815          4.334                        4.373                   -0.039
-m_axis_*  clock to output, hold   1.360          -1.031         0.217                        0.145                   +0.072
-cfg_ack   clock to output, setup  0.600          8.654          10.102                       10.114                  -0.013
-cfg_ack   clock to output, hold   0.596          -0.296         0.233                        0.209                   +0.025
+s_axis_*  setup                   0.439          5.093          4.168                        4.086                   +0.082
+s_axis_*  hold                    0.702          0.943          0.188                        0.119                   +0.068
+m_axis_*  clock to output, setup  1.393          3.907          4.324                        4.363                   -0.039
+m_axis_*  clock to output, hold   1.284          -0.943         0.233                        0.154                   +0.079
+cfg_ack   clock to output, setup  0.602          8.632          10.118                       10.132                  -0.014
+cfg_ack   clock to output, hold   0.598          -0.315         0.219                        0.194                   +0.025
 ========  ======================  =============  =============  ===========================  ======================  ==============
 
 The SDC delay is the hand-off figure at the port, so that a slack of zero
@@ -285,15 +286,16 @@ would use the whole budget. Every slack is positive at both corners, through
 the model and in the block.
 
 The model reads the inputs' setup and hold better than the block, by up to
-0.229 ns at the slow corner and 0.074 ns at the fast one. Its setup and hold
-arcs were written without the 5% derates, and at the chip the SDC's derates
-reach only its delay arcs, while flat timing derates the block's own data
-and clock paths. The outputs' clock-to-output arcs are derated at the chip
-like the flat paths, so their setup comes out slightly worse through the
-model. Their hold comes out better by up to 0.130 ns, because each arc has
-only the late delay. The chip should therefore keep at least these
-differences as margin where it times the instances through the models, or
-time the port paths flat with the netlist and the parasitics.
+0.211 ns at the slow corner and 0.082 ns at the fast one (run 7). Its setup
+and hold arcs were written without the 5% derates, and at the chip the
+SDC's derates reach only its delay arcs, while flat timing derates the
+block's own data and clock paths. The outputs' clock-to-output arcs are
+derated at the chip like the flat paths, so their setup comes out slightly
+worse through the model. Their hold comes out better by up to 0.139 ns
+(run 7), because each arc has only the late delay. The chip should
+therefore keep at least these differences as margin where it times the
+instances through the models, or time the port paths flat with the netlist
+and the parasitics.
 
 Checks of the views
 -------------------
@@ -345,14 +347,14 @@ What the views leave out
   ``scan_mode`` held at 0, and have no arcs on those two pins. Shift is
   timed flat from the netlist, the parasitics and the shift SDC.
 * Outputs driven by tie cells and inputs that nothing reads have no arcs:
-  three ``cfg_rdata`` and six ``cfg_wdata`` bits.
+  three ``cfg_rdata`` and six ``cfg_wdata`` bits (views, run 7).
 * The models carry no power. The chip takes the block's power from the
   figures above.
 * The slow and fast parasitics are the kit's nominal rules with the
   capacitance scaled, an estimate of maximum and minimum RC. The views'
-  own extraction reads run 6's slow setup at -0.076 ns, where the signoff
-  run read +0.122 ns, so the models are slightly pessimistic at the slow
+  own extraction reads run 7's slow setup at +0.059 ns, where the signoff
+  run read +0.230 ns, so the models are slightly pessimistic at the slow
   corner.
-* The hand-off SDC figures hold for run 6's database at their corner. A new
+* The hand-off SDC figures hold for run 7's database at their corner. A new
   database needs the views written again.
 * The abstract carries no antenna values (see Outline and pins).

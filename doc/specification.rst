@@ -604,23 +604,43 @@ macros' 1.05 ns input hold at the slow corner. The insertion budget is 2.4 ns
 against the 2.7 ns limit.
 
 flow/cts.tcl builds this tree itself, because the installed tree builder
-went 9 to 12 levels deep and reached 4.8 to 5.5 ns. Three sg13g2_buf_16
-stages carry the trunk to the core centre, where the nine unit gates sit.
-Each SRAM gate is fed from the trunk stage nearest its macro and drives a
-delay chain set for the lead. Below every gate the sinks are split in halves
-by position until a group holds at most 8, one buffer a group, so every leaf
-gate drives one buffer. Rounds of delay buffers then bring the groups to one
-arrival. Clock nets are routed on Metal4 and Metal5 only.
+went 9 to 12 levels deep and reached 4.8 to 5.5 ns:
 
-The delay chains are sized on the placement estimate, and the routed tree
-comes out 12 to 24% slower and not evenly so. Groups padded up to the
-estimated latest arrival then end later than the group that set it. The
-repair after routing (flow/eco.tcl) therefore reads the arrivals from the
-extracted routes and takes delay buffers out of the head of each chain
-whose group's latest register is past 2.60 ns at the slow corner there. A
-register that needed a leaf buffer of its own for slew sits one stage deeper
-than its neighbours, so its buffer is driven from the nearest net higher up
-its tree with a fanout below 8.
+* two sg13g2_buf_16 trunk stages carry ``clk`` from the west pin towards the
+  centre, where feed buffers, the trunk's last stage, drive the nine unit
+  gates, at most 8 each;
+* each SRAM gate is fed from the trunk stage nearest its macro, or at the
+  centre, and drives a delay chain set for the lead;
+* the ungated tree taps the trunk through a buffer beside the trunk stage;
+* each leaf gate from synthesis is moved to the centre of its registers;
+* below every gate the sinks are cut at their medians into at most 8 parts
+  a level, one buffer a part. A buffer that drives buffers or gates sits
+  halfway back from its part's centre towards its driver, and a leaf buffer
+  at the centre of its registers. A chain of tree buffers carries a gate's
+  clock to its registers' centre where that is more than 700 um away;
+* a leaf whose registers see more than 0.15 ns of slew at the slow corner is
+  enlarged, and a register still over it gets a leaf buffer of its own.
+
+The stage times the tree with clock wires at 1.07 ohm and 0.180 fF per um,
+fitted to the slow corner's extraction of a routed tree (run record
+runs/clock_tree.rst). Registers are grouped by the gate, or the ungated
+tree, that reaches them without another gate between. Each group's latest
+register is brought up by delay buffers towards the latest group's, but no
+further than the 2.4 ns budget, and each SRAM's clock pin to 0.9 ns ahead of
+that. Clock nets are routed on Metal4 and Metal5 only.
+
+After routing, only the repair after routing (flow/eco.tcl) changes the
+tree, on the extraction of the routed wires at the slow corner. It may:
+
+* enlarge a leaf buffer whose registers see more than 0.17 ns of slew, and
+  give a register still over it a leaf buffer of its own;
+* take delay buffers out of the head of a group's chain while the group's
+  latest register is past 2.60 ns;
+* drive a late register's own leaf buffer from the nearest net higher up its
+  tree with a fanout below 8;
+* give the own leaf buffers on a tree net a tree buffer of their own.
+
+The hold stage after it changes no clock net.
 
 Scan wiring follows the placement. Each chain takes a horizontal band of
 the core and runs through it in 40 um columns, down one column and up the

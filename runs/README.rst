@@ -295,3 +295,14 @@ records beside this table give the cause, the fix and the reports.
      - 0 (router), DRC and LVS clean
      - 57.45%
      - full_runs.rst
+   * - full-7
+     - commit 701e616, flow c383e59 (run 5's placement)
+     - GDS after the clock tree of 2ed8ab1, the repair after routing and the hold stage; whole signoff run, SIGNOFF PASS
+     - 73,714
+     - +0.230 (signoff); +0.059 at maximum RC (flow)
+     - 0 (signoff)
+     - +0.072 (signoff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 57.07%
+     - full_runs.rst, clock_tree.rst

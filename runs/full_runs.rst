@@ -456,3 +456,108 @@ With the slack row removed from the pending list (0cebbe4),
 the same database passed slack on 42 of 42 items and left faults open
 (long_clock_root); goals could not be judged in that partial run, since
 it measured no bench or layout figures. The whole run was not repeated.
+
+Run 7: the clock tree on the slow corner's RC
+---------------------------------------------
+
+Run 7 takes run 5's placement (the stages up to placement are unchanged
+apart from the frozen outline, which gives the same die and core) through
+the clock tree of 2ed8ab1, the route stage, the repair after routing of
+c383e59, the hold stage, fill, GDS, the hand-off views of 4480022, the own
+checks and the whole signoff run. The flow ran on 8 threads to the route
+stage and on 11 after it, beside other runs. runs/clock_tree.rst gives the
+cause and the changes to the tree; this section gives the routed result.
+
+**Tree stage.** On the fitted estimate the latest group before delay
+buffers is 2.642 ns (two registers below _279011_ with leaf buffers of
+their own), against the budget of 2.4 ns. Every other group was padded to
+2.4 ns at most, with 194 delay buffers in three rounds. SRAM clocks lead
+2.4 ns by 0.540 to 1.059 ns. 721 hold cells, and setup -0.132 ns after the
+stage's repair.
+
+**Route stage.** 56 minutes. On the global routes the slow setup was
+-1.171 ns (TNS -125.4 ns) before repair and -0.166 ns (TNS -0.9 ns) after
+it; detailed routing ended with 0 violations, and again after one round
+of diodes on 78 nets.
+
+**Repair after routing.** The first attempt extracted the routes in the
+same session as the repair, ran a whole global route after it and kept the
+wires of the other nets. Detailed routing then started from 1,191,482
+violations (556,838 shorts on Metal3, 253,635 minimum-area errors on
+Metal2) and was stopped. A trial of detailed routing alone on the route
+stage's database, with 5% of the nets and every net on a port or SRAM pin
+unrouted, had converged to 0 violations in 12 minutes, and a database
+written after extraction had every wire encoded anew (all 96,360 wires
+compared differed from the route stage's). Extraction therefore runs in a session of its own, and the changed
+nets are made again under their names so that incremental global routing
+takes them (it ignored old nets connected again). The stage then took
+27 minutes: extraction 1, repair 7, routing 20.
+
+======================================  =====================
+repair after routing, run 7             figure
+======================================  =====================
+slow setup on its extraction, before    -1.282 ns (TNS -53.9)
+clock arrival before, latest / mean     2.799 / 2.326 ns
+delay buffers taken out                 7 of 6 of 65 chains
+clock arrival after, latest / mean      2.575 / 2.320 ns
+cells added, new or changed             373, 1,314
+nets routed again                       5,185 and 193 on pins
+detailed route                          0 violations, 7 passes
+antenna                                 2 rounds, 0 nets left
+slow setup / fast hold after            +0.059 / +0.004 ns
+======================================  =====================
+
+The slow setup before the repair was worse than in run 6 (-0.685 ns),
+mostly on the enables of leaf gates (_278931_/GATE), which now sit at the
+centre of their registers and see the clock earlier than the registers
+that drive them. The repair met them.
+
+**Hold stage.** 13 minutes: 82 hold buffers on 157 endpoints, one round of
+diodes, setup +0.059 ns slow and hold +0.120 ns slow and +0.046 ns fast on
+its extraction, latest register clock arrival 2.627 ns there.
+
+**Own checks** (commit c383e59, in a clone beside the database):
+
+=================================  ==================  ==================
+figure                             run 6               run 7
+=================================  ==================  ==================
+insertion delay, slow              2.740 ns (fails)    2.535 ns
+insertion delay, typical / fast    1.917 / 1.423 ns    1.773 / 1.336 ns
+mean arrival, slow                 2.437 ns            2.259 ns
+spread, slow                       0.911 ns            0.970 ns
+SRAM lead, slow                    0.834 to 1.204 ns   0.760 to 1.137 ns
+SRAM lead, typical                 0.563 to 0.881 ns   0.506 to 0.825 ns
+SRAM lead, fast                    0.410 to 0.682 ns   0.359 to 0.634 ns
+clock-pin slew, typical            97.5 ps             98.3 ps
+scan shift                         8 chains, pass      8 chains, pass
+utilization, floorplan / final     52.90 / 57.45%      52.90 / 57.07%
+idle power ratio                   2.42%               2.71% (1.588 mW
+                                                       over 58.55 mW)
+repair after routing               61 min              27 min
+=================================  ==================  ==================
+
+The latest register at the slow corner is now u_gram_former.variance[62]
+(2.535 ns on the insertion-delay script's extraction).
+``make views`` on the final database passed its read-back with 70 pass
+lines and its damaged copies failed as they should (clk to m_axis_tvalid
+2.764 ns slow, 1.817 typical, 1.269 fast).
+
+Run 7's signoff run, ``signoff run signoff/jd_solver.toml -j 8 --record``
+in a clone of c383e59 beside the database, took 85 minutes, 77 of them in
+DRC. Verdict::
+
+  SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup is met with +0.230 ns at the slow corner (u_pivot_buffer.read_bypass
+to pivot_data[82]), +2.060 ns typical and +3.045 ns fast in func mode, and
+hold with +0.176, +0.126 and +0.072 ns in both modes. No clock pin is over
+150 ps (97.9 ps typical), the port skews are within their limits, no pin
+breaks an electrical limit, no net an antenna rule, DRC (862 rules) and
+LVS (286,491 instances, 101,894 nets) are clean, the static drop is
+0.072% on VSS and 0.082% on VDD, and power is 71.81 mW on the run
+``test=workload`` in func mode at the typical corner. The cycle goal
+(57,555 against 59,466) and the die area (5,899,898 um2) pass, and the
+fault long_clock_root now fails the insertion-delay check on its damaged
+copy as it should. It wrote runs/signoff.csv. Run 7 started from run 5's
+placement, not from a clean checkout, so it does not stand for the clean
+``make signoff`` of the current flow.

@@ -10,25 +10,20 @@ per carrier.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of run 6 (runs/full_runs.rst): three
+The picture is the routed layout of run 7 (runs/full_runs.rst): three
 factor banks along the north edge, two banks and the vector RAM along the
 south edge, the response and Gram RAMs as an island in the west of the
 central band.
 
-**Status: not signed off.** `make signoff` took the full-size design from a
-clean checkout of commit a97a8f9 to GDS, the own checks and the whole
-signoff run in both modes at the slow, typical and fast corners as one
-command (run 5, 4 h 55 min on 6 threads). Run 6 is run 5's routed database
-(the stages up to routing are unchanged since) through the current repair
-after routing, the hold stage on the final routes, fill, GDS, the hand-off
-views, the own checks and the same whole signoff run. In run 6 setup
-(worst slack +0.122 ns), hold, clock-pin slew, electrical limits, antennas, DRC and LVS
-pass; the verdict is SIGNOFF FAIL with 27 checks passed, but slack counts as failed only because the pending row written for run 5b named nothing that failed, and that row is removed; `signoff run --only slack,goals,faults` with the row removed then passed slack on all 42 items (goals could not be judged without the bench in that partial run). Open are the insertion delay of `clk`,
-2.740 ns at the slow corner against 2.7 ns (four registers past it), the
-locked cycle goal, which is written for LANES = 4 while the design has
-LANES = 3, and the fault long_clock_root, which cannot be judged while the
-clean database misses the insertion limit. The verdicts of runs 4c, 5, 5b
-and 6 are in runs/full_runs.rst.
+**Status: not signed off from a clean checkout.** Run 7 took the full-size design through the
+current clock tree, routing, repair after routing, hold stage, fill, GDS,
+the hand-off views, the own checks and the whole signoff run in both modes
+at the slow, typical and fast corners. Its whole signoff run gave SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and record not applicable). Every own check
+passes on it, the insertion delay of `clk` among them (2.535 ns at the slow
+corner against 2.7 ns). Run 7 started from run 5's placement rather than
+from a clean checkout, so the block is not signed off until one
+`make signoff` from a clean checkout of the current commit gives SIGNOFF
+PASS; that run has not been made with the current flow.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
@@ -37,35 +32,32 @@ RTL change needs a reason from a report, a review or a failing test, and
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim, run 6; scripts/run_lanes.sh |
-| testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage, run 6 |
-| cycles of a 16-code timeslot | 45,000 at LANES = 4; 59,467 at LANES = 3 | 57,555 at LANES = 3 (40,260 at 4, 35,532 at 5) | signoff bench, run `test=workload` |
-| size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops | synthesis of 701e616 (run 5) |
-| compute clock | 10 ns, slow corner | +0.122 ns worst slack, met (run 6); -0.030 ns on 1 of 22,954 endpoints (run 5b); -0.235 ns on 3 endpoints (run 5) | signoff slack |
-| hold, every corner and mode | met | +0.059 ns worst slack, met (run 6); met (runs 5b and 5) | signoff slack |
-| insertion delay of clk | at most 2.7 ns, slow | 2.740 ns slow, 1.917 typical, 1.423 fast (run 6); 3.258 ns slow (run 5b); 3.294 ns slow (run 5) | scripts/insertion_delay.tcl |
-| SRAM clock lead | about 0.9 ns | 0.834 to 1.204 ns slow, 0.563 to 0.881 typical, 0.410 to 0.682 fast (run 6) | scripts/insertion_delay.tcl |
-| clock-pin slew | 150 ps, typical | met on all pins (runs 6 and 5b); 179.2 ps on 1 pin (run 5) | signoff clocks; scripts/clock_slew.tcl (97.5 ps typical at most on run 6) |
-| electrical limits | Liberty's | met (runs 6 and 5b); 46 SRAM input pins over their slew limit at the slow corner (run 5) | signoff electrical |
-| outline | rectangle, 1.58 to 1.62 | 1.600 (die 3,072.48 x 1,920.24 um) | run 6 |
-| starting utilization | 53% | 52.9% at the floorplan, 57.45% final | scripts/utilization.tcl, run 6 |
-| pin edges | input, register port, clocks west; output east | met | make check-floorplan |
-| scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh, runs 5 and 6 |
-| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | runs 5 and 6 |
-| DRC, LVS | clean | DRC and LVS clean (run 6); clean (runs 5b and 5) | signoff drc and lvs |
-| antennas | clean | clean (runs 6 and 5b); 1 net at a ratio of 247.0 (run 5) | signoff antenna |
-| static IR drop | 3% per rail | pass (run 6) | signoff ir |
-| power | no limit in the specification | 78.9 mW (run 6); 79.1 mW (run 5b); 78.9 mW (run 5) | signoff power |
-| idle power | at most 15% of full load | 2.42% (1.592 mW idle over 65.70 mW, run 6); 2.44% (run 5b) | scripts/power_ratio.sh |
-| hand-off views | GDS, LEF, netlist, SDC, SPEF, Liberty at slow and fast | built and read back: 199 LEF pins for 199 ports, clk to m_axis_tvalid 3.013 ns slow and 1.373 ns fast (run 6) | make views |
+Measured on run 7 (commit c383e59 for the flow after placement and the own
+checks, RTL of 701e616) unless another run is named.
 
-Figures come from the runs named, on the RTL of commit 701e616. Run 5 is
-one `make signoff` from a clean checkout of a97a8f9. Run 6 is run 5's
-routed database through the repair after routing of b930b0b (setup margin
-0.20 ns) and the hold stage of 657df82 (runs/full_runs.rst), and run 5b
-run 5's routed database through the repair of 097a833.
+| target | specification | measured | check |
+|---|---|---|---|
+| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim; scripts/run_lanes.sh |
+| testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage |
+| cycles of a 16-code timeslot | at most 59,466 at LANES = 3 (45,000 at 4) | 57,555 at LANES = 3 (40,260 at 4, 35,532 at 5) | signoff bench and goals, run `test=workload` |
+| size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops (by unit in runs/unit_count.rst) | signoff size; make unit-count |
+| compute clock | 10 ns, slow corner | +0.230 ns worst slack at the slow corner in func mode (+2.060 typical, +3.045 fast; shift +18.575 slow) | signoff slack |
+| hold, every corner and mode | met | +0.072 ns worst slack (fast corner, both modes; +0.176 slow, +0.126 typical) | signoff slack |
+| insertion delay of clk | at most 2.7 ns, slow | 2.535 ns slow, 1.773 typical, 1.336 fast | scripts/insertion_delay.tcl |
+| SRAM clock lead | about 0.9 ns | 0.760 to 1.137 ns slow, 0.506 to 0.825 typical, 0.359 to 0.634 fast | scripts/insertion_delay.tcl |
+| clock-pin slew | 150 ps, typical | 98.3 ps at most, both modes | signoff clocks; scripts/clock_slew.tcl |
+| electrical limits | Liberty's | met | signoff electrical |
+| outline | at most 5,900,000 um2, 1.58 to 1.62 | 3,072.48 x 1,920.24 um (5,899,898 um2), 1.600 | signoff goals |
+| starting utilization | 53% | 52.90% at the floorplan, 57.07% final | scripts/utilization.tcl |
+| pin edges | input, register port, clocks west; output east | met | make check-floorplan; views LEF check |
+| scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh |
+| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | flow logs |
+| DRC, LVS | clean | DRC clean (862 rules), LVS clean (286,491 instances, 101,894 nets, 201 ports) | signoff drc and lvs |
+| antennas | clean | clean | signoff antenna |
+| static IR drop | 3% per rail | 0.072% on VSS (0.863 mV), 0.082% on VDD (0.983 mV), static, fed at the assumed chip grid | signoff ir |
+| power | no limit in the specification | 71.81 mW on the run `test=workload`, func mode, typical corner | signoff power |
+| idle power | at most 15% of full load | 2.71% (1.588 mW idle over 58.55 mW, standard cells, from the testbench run `test=workload`) | scripts/power_ratio.sh |
+| hand-off views | GDS, LEF, netlist, SDC, SPEF, Liberty at slow and fast | built and read back, 70 checks pass, damaged copies fail; clk to m_axis_tvalid 2.764 ns slow, 1.269 ns fast | make views |
 
 ## Building and testing
 
@@ -88,32 +80,73 @@ at LANES = 4 and 5), `scripts/run_checkers.sh` (the testbench with the
 internal checkers of tb/checkers), `scripts/xprop_reset.sh` (four-state reset
 simulation in Icarus) and `scripts/test_reset_domains.sh`.
 
-`make signoff` rebuilds the design from a clean checkout to GDS (synthesis,
-floorplan, scan, power grid, placement, clock tree, routing, repair on the
-extracted routes, after which every net is routed again (`make eco`), fill,
-GDS), writes the hand-off views (`make views`: abstract LEF, Liberty
-models at the slow, typical and fast corners, SPEF per corner, netlist,
-SDC by mode and GDS under build/flow/views/, read back and checked), runs
-the own checks on the final database (`make insertion-delay checks`:
-insertion delay, scan shift, utilization, idle power ratio, clock-pin
-slew) and then the whole signoff run; it fails if any of them fails. The
-views are described in doc/integration.rst. Run 5 was one `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout on THREADS = 6 and `-j 6` (SIGNOFF_JOBS) beside other runs on
-this machine's 15 cores: GDS after 2 h 46 min (route stage 73 minutes,
-repair after routing 78), the own checks 28 minutes, and the whole signoff
-run 101 minutes, 4 h 55 min in all. Each stage writes its checkpoint under build/flow/ and reruns when
-the content of its inputs changes. build/ is meant to be a link to a folder
-outside the checkout.
+`make signoff` rebuilds the design from a clean checkout to GDS: synthesis,
+floorplan on the frozen outline, scan, power grid, placement, clock tree,
+routing, the repair after routing on the extracted routes (`make eco`,
+which routes only the nets that it changes), the hold stage, fill and GDS.
+It then writes the hand-off views (`make views`, doc/integration.rst),
+runs the own checks on the final database and the whole signoff run, and
+fails if any of them fails. The own checks are:
+
+| check | command | judges |
+|---|---|---|
+| insertion delay | `make insertion-delay` | latest clock arrival at the slow, typical and fast corners, SRAM lead |
+| scan shift | `make scan-shift` | a shift through all 8 chains of the final netlist |
+| utilization | `make utilization` | 53% at the floorplan |
+| idle power ratio | `make power-ratio` | idle against full-load power, at most 15% |
+| clock-pin slew | `make clock-slew` | 150 ps at the typical corner, both modes |
+| floorplan | `make check-floorplan` | pins, macros, keep-outs, chains and lockup latches |
+| reset | `make xprop-reset` | four-state simulation of both resets |
+| views | `make views` | every hand-off view read back |
+
+The design is flat, so there is no timing across a hierarchy to check
+apart from the block's own. Each stage writes its checkpoint under
+build/flow/ and reruns when the content of its inputs changes. build/ is
+meant to be a link to a folder outside the checkout. Run 5, the last
+`make signoff` from a clean checkout (an older flow), took 4 h 55 min on
+THREADS = 6 and `-j 6`; in run 7 the route stage took 56 minutes and the
+repair after routing 27 (78 in run 5).
 
 Where a check of the signoff command cannot judge an item, the item would
 stand in signoff/pending with a reason that starts with 'tool:'; none does
 now.
 
+## Reference model
+
+The reference model under model/ defines the arithmetic, and the RTL is
+bit-exact to it. jd_model.py works on integers only: saturation, rounding to
+nearest with ties away from zero, 40-bit accumulators saturated after every
+term, and 16-bit results clamped and counted. It models Gram formation with
+one exponent per timeslot, the pivot reciprocal from a 64-entry seed table
+and one Newton step, the L D L^H factorization, the forward, diagonal and
+backward solves, the soft-symbol output and the packet format.
+
+    python3 model/test_model.py
+    python3 model/gen_cases.py
+    python3 model/cycle_model.py [--lanes 3 4 5] [--k 16] [--seed 1] [--case NAME] [--trace FILE]
+
+test_model.py checks the operators, saturation on every term, the
+reciprocal for every pivot from 1 to 32,767 (relative error below 1.5e-4),
+the factor banks' layout for K = 1 to 16, the packet round trip, a K = 16
+timeslot against a floating-point MMSE solve (relative error below 1e-2),
+and that the 15 cases in tests/cases match the model. gen_cases.py writes
+those cases from seeds 101 to 115, for K of 1, 2, 5, 8, 13 and 16. Eight are
+random QPSK timeslots through multipath channels with noise, at chip SNRs of
+6 to 20 dB. The others are saturation with OUT_SHIFT 31, exponent 17,
+exponent 0, all-zero inputs, a silent code, two equal codes and a weak code,
+so raised pivots and clamped results occur. cycle_model.py models the
+sequencer, operand network and lanes cycle by cycle on a random K = 16
+packet or one case, checks soft symbols, exponent, raised pivots,
+saturations and highest bank words against jd_model.py, and fails when a
+timeslot exceeds 1,600 + 43,400 x 4 / LANES cycles (rounded down) or the
+pivot chain exceeds 10 cycles. No make or CI target runs the model; the
+testbench reads the cases it generated.
+
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| doc/ | specification (with floorplan and clocking), interface, design review |
+| doc/ | specification (with floorplan and clocking), interface, design review, integration notes |
 | model/ | bit-exact reference model, case generator, cycle model of the schedule |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking top-level testbench |
@@ -125,39 +158,26 @@ now.
 
 ## Open items
 
-The first three items stand in signoff/pending with their figures.
-
-- **Clock tree.** The insertion delay of `clk` is 2.740 ns (run 6) at the
-  slow corner against 2.7 ns. The four registers past the limit sit below
-  the leaf gate _279011_ behind the factor unit's gate, a group that
-  carries no delay buffer, so the repair after routing cannot take time
-  out there. The tree stage balances on a placement estimate that the
-  routed tree misses by 12 to 24%; the next step is a tree whose latest
-  groups, below a unit gate and a leaf gate, have fewer stages.
-- **Faults.** long_clock_root cannot be judged while the clean database
-  misses the insertion limit.
-- **Cycle goal.** The locked goal of 45,000 cycles is written for LANES = 4.
-  LANES = 3 was chosen by the first synthesis's cell count, and its bound is
-  59,467; the measured 57,555 is within it, but the locked goal stays open.
-- **Clock repair in two stages.** The repair after routing drives a late
-  register's own leaf buffer from higher up its tree, and the hold stage
-  then gives such buffers a tree buffer of their own where they share a
-  tree net. The second step belongs in the first; it was added to the hold
-  stage in run 6 so that the routed repair did not have to run again.
-- **Clean rebuild.** Run 6 took run 5's routed database through the
-  stages that changed since; `make signoff` has not run from a clean
-  checkout of the current flow. The stage hashes of synthesis through
-  routing are those of run 5.
+- **Clean run.** `make signoff` has not run from a clean checkout of the
+  current flow. A first attempt on 66f92d3 was stopped in the route stage
+  once run 7 showed that its repair after routing could not route (it
+  extracted in the same session and started detailed routing from over a
+  million violations); c383e59 fixes that. Run 7's figures come from run
+  5's placement, whose stages are unchanged apart from the frozen outline.
+- **Insertion budget.** The plan's 2.4 ns holds for every group but the
+  deepest, below a unit gate and a leaf gate, which the tree stage
+  estimates at up to 2.642 ns (runs/clock_tree.rst); routed, the latest
+  register reads 2.535 ns, within the 2.7 ns limit.
+- **Timing models.** The Liberty models are optimistic at the ports by up
+  to 0.229 ns for input setup and 0.130 ns for output hold at the slow
+  corner against the block's own timing (doc/integration.rst); the chip
+  must keep that margin or time the ports flat.
+- **Size.** 73,714 logic cells against the plan's 33,000 (the lanes are
+  about 7,800 cells each in this kit, which has no full-adder cell).
 - **Timing correlation.** The repair after routing and the hold stage time
-  the design on the kit's Liberty and their own extraction, which read
-  run 6's worst setup path 0.076 ns short where signoff found it met; the
-  margin of 0.20 ns covers that difference.
-- **Size.** 73,714 logic cells against the plan's 33,000 (the lanes are about
-  7,400 cells each in this kit, which has no full-adder cell).
-- **Hand-off views.** `make views` builds them, but `make signoff` has not
-  yet run with them from a clean checkout; they were written from the final
-  databases of runs 5b and 6 (doc/integration.rst). The Liberty models list
-  VDD and VSS as input pins without arcs.
+  the design on their own extraction, which read run 7's worst setup path
+  at +0.059 ns where signoff found +0.230 ns; the setup margin of 0.20 ns
+  covers that difference.
 - **Power grid.** Metal5 carries supply straps over the SRAMs only; the core
   is fed from TopMetal1 through stacked vias to the Metal1 rails.
 - **Own checks.** The power-ratio check was seen to fail on a bad input
