@@ -8,11 +8,12 @@ is shared between them inside the block. These notes give what the chip
 needs to place and connect the instances and what the block assumes of the
 chip. The ports and their protocol are specified in the interface document.
 
-Every figure below names the run that made it. Run 7 is the current final
-database. It takes run 5's placement through a clock tree built on the slow
-corner's RC, routing, the repair after routing and the hold stage (Full
-runs, section "Run 7: the clock tree on the slow corner's RC"). Figures
-marked "views" come from ``make views`` on that database.
+Every figure below names the run that made it. Run 8 is the final
+database of release 1.0: one ``make signoff`` from a clean checkout of
+commit 356f0b6, from the RTL to GDS, views, own checks and the whole
+signoff run (Full runs, section "Run 8: make signoff from a clean
+checkout"). Figures marked "views" come from ``make views`` on that
+database, within that ``make signoff``.
 
 Views
 -----
@@ -68,9 +69,9 @@ The views are made as follows.
 Outline and pins
 ----------------
 
-The die is a rectangle of 3,072.48 x 1,920.24 um (run 7), 1.6 times as wide
+The die is a rectangle of 3,072.48 x 1,920.24 um (run 8), 1.6 times as wide
 as tall. All 199 signal pins are on Metal3, 0.72 x 0.20 um, at the die edge
-(views, run 7):
+(views, run 8):
 
 =====  ====  ==================================================================  ===================
 edge   pins  ports                                                               y range, um
@@ -95,7 +96,7 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps: 30 VDD and 31 VSS straps
-(views, run 7), each 6 um wide and running the full height of the block.
+(views, run 8), each 6 um wide and running the full height of the block.
 The straps of one net are 100 um apart, and VDD and VSS alternate every
 50 um. Metal1 rails under every row reach them through stacked vias, and
 Metal5 straps over the SRAMs join the macros' supply pins.
@@ -107,10 +108,10 @@ supply entering where they cross the block's straps. A sparser chip grid
 needs the analysis run again.
 
 The specification's limit of 3% per rail covers the chip grid's drop and the
-block's own together, since the two add. The signoff run of run 7 measured
-the block's own static drop at 0.072% on VSS (0.863 mV) and 0.082% on VDD
-(0.983 mV). The chip's grid may therefore drop up to 2.93% of the supply on
-VSS and 2.92% on VDD at each instance's straps (run 7).
+block's own together, since the two add. The signoff run of run 8 measured
+the block's own static drop at 0.078% on VSS (0.938 mV) and 0.070% on VDD
+(0.843 mV). The chip's grid may therefore drop up to 2.92% of the supply on
+VSS and 2.93% on VDD at each instance's straps (run 8).
 
 Clocks
 ------
@@ -121,58 +122,58 @@ so the chip needs no relation between them in functional use.
 
 The insertion delay of ``clk`` from its port to the latest register, and the
 lead of the SRAM clocks over the registers, are from scripts/insertion_delay.tcl
-on run 7:
+on run 8:
 
 =======  ===============  ==================
 corner   insertion delay  SRAM clock lead
 =======  ===============  ==================
-slow     2.535 ns         0.760 to 1.137 ns
-typical  1.773 ns         0.506 to 0.825 ns
-fast     1.336 ns         0.359 to 0.634 ns
+slow     2.601 ns         0.746 to 1.049 ns
+typical  1.846 ns         0.500 to 0.778 ns
+fast     1.403 ns         0.358 to 0.611 ns
 =======  ===============  ==================
 
-The mean arrival at the registers is 2.259 ns at the slow corner (run 7).
+The mean arrival at the registers is 2.281 ns at the slow corner (run 8).
 The specification limits the insertion delay to 2.7 ns at the slow corner,
-and run 7 meets it with 0.165 ns to spare. The SRAM clocks are taken from
+and run 8 meets it with 0.099 ns to spare. The SRAM clocks are taken from
 higher up the tree, so that they arrive ahead of the registers by the lead
 above. The models carry the earliest and the latest
 clock pin behind each clock port, SRAM clock pins included, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the port (rising
-edge, views of run 7). A chip clock tree builder can take them as the pin's
+edge, views of run 8). A chip clock tree builder can take them as the pin's
 insertion delay. They come from the views' own extraction, so the latest
-``clk`` pin at the slow corner reads 2.471 ns there against the 2.535 ns of
+``clk`` pin at the slow corner reads 2.554 ns there against the 2.601 ns of
 the insertion-delay script.
 
 =======  ====================  ====================
 corner   ``clk``, ns           ``clk_cfg``, ns
 =======  ====================  ====================
-slow     1.171 to 2.471        0.233 to 0.887
-typical  0.743 to 1.670        0.152 to 0.577
-fast     0.506 to 1.201        0.108 to 0.399
+slow     1.296 to 2.554        0.231 to 0.889
+typical  0.819 to 1.740        0.151 to 0.578
+fast     0.558 to 1.260        0.107 to 0.400
 =======  ====================  ====================
 
 The port budgets of the specification count from the clock arrival at the
 block's registers. The hand-off SDCs take the register nearest the mean
 arrival, its late arrival for ``-max`` and its early arrival for ``-min``
-(views, run 7):
+(views, run 8):
 
 =======  ======================  ======================
 corner   ``clk`` late / early    ``clk_cfg`` late / early
 =======  ======================  ======================
-slow     2.328 / 2.055 ns        0.845 / 0.734 ns
-typical  1.554 / 1.344 ns        0.543 / 0.468 ns
-fast     1.093 / 0.943 ns        0.368 / 0.315 ns
+slow     2.362 / 2.067 ns        0.822 / 0.713 ns
+typical  1.576 / 1.370 ns        0.529 / 0.455 ns
+fast     1.111 / 0.970 ns        0.360 / 0.308 ns
 =======  ======================  ======================
 
 An input delay in the hand-off SDC is the budget plus that arrival, and an
 output delay the budget less it. At the slow corner the input stream's
-``-max`` of 4.0 ns becomes 6.328 ns, and the output stream's 5.0 ns becomes
-2.672 ns (run 7).
+``-max`` of 4.0 ns becomes 6.362 ns, and the output stream's 5.0 ns becomes
+2.638 ns (run 8).
 
 The chip must therefore clock the registers that drive and capture an
 instance's stream ports (in the channel estimator and the demapper) at that
-arrival after the edge at the instance's ``clk`` port, 2.055 to 2.328 ns
-later at the slow corner (run 7). The same holds for the register port's
+arrival after the edge at the instance's ``clk`` port, 2.067 to 2.362 ns
+later at the slow corner (run 8). The same holds for the register port's
 requester and ``clk_cfg``. A chip tree that clocks them earlier or later
 moves the slack of every port path by the difference. Nothing passes between
 the instances, so they need no balance against each other.
@@ -206,13 +207,13 @@ Scan
 ----
 
 Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,360 and
-1,361 flops each, 10,884 flops in all (run 7). In shift both
+1,361 flops each, 10,884 flops in all (run 8). In shift both
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz from one
 tester source. In functional use the chip holds both at 0. The SRAMs are not
 in the chains and need the chip's own memory test. Their BIST inputs are
 tied inactive inside the block.
 
-Three chains (5, 6 and 7 in run 7) hold ``clk_cfg`` flops. Each of them
+Three chains (5, 6 and 7 in run 8) hold ``clk_cfg`` flops. Each of them
 takes its ``clk_cfg`` flops first and changes clock once. A lockup latch
 (``sg13g2_dllrq_1``, reset tied high) follows the last ``clk_cfg`` flop and
 is open while ``clk_cfg`` is low, so the ``clk`` flop after it can take its
@@ -220,9 +221,9 @@ clock up to half a shift period (20 ns) before or after ``clk_cfg``. The
 chip's two test clock paths may therefore differ by that much in shift. Note
 that this tolerance follows from the latch and was not timed: the shift mode
 is signed off with both clocks in phase at the ports, and hold is met there
-in run 7. The shift SDC gives ``scan_in`` and ``scan_out`` 10 ns each from
+in run 8. The shift SDC gives ``scan_in`` and ``scan_out`` 10 ns each from
 the mean clock arrival, and the scan shift simulation
-(scripts/scan_shift.sh) passes through all eight chains in run 7.
+(scripts/scan_shift.sh) passes through all eight chains in run 8.
 
 Between timeslots
 -----------------
@@ -236,11 +237,12 @@ sequencer and the register port keep their clocks. The register port's
 status copies are refreshed by a handshake that keeps running while both
 resets are released.
 
-Standard-cell power between timeslots is 1.588 mW against 58.55 mW at full
-load, 2.71% (run 7, scripts/power_ratio.sh, from the testbench's idle and
-sustained activity), within the specification's 15%. The signoff power
-check read 71.81 mW for the whole block in run 7, on the workload test in
-the functional mode at the typical corner.
+Standard-cell power between timeslots is 1.588 mW against 58.56 mW at full
+load, 2.71% (run 8, scripts/power_ratio.sh, from the idle window and the
+sustained load of the testbench run ``test=workload``), within the
+specification's 15%. The signoff power check read 71.81 mW for the whole
+block in run 8, on the same run in the functional mode at the typical
+corner.
 
 Port budgets against the models
 -------------------------------
@@ -253,19 +255,19 @@ parasitics (the read-back of the hand-off SDC). The model arc is the
 group's largest setup or hold arc, or its latest clock-to-output delay for
 setup and its earliest for hold, at the SDC's load. scripts/views_ports.tcl
 writes the tables (``make views-table``), and these are from the views of
-run 7.
+run 8.
 
 Slow corner:
 
 ========  ======================  =============  =============  ===========================  ======================  ==============
 ports     check                   model arc, ns  SDC delay, ns  slack through the model, ns  slack of the block, ns  difference, ns
 ========  ======================  =============  =============  ===========================  ======================  ==============
-s_axis_*  setup                   1.720          6.328          1.650                        1.439                   +0.211
-s_axis_*  hold                    1.402          2.055          0.599                        0.448                   +0.151
-m_axis_*  clock to output, setup  3.121          2.672          3.737                        3.824                   -0.087
-m_axis_*  clock to output, hold   2.790          -2.055         0.558                        0.419                   +0.139
-cfg_ack   clock to output, setup  1.428          8.155          9.702                        9.714                   -0.012
-cfg_ack   clock to output, hold   1.406          -0.734         0.591                        0.556                   +0.035
+s_axis_*  setup                   1.617          6.362          1.719                        1.513                   +0.205
+s_axis_*  hold                    1.503          2.067          0.511                        0.355                   +0.156
+m_axis_*  clock to output, setup  3.165          2.638          3.725                        3.812                   -0.087
+m_axis_*  clock to output, hold   2.790          -2.067         0.546                        0.415                   +0.130
+cfg_ack   clock to output, setup  1.430          8.178          9.680                        9.693                   -0.013
+cfg_ack   clock to output, hold   1.407          -0.713         0.610                        0.574                   +0.036
 ========  ======================  =============  =============  ===========================  ======================  ==============
 
 Fast corner:
@@ -273,12 +275,12 @@ Fast corner:
 ========  ======================  =============  =============  ===========================  ======================  ==============
 ports     check                   model arc, ns  SDC delay, ns  slack through the model, ns  slack of the block, ns  difference, ns
 ========  ======================  =============  =============  ===========================  ======================  ==============
-s_axis_*  setup                   0.439          5.093          4.168                        4.086                   +0.082
-s_axis_*  hold                    0.702          0.943          0.188                        0.119                   +0.068
-m_axis_*  clock to output, setup  1.393          3.907          4.324                        4.363                   -0.039
-m_axis_*  clock to output, hold   1.284          -0.943         0.233                        0.154                   +0.079
-cfg_ack   clock to output, setup  0.602          8.632          10.118                       10.132                  -0.014
-cfg_ack   clock to output, hold   0.598          -0.315         0.219                        0.194                   +0.025
+s_axis_*  setup                   0.414          5.111          4.175                        4.094                   +0.081
+s_axis_*  hold                    0.754          0.970          0.166                        0.104                   +0.062
+m_axis_*  clock to output, setup  1.420          3.889          4.314                        4.353                   -0.039
+m_axis_*  clock to output, hold   1.293          -0.970         0.214                        0.139                   +0.075
+cfg_ack   clock to output, setup  0.602          8.640          10.111                       10.124                  -0.013
+cfg_ack   clock to output, hold   0.598          -0.308         0.225                        0.200                   +0.025
 ========  ======================  =============  =============  ===========================  ======================  ==============
 
 The SDC delay is the hand-off figure at the port, so that a slack of zero
@@ -286,13 +288,13 @@ would use the whole budget. Every slack is positive at both corners, through
 the model and in the block.
 
 The model reads the inputs' setup and hold better than the block, by up to
-0.211 ns at the slow corner and 0.082 ns at the fast one (run 7). Its setup
+0.205 ns at the slow corner and 0.081 ns at the fast one (run 8). Its setup
 and hold arcs were written without the 5% derates, and at the chip the
 SDC's derates reach only its delay arcs, while flat timing derates the
 block's own data and clock paths. The outputs' clock-to-output arcs are
 derated at the chip like the flat paths, so their setup comes out slightly
-worse through the model. Their hold comes out better by up to 0.139 ns
-(run 7), because each arc has only the late delay. The chip should
+worse through the model. Their hold comes out better by up to 0.130 ns
+(run 8), because each arc has only the late delay. The chip should
 therefore keep at least these differences as margin where it times the
 instances through the models, or time the port paths flat with the netlist
 and the parasitics.
@@ -347,14 +349,14 @@ What the views leave out
   ``scan_mode`` held at 0, and have no arcs on those two pins. Shift is
   timed flat from the netlist, the parasitics and the shift SDC.
 * Outputs driven by tie cells and inputs that nothing reads have no arcs:
-  three ``cfg_rdata`` and six ``cfg_wdata`` bits (views, run 7).
+  three ``cfg_rdata`` and six ``cfg_wdata`` bits (views, run 8).
 * The models carry no power. The chip takes the block's power from the
   figures above.
 * The slow and fast parasitics are the kit's nominal rules with the
   capacitance scaled, an estimate of maximum and minimum RC. The views'
-  own extraction reads run 7's slow setup at +0.059 ns, where the signoff
-  run read +0.230 ns, so the models are slightly pessimistic at the slow
+  own extraction reads run 8's slow setup at -0.054 ns, where the signoff
+  run read +0.113 ns, so the models are slightly pessimistic at the slow
   corner.
-* The hand-off SDC figures hold for run 7's database at their corner. A new
+* The hand-off SDC figures hold for run 8's database at their corner. A new
   database needs the views written again.
 * The abstract carries no antenna values (see Outline and pins).

@@ -306,3 +306,14 @@ records beside this table give the cause, the fix and the reports.
      - 0 (router), DRC and LVS clean
      - 57.07%
      - full_runs.rst, clock_tree.rst
+   * - full-8
+     - commit 701e616, flow 356f0b6, one make signoff from a clean checkout
+     - GDS, views, own checks and whole signoff run, SIGNOFF PASS; release run SIGNOFF PASS
+     - 73,714
+     - +0.113 (signoff); -0.054 at maximum RC (flow)
+     - 0 (signoff)
+     - +0.055 (signoff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 57.07%
+     - full_runs.rst

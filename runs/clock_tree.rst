@@ -157,3 +157,15 @@ Before the repair the latest register on the repair's extraction was
 5.9% past the tree stage's estimate of the deepest group (2.799 against
 2.642 ns), where run 6's tree came out 12 to 24% past its estimate. The
 repair after routing took out 7 delay buffers instead of 142.
+
+Run 8 (one ``make signoff`` from a clean checkout of 356f0b6) built the same
+tree from its own placement: the deepest group at 2.647 ns on the estimate,
+193 delay buffers in three rounds, every other group at 2.4 ns or below. On
+the repair's extraction the latest register read 2.745 ns before the repair
+(3.7% past the estimate), which took 6 delay buffers out of 6 chains and
+read 2.598 ns after it; after the hold stage it read 2.715 ns there, at
+u_row_table.base[4][42], whose clock pin the repair had given a leaf buffer
+of its own for slew. The insertion-delay script on the final database read
+2.601 ns slow, 1.846 ns typical and 1.403 ns fast, 0.066 ns later than run 7
+at the slow corner and 1 ps over the aim of 2.6 ns; the limit of 2.7 ns
+holds.

@@ -561,3 +561,177 @@ fault long_clock_root now fails the insertion-delay check on its damaged
 copy as it should. It wrote runs/signoff.csv. Run 7 started from run 5's
 placement, not from a clean checkout, so it does not stand for the clean
 ``make signoff`` of the current flow.
+
+Run 8: make signoff from a clean checkout
+-----------------------------------------
+
+Run 8 is ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8``
+on a fresh clone of commit 356f0b6 with an empty build folder, nothing
+else running on the machine. It rebuilt every stage from the RTL of
+701e616 and the committed flow: synthesis, floorplan on the frozen
+outline, scan, power grid, placement, clock tree, routing, the repair after
+routing, the hold stage, fill, GDS, the hand-off views, the own checks and
+the whole signoff run. The flow has not changed since run 7, so run 8
+differs from run 7 only in that it starts from the RTL instead of run 5's
+placement, and in the thread count.
+
+**What changed since run 6** (runs/clock_tree.rst gives the causes):
+
+* The tree stage estimates clock wires at 1.07 ohm and 0.180 fF per um,
+  fitted to run 6's slow-corner extraction, and balances each group on its
+  latest register to the budget of 2.4 ns instead of to a common target.
+* The trunk ends in the unit feed buffers; leaf gates sit at their
+  registers' centre and branch buffers halfway back; the ungated tree has
+  a tap buffer of its own; SRAMs near the centre are fed there.
+* Only the repair after routing changes the tree after routing; the hold
+  stage changes no clock net.
+* The repair after routing runs in three sessions (extraction, repair,
+  incremental routing of only the changed nets).
+* The die outline is frozen at 3,072.48 x 1,920.24 um in the flow
+  settings.
+* ``make signoff`` also runs the floorplan check and the four-state reset
+  simulation, and writes the stand-alone hand-off views.
+
+**Stages** (file times of the checkpoints, 8 threads):
+
+=====================================  ========  =================================================
+stage                                  minutes   result
+=====================================  ========  =================================================
+synthesis                              3         73,714 logic cells, 10,884 flops
+floorplan, scan, power grid            0.4       die 3,072.48 x 1,920.24 um, 52.90%
+global and detailed placement          4
+clock tree                             3         latest group 2.647 ns against 2.4 ns; 193 delay
+                                                 buffers in 3 rounds; 724 hold cells; slow setup
+                                                 -0.180 ns, hold +0.059 ns slow, +0.050 ns fast
+route (global and detailed)            49        overflow 0; setup -1.461 ns before repair,
+                                                 -0.172 ns after, on the global routes; 0 router
+                                                 violations; 1 antenna net repaired
+repair after routing                   25        see below
+hold stage                             11        139 hold cells; latest register 2.715 ns on
+                                                 its extraction
+fill, final database, GDS              3
+views                                  13        70 read-back checks pass, damaged copies fail
+own checks                             22        all pass (below)
+signoff run                            84        SIGNOFF PASS, 30 checks passed
+=====================================  ========  =================================================
+
+Synthesis to GDS took 1 h 39 min, against 4 h 55 min in run 5 on 6 threads
+(route stage 49 against about 80 minutes, repair after routing 25 against
+78).
+
+**Repair after routing** (its own extraction, slow corner with capacitance
+times 1.12): setup -0.894 ns (TNS -23.8 ns) before, latest clock arrival
+2.745 ns and mean 2.362 ns over 10,650 register clock pins; 6 delay
+buffers taken out of 6 of 65 chains, 3 clock pins given a leaf buffer for
+slew, 1 tree net giving own leaf buffers a buffer of their own; latest
+arrival after 2.598 ns, mean 2.357 ns; 346 cells added and 1,180 new or
+changed; 4,627 nets routed again incrementally and 517 more on ports and
+SRAM pins; one round of diodes on 18 nets, 0 antenna nets left. After the
+repair: setup -0.055 ns slow and hold +0.013 ns fast on that extraction.
+
+**Own checks** (in ``make signoff``, on the final database):
+
+=================================  ==================  ==================  ==================
+figure                             run 6               run 7               run 8
+=================================  ==================  ==================  ==================
+insertion delay, slow              2.740 ns (fails)    2.535 ns            2.601 ns
+insertion delay, typical / fast    1.917 / 1.423 ns    1.773 / 1.336 ns    1.846 / 1.403 ns
+mean arrival, slow                 2.437 ns            2.259 ns            2.281 ns
+spread, slow                       0.911 ns            0.970 ns            0.981 ns
+SRAM lead, slow                    0.834 to 1.204 ns   0.760 to 1.137 ns   0.746 to 1.049 ns
+SRAM lead, typical                 0.563 to 0.881 ns   0.506 to 0.825 ns   0.500 to 0.778 ns
+SRAM lead, fast                    0.410 to 0.682 ns   0.359 to 0.634 ns   0.358 to 0.611 ns
+clock-pin slew, typical            97.5 ps             98.3 ps             109.1 ps
+scan shift                         8 chains, pass      8 chains, pass      8 chains, 10,884
+                                                                           flops, pass
+utilization, floorplan / final     52.90 / 57.45%      52.90 / 57.07%      52.90 / 57.07%
+idle power ratio                   2.42%               2.71%               2.71% (1.588 mW
+                                                                           over 58.56 mW)
+floorplan check                    not in the run      pass                pass
+four-state reset simulation        not in the run      pass                pass (735 samples,
+                                                                           0 unknown)
+views read-back                    pass                70 pass             70 pass
+=================================  ==================  ==================  ==================
+
+The latest register at every corner is u_row_table.base[4][42], whose
+clock pin got a leaf buffer of its own in the repair after routing
+(2.601 ns slow). The insertion delay meets the specification's 2.7 ns
+with 0.099 ns to spare, but misses the aim of 2.6 ns by 1 ps. The clock-pin
+slew of 145 ps at the slow corner (u_pivot_buffer.words[8][1]) is reported
+by the insertion-delay script; the limit of 150 ps applies at the typical
+corner, where it is 109.1 ps.
+
+**Signoff run.** ``signoff run signoff/jd_solver.toml -j 8 --record``, the
+last step of ``make signoff``, took 84 minutes, about 63 of them in DRC (the
+deck's 862 rules with the kit's extra rules; the longest single deck took
+an hour on one thread). ``make signoff`` exited 0: every own check and the
+signoff run passed. Verdict::
+
+  SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup is met with +0.113 ns at the slow corner in func mode
+(u_pivot_buffer.read_select[0][32] to pivot_data[51]), hold with +0.055 ns
+at the fast corner in both modes (memory_read_data[157] to the scan input
+of memory_write_data[159]). No clock pin is over 150 ps (108.6 ps typical,
+u_row_table.base[0][28]), the port skews are within their limits (clk
+0.306 ns against 0.5, clk_cfg 0.415 ns against 0.6, slow, func), no pin
+breaks an electrical limit, no net an antenna rule, DRC is clean on 862
+rules, LVS is clean (286,508 instances, 101,888 nets, 201 ports), the
+static drop is 0.078% on VSS (0.938 mV) and 0.070% on VDD (0.843 mV),
+and power is 71.81 mW on the run ``test=workload`` in func mode at the
+typical corner. Goals pass (57,555 cycles against 59,466; die
+5,899,898 um2) and faults 6 of 6, long_clock_root included. It wrote
+runs/signoff.csv, which differs from run 7's in setup slack (+0.113
+against +0.230 ns), hold slack (+0.055 against +0.072 ns), power (+0.003 mW),
+cell area (+30 um2) and wire length (+0.03%). Whole run from an empty build
+folder to the verdict: 3 h 38 min.
+
+========================================  ==================  ==================
+figure                                    run 6               run 8
+========================================  ==================  ==================
+verdict                                   SIGNOFF FAIL        SIGNOFF PASS
+setup, func, slow / typical / fast        +0.122 ns slow      +0.113 / +2.141 /
+                                                              +3.070 ns
+hold, both modes, slow / typical / fast   +0.059 ns worst     +0.138 / +0.130 /
+                                                              +0.055 ns
+setup, shift, slow                        not recorded        +18.521 ns
+clock-pin slew, typical                   97.5 ps             108.6 ps
+port skew, clk, func, slow                not recorded        0.306 ns (limit 0.5)
+static IR drop, VSS / VDD                 0.092 / 0.086%      0.078 / 0.070%
+power, test=workload, func, typical       78.9 mW             71.81 mW
+DRC, LVS, antennas                        clean               clean
+cycle goal (at most 59,466)               57,555, open        57,555, pass
+faults                                    open:               6 of 6
+                                          long_clock_root
+========================================  ==================  ==================
+
+Release 1.0 run
+---------------
+
+``signoff run signoff/jd_solver.toml --release -j 6 --out build/release``
+ran in run 8's clone on run 8's database, started once run 8 had written
+its GDS (beside run 8's views and own checks), and took 38 minutes.
+Verdict::
+
+  SIGNOFF PASS jd_solver: 31 passed; not applicable: frozen, rebuilt, levels
+
+With the release bars, record is judged too: all 21 recorded figures lay
+within 2% (a slack within 2% of the period) of runs/signoff.csv as it stood
+at 356f0b6, which run 7 had written. Setup +0.113 ns (slow, func,
+u_pivot_buffer.read_select[0][32] to pivot_data[51]), hold +0.055 ns (fast,
+both modes), power 71.81 mW, wire length 6.794 m against 6.792 m recorded.
+The release's DRC ran 590 of the deck's rules: it notes that the kit's
+extra rules were not run, since the release has over 10,000 cells, and that
+density was not checked. Run 8's whole run (without the release bars) ran
+the deck with the extra rules on the same GDS; see the verdict above. The
+three SRAM masters are black boxes to DRC and LVS (the kit's layouts). The
+equivalence checks compare only with scan_en and scan_mode at 0, and 33
+of 35,367 compare points of the RTL check rest on 20,000 random cycles
+rather than a proof (reciprocal_y1 and others), as the tool notes. Four
+control mutants survive (90, 91, 101, 105), within the bar; tb/README.rst
+(Known survivors) gives for each why the ports cannot show it and which
+internal checker states the rule.
+
+runs/run8_signoff.txt holds the check lines and verdicts of both runs and
+the own checks' pass lines from run 8's log; runs/final.png and
+runs/final_small.png are run 8's routed layout.

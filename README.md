@@ -1,4 +1,4 @@
-# jd_solver
+# jd_solver, release 1.0
 
 jd_solver is the joint-detection MMSE solver of our TD-SCDMA HSUPA
 base-station receiver, hardened as one flat IHP SG13G2 block at 100 MHz with
@@ -8,56 +8,88 @@ L D L^H with MAC lanes and a Newton-step reciprocal, solves it for both
 half-bursts and streams soft symbols. The chip carries three instances, one
 per carrier.
 
-![Routed layout](runs/final.png)
+![Routed layout of run 8](runs/final_small.png)
 
-The picture is the routed layout of run 7 (runs/full_runs.rst): three
-factor banks along the north edge, two banks and the vector RAM along the
-south edge, the response and Gram RAMs as an island in the west of the
-central band.
+The picture is the routed layout of run 8 (runs/full_runs.rst; a larger copy
+is runs/final.png): three factor banks along the north edge, two banks and
+the vector RAM along the south edge, the response and Gram RAMs as an island
+in the west of the central band, inputs on the west edge and outputs on the
+east edge.
 
-**Status: not signed off from a clean checkout.** Run 7 took the full-size design through the
-current clock tree, routing, repair after routing, hold stage, fill, GDS,
-the hand-off views, the own checks and the whole signoff run in both modes
-at the slow, typical and fast corners. Its whole signoff run gave SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and record not applicable). Every own check
-passes on it, the insertion delay of `clk` among them (2.535 ns at the slow
-corner against 2.7 ns). Run 7 started from run 5's placement rather than
-from a clean checkout, so the block is not signed off until one
-`make signoff` from a clean checkout of the current commit gives SIGNOFF
-PASS; that run has not been made with the current flow.
+**Status: release 1.0, signed off.** Run 8 is one `make signoff` from a clean
+checkout of commit 356f0b6 with an empty build folder. It rebuilt the design
+from the RTL through every stage to GDS, wrote and read back the hand-off
+views, passed every own check and ended with the whole signoff run:
+
+    SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The release bars, `signoff run signoff/jd_solver.toml --release`, on run 8's
+database gave:
+
+    SIGNOFF PASS jd_solver: 31 passed; not applicable: frozen, rebuilt, levels
+
+Nothing stands in signoff/pending. Frozen, rebuilt and levels have nothing
+to judge: the configuration freezes no database, no view is committed to be
+rebuilt, and no macro is a hardened block of the project's own. Record was
+not compared in run 8, which wrote runs/signoff.csv with `--record`; the
+release run compared its figures with the file as run 7 had written it and
+passed on all 21.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
 RTL change needs a reason from a report, a review or a failing test, and
-`make ci` runs coverage.
+`make ci` runs coverage. No RTL change has been made since.
 
 ## Targets and results
 
-Measured on run 7 (commit c383e59 for the flow after placement and the own
-checks, RTL of 701e616) unless another run is named.
+Measured on run 8 (commit 356f0b6, RTL of 701e616) unless another run is
+named; the signoff figures are those of run 8's whole run and of the release
+run on the same database.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the routed netlist passes | signoff bench and gatesim; scripts/run_lanes.sh |
-| testbench quality | 85% of mutants, 90% of lines and branches | mutants pass; 99.3% lines, 98.1% branches | signoff mutants and coverage |
+| results bit-exact to the model | all cases | 15 of 15 cases, LANES = 3, 4, 5; gate simulation of the synthesized and the final netlist passes all ten runs from four initial states | signoff bench and gatesim; scripts/run_lanes.sh |
+| testbench quality | 85% of mutants, 90% of lines and branches | 30 of 30 mutants, 16 of 20 control; 99.3% lines, 98.1% branches | signoff mutants and coverage |
 | cycles of a 16-code timeslot | at most 59,466 at LANES = 3 (45,000 at 4) | 57,555 at LANES = 3 (40,260 at 4, 35,532 at 5) | signoff bench and goals, run `test=workload` |
 | size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops (by unit in runs/unit_count.rst) | signoff size; make unit-count |
-| compute clock | 10 ns, slow corner | +0.230 ns worst slack at the slow corner in func mode (+2.060 typical, +3.045 fast; shift +18.575 slow) | signoff slack |
-| hold, every corner and mode | met | +0.072 ns worst slack (fast corner, both modes; +0.176 slow, +0.126 typical) | signoff slack |
-| insertion delay of clk | at most 2.7 ns, slow | 2.535 ns slow, 1.773 typical, 1.336 fast | scripts/insertion_delay.tcl |
-| SRAM clock lead | about 0.9 ns | 0.760 to 1.137 ns slow, 0.506 to 0.825 typical, 0.359 to 0.634 fast | scripts/insertion_delay.tcl |
-| clock-pin slew | 150 ps, typical | 98.3 ps at most, both modes | signoff clocks; scripts/clock_slew.tcl |
+| compute clock | 10 ns, slow corner | +0.113 ns worst slack at the slow corner in func mode (+2.141 typical, +3.070 fast; shift +18.521 slow) | signoff slack |
+| hold, every corner and mode | met | +0.055 ns worst slack (fast corner, both modes; +0.138 slow, +0.130 typical) | signoff slack |
+| insertion delay of clk | at most 2.7 ns, slow | 2.601 ns slow, 1.846 typical, 1.403 fast | scripts/insertion_delay.tcl |
+| SRAM clock lead | about 0.9 ns | 0.746 to 1.049 ns slow, 0.500 to 0.778 ns typical, 0.358 to 0.611 ns fast | scripts/insertion_delay.tcl |
+| clock-pin slew | 150 ps, typical | 108.6 ps at most, both modes (109.1 ps on the own script's extraction) | signoff clocks; scripts/clock_slew.tcl |
+| port skew | 0.5 ns on clk, 0.6 ns on clk_cfg, func | 0.306 ns on clk and 0.415 ns on clk_cfg, slow corner | signoff clocks |
 | electrical limits | Liberty's | met | signoff electrical |
 | outline | at most 5,900,000 um2, 1.58 to 1.62 | 3,072.48 x 1,920.24 um (5,899,898 um2), 1.600 | signoff goals |
 | starting utilization | 53% | 52.90% at the floorplan, 57.07% final | scripts/utilization.tcl |
 | pin edges | input, register port, clocks west; output east | met | make check-floorplan; views LEF check |
 | scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh |
-| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | flow logs |
-| DRC, LVS | clean | DRC clean (862 rules), LVS clean (286,491 instances, 101,894 nets, 201 ports) | signoff drc and lvs |
+| routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | signoff routing; flow logs |
+| DRC, LVS | clean | DRC clean (862 rules), LVS clean (286,508 instances, 101,888 nets, 201 ports) | signoff drc and lvs |
 | antennas | clean | clean | signoff antenna |
-| static IR drop | 3% per rail | 0.072% on VSS (0.863 mV), 0.082% on VDD (0.983 mV), static, fed at the assumed chip grid | signoff ir |
+| static IR drop | 3% per rail | 0.078% on VSS (0.938 mV), 0.070% on VDD (0.843 mV), static, fed at the assumed chip grid | signoff ir |
 | power | no limit in the specification | 71.81 mW on the run `test=workload`, func mode, typical corner | signoff power |
-| idle power | at most 15% of full load | 2.71% (1.588 mW idle over 58.55 mW, standard cells, from the testbench run `test=workload`) | scripts/power_ratio.sh |
-| hand-off views | GDS, LEF, netlist, SDC, SPEF, Liberty at slow and fast | built and read back, 70 checks pass, damaged copies fail; clk to m_axis_tvalid 2.764 ns slow, 1.269 ns fast | make views |
+| idle power | at most 15% of full load | 2.71% (1.588 mW idle over 58.56 mW, standard cells, from the testbench run `test=workload`) | scripts/power_ratio.sh |
+| hand-off views | GDS, LEF, netlist, SDC, SPEF, Liberty at slow and fast | built and read back, 70 checks pass, damaged copies fail; clk to m_axis_tvalid 2.715 ns slow, 1.792 typical, 1.261 fast | make views |
+
+## Hand-off views
+
+`make views`, within `make signoff`, writes these into build/flow/views/
+from the final database and reads each back (doc/integration.rst gives
+how they are made and what they leave out). None is committed. Read-back on
+run 8:
+
+| view | files | read-back on run 8 |
+|---|---|---|
+| layout | `jd_solver.gds` | written with the kit's cell and SRAM views; signoff DRC and LVS on the flow's GDS are clean |
+| abstract | `jd_solver.lef` | BLOCK of 3,072.480 x 1,920.240 um; 199 pins for 199 ports on Metal3, 156 west and 43 east, none off its edge; VDD and VSS USE POWER and GROUND on 30 and 31 TopMetal1 straps; obstructions on Metal1 to Metal5 and TopMetal1 clear of every pin; nothing on TopMetal2 |
+| netlist | `jd_solver.v` | 199 signal ports, every one a model pin |
+| timing models | `jd_solver_slow.lib`, `_typical`, `_fast` | each read alone at its corner with 0 errors and warnings; VDD and VSS as pg_pin with the corner's voltage map (1.08, 1.20, 1.32 V); 199 signal pins related to them; clk to m_axis_tvalid 2.715 / 1.792 / 1.261 ns |
+| parasitics | `jd_solver_slow.spef`, `_typical`, `_fast` | extracted with the kit's rules, capacitance times 1.12 slow and 0.88 fast |
+| constraints | `jd_solver_func_slow.sdc` and five more, by mode and corner | plain SDC only; read in a fresh session with 0 errors and warnings; port slacks within 0.5 ps of the flow's constraints at every mode and corner |
+
+Each check is seen to fail on a damaged copy (a misspelt port in an SDC, an
+unknown pg_type, obstructions over the pins, a shape on TopMetal2, a pin
+moved to the wrong edge).
 
 ## Building and testing
 
@@ -102,10 +134,15 @@ fails if any of them fails. The own checks are:
 The design is flat, so there is no timing across a hierarchy to check
 apart from the block's own. Each stage writes its checkpoint under
 build/flow/ and reruns when the content of its inputs changes. build/ is
-meant to be a link to a folder outside the checkout. Run 5, the last
-`make signoff` from a clean checkout (an older flow), took 4 h 55 min on
-THREADS = 6 and `-j 6`; in run 7 the route stage took 56 minutes and the
-repair after routing 27 (78 in run 5).
+meant to be a link to a folder outside the checkout. Run 8, `make signoff
+SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8` from a clean checkout, took
+3 h 38 min: 1 h 39 min from the RTL to GDS (route stage 49 minutes, repair
+after routing 25, hold stage 11), 13 minutes of views, 22 of own checks and
+84 minutes of signoff run. The release run is
+
+    signoff run signoff/jd_solver.toml --release -j 6 --out build/release
+
+on the database that `make signoff` leaves; on run 8 it took 38 minutes.
 
 Where a check of the signoff command cannot judge an item, the item would
 stand in signoff/pending with a reason that starts with 'tool:'; none does
@@ -156,30 +193,49 @@ testbench reads the cases it generated.
 | signoff/ | signoff configuration, locked limits, pending list |
 | runs/ | run table, records, layout picture |
 
-## Open items
+## Closed and open
 
-- **Clean run.** `make signoff` has not run from a clean checkout of the
-  current flow. A first attempt on 66f92d3 was stopped in the route stage
-  once run 7 showed that its repair after routing could not route (it
-  extracted in the same session and started detailed routing from over a
-  million violations); c383e59 fixes that. Run 7's figures come from run
-  5's placement, whose stages are unchanged apart from the frozen outline.
-- **Insertion budget.** The plan's 2.4 ns holds for every group but the
-  deepest, below a unit gate and a leaf gate, which the tree stage
-  estimates at up to 2.642 ns (runs/clock_tree.rst); routed, the latest
-  register reads 2.535 ns, within the 2.7 ns limit.
-- **Timing models.** The Liberty models are optimistic at the ports by up
-  to 0.229 ns for input setup and 0.130 ns for output hold at the slow
-  corner against the block's own timing (doc/integration.rst); the chip
-  must keep that margin or time the ports flat.
+Closed with release 1.0 (run 8 and the release run):
+
+- one clean `make signoff` with SIGNOFF PASS and every own check passing;
+- the insertion delay of `clk` within the specification's 2.7 ns at the slow
+  corner (2.601 ns), with skew, SRAM lead and clock-pin slew reported at all
+  three corners;
+- the cycle goal at LANES = 3 (57,555 against 59,466) and the frozen outline
+  (5,899,898 um2 against 5,900,000);
+- the hand-off views, each read back, and the integration notes at run 8;
+- every finding of the design review named with its test or run and its
+  state at run 8 (doc/design_review.rst).
+
+Open, and written down rather than met:
+
+- **Insertion margin.** Run 8 reads 2.601 ns at the slow corner, 1 ps over
+  the aim of 2.6 ns that was set to keep margin in a clean rebuild (run 7,
+  built from run 5's placement, read 2.535 ns). The latest register,
+  u_row_table.base[4][42], got a leaf buffer of its own for slew in the
+  repair after routing. The limit of 2.7 ns holds with 0.099 ns to spare.
+- **Insertion budget.** The plan's 2.4 ns holds at the tree stage for every
+  group but the deepest, below a unit gate and a leaf gate, which the tree
+  stage estimates at 2.647 ns in run 8 (runs/clock_tree.rst).
+- **Timing models.** The Liberty models are optimistic at the ports against
+  the block's own timing, by up to 0.205 ns for input setup, 0.156 ns for
+  input hold and 0.130 ns for output hold at the slow corner (doc/integration.rst,
+  run 8); the chip must keep that margin or time the ports flat.
 - **Size.** 73,714 logic cells against the plan's 33,000 (the lanes are
   about 7,800 cells each in this kit, which has no full-adder cell).
 - **Timing correlation.** The repair after routing and the hold stage time
-  the design on their own extraction, which read run 7's worst setup path
-  at +0.059 ns where signoff found +0.230 ns; the setup margin of 0.20 ns
-  covers that difference.
+  the design on their own extraction, which read run 8's worst slow setup
+  at -0.054 ns where signoff found +0.113 ns; the stages' setup margin of
+  0.20 ns covers that difference, and no path was repaired on the
+  signoff command's figures.
 - **Power grid.** Metal5 carries supply straps over the SRAMs only; the core
   is fed from TopMetal1 through stacked vias to the Metal1 rails.
 - **Own checks.** The power-ratio check was seen to fail on a bad input
   (the idle window replaced by the full-load window: 100%), by hand, not by
   a planted fault of the signoff run.
+- **Release DRC.** The release run's DRC ran 590 rules and notes that the
+  kit's extra rules were skipped for a release of over 10,000 cells; run 8's
+  whole run ran the deck with the extra rules on the same GDS (862 rules).
+  Neither ran the kit's density rules, which the signoff command runs only
+  when asked, after metal fill; the block has no metal fill, so density is
+  left to the chip's fill and its own DRC.
