@@ -408,9 +408,11 @@ foreach inst [$block getInsts] {
         lappend pin_nets [$iterm getNet]
     }
 }
+# In name order, not in the handles' order, which follows memory addresses and differs between runs
 set unwired 0
-foreach net [lsort -unique $pin_nets] {
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+foreach name [lsort -unique [lmap net $pin_nets {expr {$net eq "NULL" ? [continue] : [$net getName]}}]] {
+    set net [$block findNet $name]
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr unwired
 }

@@ -46,8 +46,11 @@ foreach inst [$block getInsts] {
     incr gates
 }
 
+# The released nets are taken in name order: the handles' own order follows memory addresses, which
+# differ from run to run, and the order of deletion decides which ids later stages reuse.
 set ties 0
-foreach net [lsort -unique $released] {
+foreach name [lsort -unique [lmap net $released {$net getName}]] {
+    set net [$block findNet $name]
     set loads [lmap iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set iterm

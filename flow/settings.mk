@@ -1,6 +1,8 @@
 # COMMON
 DESIGN := jd_solver
-THREADS ?= 6
+# Every stage repeats exactly at one thread count. The count is left out of the stage hashes, so a
+# build folder keeps one count throughout; the recorded runs use 8.
+THREADS ?= 8
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -12,7 +14,6 @@ SRAM_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist 
 ASYNCHRONOUS_INPUTS := rst_n rst_cfg_n
 FUNC_SDC := flow/constraints/jd_solver_func.sdc
 SHIFT_SDC := flow/constraints/jd_solver_shift.sdc
-# The thread count changes no result, so it is left out of the stage hashes
 COMMON_VARS := DESIGN STDCELL_SLOW_LIB STDCELL_FAST_LIB TECH_LEF STDCELL_LEF SRAM_DIR SRAM_MACROS
 
 # SYNTHESIS

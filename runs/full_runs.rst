@@ -521,13 +521,13 @@ its extraction, latest register clock arrival 2.627 ns there.
 =================================  ==================  ==================
 figure                             run 6               run 7
 =================================  ==================  ==================
-insertion delay, slow              2.740 ns (fails)    2.535 ns
+insertion delay, slow, nominal RC  2.740 ns (fails)    2.535 ns
 insertion delay, typical / fast    1.917 / 1.423 ns    1.773 / 1.336 ns
-mean arrival, slow                 2.437 ns            2.259 ns
+mean arrival, slow, nominal RC     2.437 ns            2.259 ns
 spread, slow                       0.911 ns            0.970 ns
-SRAM lead, slow                    0.834 to 1.204 ns   0.760 to 1.137 ns
+SRAM lead, slow, nominal RC        0.834 to 1.204 ns   0.760 to 1.137 ns
 SRAM lead, typical                 0.563 to 0.881 ns   0.506 to 0.825 ns
-SRAM lead, fast                    0.410 to 0.682 ns   0.359 to 0.634 ns
+SRAM lead, fast, nominal RC        0.410 to 0.682 ns   0.359 to 0.634 ns
 clock-pin slew, typical            97.5 ps             98.3 ps
 scan shift                         8 chains, pass      8 chains, pass
 utilization, floorplan / final     52.90 / 57.45%      52.90 / 57.07%
@@ -634,13 +634,13 @@ repair: setup -0.055 ns slow and hold +0.013 ns fast on that extraction.
 =================================  ==================  ==================  ==================
 figure                             run 6               run 7               run 8
 =================================  ==================  ==================  ==================
-insertion delay, slow              2.740 ns (fails)    2.535 ns            2.601 ns
+insertion delay, slow, nominal RC  2.740 ns (fails)    2.535 ns            2.601 ns
 insertion delay, typical / fast    1.917 / 1.423 ns    1.773 / 1.336 ns    1.846 / 1.403 ns
-mean arrival, slow                 2.437 ns            2.259 ns            2.281 ns
+mean arrival, slow, nominal RC     2.437 ns            2.259 ns            2.281 ns
 spread, slow                       0.911 ns            0.970 ns            0.981 ns
-SRAM lead, slow                    0.834 to 1.204 ns   0.760 to 1.137 ns   0.746 to 1.049 ns
+SRAM lead, slow, nominal RC        0.834 to 1.204 ns   0.760 to 1.137 ns   0.746 to 1.049 ns
 SRAM lead, typical                 0.563 to 0.881 ns   0.506 to 0.825 ns   0.500 to 0.778 ns
-SRAM lead, fast                    0.410 to 0.682 ns   0.359 to 0.634 ns   0.358 to 0.611 ns
+SRAM lead, fast, nominal RC        0.410 to 0.682 ns   0.359 to 0.634 ns   0.358 to 0.611 ns
 clock-pin slew, typical            97.5 ps             98.3 ps             109.1 ps
 scan shift                         8 chains, pass      8 chains, pass      8 chains, 10,884
                                                                            flops, pass
@@ -653,10 +653,14 @@ four-state reset simulation        not in the run      pass                pass 
 views read-back                    pass                70 pass             70 pass
 =================================  ==================  ==================  ==================
 
+The insertion-delay figures in this table (all three runs) were extracted
+at nominal RC at every corner: scripts/insertion_delay.tcl then paired the
+slow cells with nominal wires, where the block is signed at maximum RC. On
+run 8's final database measured again at maximum RC the slow figure is
+2.715 ns, over the specification's 2.7 ns ("Run 8 at maximum RC" below).
 The latest register at every corner is u_row_table.base[4][42], whose
 clock pin got a leaf buffer of its own in the repair after routing
-(2.601 ns slow). The insertion delay meets the specification's 2.7 ns
-with 0.099 ns to spare, but misses the aim of 2.6 ns by 1 ps. The clock-pin
+(2.601 ns slow at nominal RC). The clock-pin
 slew of 145 ps at the slow corner (u_pivot_buffer.words[8][1]) is reported
 by the insertion-delay script; the limit of 150 ps applies at the typical
 corner, where it is 109.1 ps.
@@ -735,3 +739,106 @@ internal checker states the rule.
 runs/run8_signoff.txt holds the check lines and verdicts of both runs and
 the own checks' pass lines from run 8's log; runs/final.png and
 runs/final_small.png are run 8's routed layout.
+
+Rebuild of release 1.0
+----------------------
+
+A second clean ``make signoff THREADS=8 SIGNOFF_JOBS=8`` of the release
+commit 0eadd77 (the flow of 356f0b6), on a fresh clone beside the lock with
+an empty build folder, on a machine of the same kind (15 cores, 47 GB) with
+nothing else running, took 4 h 6 min and ended::
+
+  SIGNOFF FAIL jd_solver (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+  FAIL  record       20 of 21 items passed
+          fail setup_slack_ns: 0.36856, recorded as 0.11259 (within 0.2)
+
+The figures below are as that run reported them; its build folder is not
+kept here.
+
+===========================================  ===========================  ==============================================
+figure                                       run 8 (release 1.0)          rebuild of 0eadd77
+===========================================  ===========================  ==============================================
+tree stage: deepest group, delay buffers     2.647 ns, 193                2.642 ns, 194
+hold cells at the tree                       724                          721
+repair after routing: slow setup before      -0.894 ns                    -1.232 ns
+repair after routing: latest before / after  2.745 / 2.598 ns             2.802 / 2.595 ns
+signoff setup, slow func / typical / fast    +0.113 / +2.141 / +3.070 ns  +0.369 / +2.184 / +3.115 ns
+signoff hold, fast / slow                    +0.055 / +0.138 ns           +0.072 / +0.170 ns
+wire length                                  6,793,650 um                 6,794,388 um
+power, IR drop                               71.81 mW, 0.078%             71.80 mW, 0.082% (0.98 mV)
+insertion delay, nominal RC, slow            2.601 ns                     2.571 ns at u_row_table.base[2][41]
+insertion delay, nominal RC, typical / fast  1.846 / 1.403 ns             1.822 / 1.381 ns
+latest arrival, slow, maximum RC             2.715 ns (below)             2.683 ns, on the signoff run's slow parasitics
+clock-pin slew, typical                      109.1 ps                     106.1 ps
+idle power ratio                             2.71%                        2.71% (1.588 over 58.54 mW)
+===========================================  ===========================  ==============================================
+
+Both syntheses give 73,714 logic cells and 151,054 synthesized cells.
+
+Run 8 at maximum RC
+-------------------
+
+scripts/insertion_delay.tcl now extracts each corner as the block is
+signed (scripts/extract_corner.tcl): the kit's rules with the capacitance
+times 1.12 at the slow corner (maximum RC), times 1 at typical, times 0.88
+at fast (minimum RC), the scales that the repair after routing, the hold
+stage and the views already used. Run 8's final database
+(``make insertion-delay CLOCK_ODB=...`` on the database that run 8 left)
+reads:
+
+==========================  ==============================  ========================
+figure                      as run 8 reported (nominal RC)  at the signed RC
+==========================  ==============================  ========================
+latest arrival, slow        2.601 ns                        2.715 ns (maximum RC),
+                                                            fails 2.7 ns
+mean arrival, slow          2.281 ns                        2.359 ns
+SRAM lead, slow             0.746 to 1.049 ns               0.767 to 1.099 ns
+clock-pin slew, slow        145 ps                          158 ps
+latest arrival, typical     1.846 ns                        1.846 ns (nominal)
+latest arrival, fast        1.403 ns                        1.334 ns (minimum RC)
+SRAM lead, fast             0.358 to 0.611 ns               0.348 to 0.577 ns
+==========================  ==============================  ========================
+
+The latest register at every corner is still u_row_table.base[4][42]. The
+slow figure agrees with the 2.715 ns that the repair after routing read on
+its own extraction after the hold stage (runs/clock_tree.rst). Run 8 thus
+most likely missed the specification's limit, which the release notes
+gave as met with 0.099 ns to spare.
+
+Repeatability
+-------------
+
+Each stage's database was hashed (sha256, first 12 digits) in run 8's
+build folder and in two clean builds of 0eadd77 begun side by side on this
+machine with ``THREADS=8`` (r1 and r2). Before the fix, r1 and r2 went
+through the clock tree; after it, from the scan stage through placement
+again:
+
+==================  ============  ==================  ==================
+database            run 8         r1 / r2, 0eadd77    r1 / r2, name order
+==================  ============  ==================  ==================
+synth.v             14afda4d3bec  same / same         same / same
+floorplan.odb       41cc0046bbe9  same / same         same / same
+scan.odb            d8860f8a2dfc  541d62f8f1f0 /      5bb9bf30df9f /
+                                  080907b7b2b2        5bb9bf30df9f
+pdn.odb             4fd756c2c521  d4c1b4582c08 /      baef73ceb222 /
+                                  5e9ba1bbfc51        baef73ceb222
+global_place.odb    930efdb1c7dd  f3a6b93c7cce /      a5731a521fb2 /
+                                  598688e5cc29        a5731a521fb2
+place.odb           8ecb1abb1d5f  differ              dc368d852b7f /
+                                                      dc368d852b7f
+==================  ============  ==================  ==================
+
+The three scan databases write the same DEF, so they differ only in the
+order of the database's objects. The scan stage takes the test-enable ties
+of the clock gates off and deletes the nets that are left, and it took them
+in the order of their Tcl handles, which follow memory addresses. The ids
+that those nets freed were given to the buffers that placement inserts, in
+another order in each build, and placement took the nets in id order. The
+global placement logs agree to the last digit up to the timing-driven
+repair at iteration 290 and part from iteration 310 on (HPWL 4.845941e+06
+against 4.845938e+06), and the placed databases differ from there. The
+scan stage now deletes the nets in name order (flow/scan.tcl); the repair
+after routing took nets off their wires in handle order too and now also
+takes them in name order (flow/eco.tcl). With that, r1 and r2 give the
+same databases through placement, byte for byte.

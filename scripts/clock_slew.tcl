@@ -79,8 +79,9 @@ if {$crowded > 64} {
 # SLEWS
 set ::clock_tree_built 1
 read_sdc $sdc
-# A routed database is extracted with the installed flow's rules, anything earlier gets the
-# placement estimate.
+# A routed database is extracted as the block is signed (scripts/extract_corner.tcl): maximum RC at
+# the slow corner, nominal at typical, minimum RC at fast. Anything earlier gets the placement
+# estimate.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -93,12 +94,8 @@ if {[environment CLOCK_SLEW_SPEF ""] ne ""} {
     set parasitics "read from [environment CLOCK_SLEW_SPEF {}]"
 } elseif {$routed} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    set spef [file rootname $report_path].spef
-    write_spef $spef
-    read_spef $spef
-    set parasitics "extracted from the routed wires"
+    source scripts/extract_corner.tcl
+    set parasitics [extract_corner $corner [file rootname $report_path].spef]
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement

@@ -4,6 +4,12 @@ set corner $::env(CLOCK_CORNER)
 set library [dict get [list slow $::env(STDCELL_SLOW_LIB) typical $::env(STDCELL_TYPICAL_LIB) fast $::env(STDCELL_FAST_LIB)] $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set_thread_count $::env(THREADS)
+proc environment {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
 
 read_db $::env(CLOCK_ODB)
 read_liberty $library
@@ -26,8 +32,11 @@ proc judge {ok item text} {
 }
 
 # PARASITICS
-# A routed database is extracted, anything earlier gets the placement estimate.
+# A routed database is extracted as the block is signed (scripts/extract_corner.tcl): maximum RC at
+# the slow corner, nominal at typical, minimum RC at fast. Anything earlier gets the placement
+# estimate.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source scripts/extract_corner.tcl
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -36,12 +45,9 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    set spef [file rootname $::env(CLOCK_ODB)]_$corner.spef
-    write_spef $spef
-    read_spef $spef
-    set parasitics extracted
+    set spef_dir [environment CLOCK_SPEF_DIR [file dirname $::env(CLOCK_ODB)]]
+    file mkdir $spef_dir
+    set parasitics [extract_corner $corner $spef_dir/[file rootname [file tail $::env(CLOCK_ODB)]]_clock_$corner.spef]
 } else {
     set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
     estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# jd_solver, release 1.0
+# jd_solver, release 1.0 (not repeatable; 1.0.1 in progress)
 
 jd_solver is the joint-detection MMSE solver of our TD-SCDMA HSUPA
 base-station receiver, hardened as one flat IHP SG13G2 block at 100 MHz with
@@ -16,24 +16,44 @@ the vector RAM along the south edge, the response and Gram RAMs as an island
 in the west of the central band, inputs on the west edge and outputs on the
 east edge.
 
-**Status: release 1.0, signed off.** Run 8 is one `make signoff` from a clean
-checkout of commit 356f0b6 with an empty build folder. It rebuilt the design
-from the RTL through every stage to GDS, wrote and read back the hand-off
-views, passed every own check and ended with the whole signoff run:
+**Status: release 1.0 does not repeat, and is not signed off for a rebuild.
+Release 1.0.1 is in progress.**
 
-    SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, record
-
-The release bars, `signoff run signoff/jd_solver.toml --release`, on run 8's
-database gave:
-
-    SIGNOFF PASS jd_solver: 31 passed; not applicable: frozen, rebuilt, levels
-
-Nothing stands in signoff/pending. Frozen, rebuilt and levels have nothing
-to judge: the configuration freezes no database, no view is committed to be
-rebuilt, and no macro is a hardened block of the project's own. Record was
-not compared in run 8, which wrote runs/signoff.csv with `--record`; the
-release run compared its figures with the file as run 7 had written it and
-passed on all 21.
+- Run 8 is one `make signoff` from a clean checkout of commit 356f0b6 with an
+  empty build folder. It ended with
+  `SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, record`,
+  and the release bars (`--release`) on its database with
+  `SIGNOFF PASS jd_solver: 31 passed; not applicable: frozen, rebuilt, levels`.
+- A second clean `make signoff THREADS=8 SIGNOFF_JOBS=8` of the release commit
+  0eadd77 (the same flow as 356f0b6) on a machine of the same kind took
+  4 h 6 min and ended with
+  `SIGNOFF FAIL jd_solver (not signed off): 30 passed; failed: record`: its
+  worst slow setup slack was +0.369 ns against the +0.113 ns that run 8
+  recorded in runs/signoff.csv, beyond the 0.2 ns that the record allows.
+  Every other check passed. Its figures are quoted as that run gave them in
+  runs/full_runs.rst ("Rebuild of release 1.0"); its build folder is not kept
+  here.
+- The builds part at the scan stage. Three clean builds of 0eadd77 on this
+  machine (run 8 and two more begun for this comparison) give the same
+  synthesized netlist and floorplan but three different scan databases,
+  and different layouts from global placement on. The scan stage deleted
+  the released tie nets in the order of their handles, which follows
+  memory addresses, so later stages reused other ids and took nets in
+  another order. With the nets taken in name order, two clean builds give
+  the same scan, grid, global placement and placed databases, byte for
+  byte (runs/full_runs.rst, "Repeatability"). The later stages are being
+  compared the same way. The comment in flow/settings.mk that the thread
+  count changes no result was not shown by any run and is withdrawn.
+- The insertion delay was measured at nominal RC. The figures of
+  scripts/insertion_delay.tcl in release 1.0 (2.601 ns slow, 1.846 typical,
+  1.403 fast for run 8) paired the slow cells with nominal wires. Measured as
+  the block is signed (slow corner at maximum RC, the kit's rules with the
+  capacitance times 1.12), run 8's final database reads **2.715 ns**, over
+  the specification's 2.7 ns (1.846 ns typical at nominal RC, 1.334 ns fast
+  at minimum RC; SRAM lead 0.767 to 1.099 ns slow). The item stands in
+  signoff/pending until a run meets the limit.
+- The Liberty models are optimistic at the ports (below), which a chip team
+  cannot accept as they are.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
@@ -54,8 +74,8 @@ run on the same database.
 | size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops (by unit in runs/unit_count.rst) | signoff size; make unit-count |
 | compute clock | 10 ns, slow corner | +0.113 ns worst slack at the slow corner in func mode (+2.141 typical, +3.070 fast; shift +18.521 slow) | signoff slack |
 | hold, every corner and mode | met | +0.055 ns worst slack (fast corner, both modes; +0.138 slow, +0.130 typical) | signoff slack |
-| insertion delay of clk | at most 2.7 ns, slow | 2.601 ns slow, 1.846 typical, 1.403 fast | scripts/insertion_delay.tcl |
-| SRAM clock lead | about 0.9 ns | 0.746 to 1.049 ns slow, 0.500 to 0.778 ns typical, 0.358 to 0.611 ns fast | scripts/insertion_delay.tcl |
+| insertion delay of clk | at most 2.7 ns, slow (maximum RC) | **not met:** 2.715 ns slow at maximum RC, 1.846 typical at nominal RC, 1.334 fast at minimum RC (run 8's final database measured again; run 8 itself read 2.601 ns slow at nominal RC) | scripts/insertion_delay.tcl |
+| SRAM clock lead | about 0.9 ns | 0.767 to 1.099 ns slow (maximum RC), 0.500 to 0.778 ns typical, 0.348 to 0.577 ns fast (minimum RC), run 8's final database measured again | scripts/insertion_delay.tcl |
 | clock-pin slew | 150 ps, typical | 108.6 ps at most, both modes (109.1 ps on the own script's extraction) | signoff clocks; scripts/clock_slew.tcl |
 | port skew | 0.5 ns on clk, 0.6 ns on clk_cfg, func | 0.306 ns on clk and 0.415 ns on clk_cfg, slow corner | signoff clocks |
 | electrical limits | Liberty's | met | signoff electrical |
@@ -195,25 +215,31 @@ testbench reads the cases it generated.
 
 ## Closed and open
 
-Closed with release 1.0 (run 8 and the release run):
+Closed with release 1.0 (run 8 and the release run), and still true of
+run 8's database:
 
-- one clean `make signoff` with SIGNOFF PASS and every own check passing;
-- the insertion delay of `clk` within the specification's 2.7 ns at the slow
-  corner (2.601 ns), with skew, SRAM lead and clock-pin slew reported at all
-  three corners;
 - the cycle goal at LANES = 3 (57,555 against 59,466) and the frozen outline
   (5,899,898 um2 against 5,900,000);
 - the hand-off views, each read back, and the integration notes at run 8;
 - every finding of the design review named with its test or run and its
   state at run 8 (doc/design_review.rst).
 
+No longer closed:
+
+- **Repeatability.** One clean `make signoff` passed (run 8), but a second
+  clean build of the release commit failed the record check (setup +0.369 ns
+  against +0.113 ns recorded), since the flow does not repeat from the scan
+  stage on (above).
+- **Insertion delay.** Run 8's 2.601 ns was at nominal RC. At maximum RC,
+  as the block is signed, its final database reads 2.715 ns against the
+  specification's 2.7 ns: not met, and listed in signoff/pending.
+
 Open, and written down rather than met:
 
-- **Insertion margin.** Run 8 reads 2.601 ns at the slow corner, 1 ps over
-  the aim of 2.6 ns that was set to keep margin in a clean rebuild (run 7,
-  built from run 5's placement, read 2.535 ns). The latest register,
-  u_row_table.base[4][42], got a leaf buffer of its own for slew in the
-  repair after routing. The limit of 2.7 ns holds with 0.099 ns to spare.
+- **Insertion margin.** The aim is 2.60 ns at maximum RC on a clean
+  rebuild. In run 8 the latest register, u_row_table.base[4][42], got a
+  leaf buffer of its own for slew in the repair after routing, which adds a
+  stage to the latest path.
 - **Insertion budget.** The plan's 2.4 ns holds at the tree stage for every
   group but the deepest, below a unit gate and a leaf gate, which the tree
   stage estimates at 2.647 ns in run 8 (runs/clock_tree.rst).
