@@ -463,6 +463,80 @@ foreach entry $tree_roots {
 puts "clock trees below [llength $tree_roots] nets: $tree_buffers buffers, $spread_trees with leaves of $::env(CTS_SPREAD_LEAF), $reach_buffers on chains from gates to their registers"
 detailed_placement
 
+# LEAVES ACROSS MACROS
+# The median cuts know nothing of the SRAMs, and the router takes a leaf net round a macro. In run 8
+# two u_row_table registers lay 300 um south of their leaf buffer, across the response and Gram RAMs:
+# the estimate gave that net 414 um and 0.11 ns of slew, the router 1,236 um and 0.30 ns, and the
+# repair after routing gave both registers leaf buffers of their own, the latest clock pins of the
+# block. Such a register moves to the nearest leaf of its own tree that has room and reaches it
+# without crossing a macro. Every sink of a tree sits at the same depth, so the depth is kept.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [microns [$inst getBBox]]
+    }
+}
+
+proc route_blocked {x0 y0 x1 y1} {
+    # One L-shaped route: along x at y0, then along y at x1
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$y0 > $bottom && $y0 < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+            return 1
+        }
+        if {$x1 > $left && $x1 < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc crosses_macro {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    return [expr {[route_blocked $x0 $y0 $x1 $y1] && [route_blocked $x1 $y1 $x0 $y0]}]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(clk_tree_\d+)_} [$inst getName]] || [[$inst getMaster] getName] ne $::env(CTS_LEAF_BUFFER)} continue
+    set net [driven_net $inst]
+    set sinks [loads $net]
+    if {![llength $sinks] || [lsearch -not [lmap iterm $sinks {string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]}] 1] >= 0} continue
+    regexp {^(clk_tree_\d+)_} [$inst getName] -> tree
+    dict lappend leaves $tree $inst
+}
+set moved 0
+set stranded 0
+dict for {tree members} $leaves {
+    foreach leaf $members {
+        set from [centre $leaf]
+        foreach iterm [loads [driven_net $leaf]] {
+            set to [lrange [sink_item $iterm] 1 2]
+            if {![crosses_macro $from $to]} continue
+            set best ""
+            foreach other $members {
+                if {$other eq $leaf || [llength [loads [driven_net $other]]] >= 8} continue
+                set point [centre $other]
+                if {[crosses_macro $point $to]} continue
+                set distance [expr {abs([lindex $point 0] - [lindex $to 0]) + abs([lindex $point 1] - [lindex $to 1])}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                incr stranded
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [driven_net $best]
+            incr moved
+        }
+    }
+}
+puts "registers moved to a leaf on their side of a macro: $moved, left across one: $stranded"
+
 # SRAM CHAINS
 # A first chain of large buffers from each SRAM's gate to its clock pin
 set chain_ends {}
