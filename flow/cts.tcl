@@ -297,7 +297,29 @@ detailed_placement
 # centre, and so on down to leaf buffers of at most 8 sinks, so every sink of a tree sits at the same
 # depth. The last level always splits into up to 8 leaf buffers, which keeps the leaf nets short where registers
 # are sparse. Each gate drives one buffer beside it.
-proc split_items {items count} {
+# A cut at the median can put registers of two clusters into one part. In run 8 a leaf below
+# _279011_ held one register of the west cluster and two of the east one, 800 um apart, and its
+# registers needed leaf buffers of their own. The cut therefore moves off the median where that
+# shrinks the two parts' spans (width plus height) by more than CTS_CUT_SLACK um, as far as each part
+# still fits below its buffer at the same depth (LIMIT sinks a part).
+proc spans {sorted} {
+    set spans {}
+    set left 1e9
+    set right -1e9
+    set bottom 1e9
+    set top -1e9
+    foreach item $sorted {
+        lassign $item iterm x y
+        set left [expr {min($left, $x)}]
+        set right [expr {max($right, $x)}]
+        set bottom [expr {min($bottom, $y)}]
+        set top [expr {max($top, $y)}]
+        lappend spans [expr {$right - $left + $top - $bottom}]
+    }
+    return $spans
+}
+
+proc split_items {items count {limit 1e9}} {
     if {$count <= 1 || [llength $items] <= 1} {
         return [list $items]
     }
@@ -306,10 +328,27 @@ proc split_items {items count} {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set total [llength $sorted]
     set first [expr {$count / 2}]
-    set cut [expr {int(round([llength $items] * double($first) / $count))}]
-    return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-        [split_items [lrange $sorted $cut end] [expr {$count - $first}]]]
+    set median [expr {int(round($total * double($first) / $count))}]
+
+    set head [spans $sorted]
+    set tail [lreverse [spans [lreverse $sorted]]]
+    set lowest [expr {max($first, $total - ($count - $first) * $limit, 1)}]
+    set highest [expr {min($total - ($count - $first), $first * $limit, $total - 1)}]
+    set cut $median
+    if {$median >= $lowest && $median <= $highest} {
+        set best [expr {[lindex $head [expr {$median - 1}]] + [lindex $tail $median]}]
+        for {set index $lowest} {$index <= $highest} {incr index} {
+            set span [expr {[lindex $head [expr {$index - 1}]] + [lindex $tail $index]}]
+            if {$span < $best - $::env(CTS_CUT_SLACK)} {
+                set best $span
+                set cut $index
+            }
+        }
+    }
+    return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $first $limit] \
+        [split_items [lrange $sorted $cut end] [expr {$count - $first}] $limit]]
 }
 
 proc new_buffer {master name x y input} {
@@ -358,7 +397,7 @@ proc build_tree {net items levels name {capacity 8} {leaf_pull 0}} {
     set pull [expr {$levels > 1 || $leaf_pull ? $::env(CTS_BRANCH_PULL) : 0.0}]
     lassign [driver_point $net] from_x from_y
     set index 0
-    foreach part [split_items $items $parts] {
+    foreach part [split_items $items $parts [expr {$capacity * int(pow(8, $levels - 1))}]] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
         set x [expr {$x + $pull * ($from_x - $x)}]
