@@ -76,10 +76,11 @@ export $(COMMON_VARS) $(SYNTH_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(PDN_VARS) $
 # A trunk of large buffers from the west pin to the core centre, then trees with a fanout of at most
 # 8 at every level, the limit of the kit's Liberty. Clock nets take the upper signal layers.
 CLOCK_ROUTING_LAYERS := Metal4-Metal5
-# Clock wire RC per um (kOhm, pF) before extraction, fitted to the slow corner's extraction of run 6's
-# routed tree (the kit's rules, capacitance times 1.12): 1.07 ohm and 0.160 fF per um over the
-# 38 clock nets longer than 600 um. The nominal Metal4 and Metal5 values (0.66 ohm, 0.126 fF) put
-# that tree's latest register at 2.301 ns where the extraction read 2.853 ns.
+# Clock wire RC per um (kOhm, pF) before extraction, at maximum RC as the slow corner is signed. The
+# kit's rules read 1.07 ohm and 0.160 fF per um over the 38 clock nets of run 6's routed tree longer
+# than 600 um, and the capacitance is taken times 1.12 (ECO_CAP_SCALE_SLOW). The nominal Metal4 and
+# Metal5 values (0.66 ohm, 0.126 fF) put that tree's latest register at 2.301 ns where the
+# extraction at maximum RC read 2.853 ns.
 CLOCK_WIRE_RES := 1.07E-03
 CLOCK_WIRE_CAP := 1.80E-04
 # Plan's budget for the latest register group at the slow corner on the tree stage's estimate

@@ -24,7 +24,7 @@ views: $(VIEW_FILES)
 views-check: $(VIEW_FILES)
 	$(VIEW_CHECK) check
 
-# Port budgets against the models, for the integration notes
+# Port slacks through the models against the block's own, for the integration notes
 views-table: $(VIEW_FILES)
 	$(VIEW_CHECK) table
 
@@ -50,10 +50,11 @@ $(VIEWS_SDC): $(FUNC_SDC)
 
 $(VIEW_CORNERS:%=$(BUILD)/views_%.stamp): $(BUILD)/views_%.stamp: FORCE | $(BUILD)/final.odb $(VIEWS_SDC)
 	@$(call stamp,$(COMMON_VARS) STDCELL_TYPICAL_LIB ECO_RULES ECO_CAP_SCALE_SLOW ECO_CAP_SCALE_FAST) $(BUILD)/final.odb \
-		$(VIEWS_SDC) flow/views.tcl
+		$(VIEWS_SDC) $(FUNC_SDC) flow/views.tcl
 
-# Each corner in an OpenROAD session of its own, which also extracts and writes that corner's SPEF
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views_%.stamp
+# Each corner in an OpenROAD session of its own, which also extracts and writes that corner's SPEF.
+# The model as write_timing_model wrote it stays in the build folder for the damaged-copy check.
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/views_%_raw.lib: $(BUILD)/views_%.stamp
 	mkdir -p $(VIEWS)
 	start=$$(date +%s); \
 	VIEW=model VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -20 $(BUILD)/views_$*.log; exit 1; }; \

@@ -156,8 +156,236 @@ if {$view eq "model"} {
     puts [format "corner %s: setup WNS %.3f ns, hold WNS %.3f ns, capacitance scale %s" $corner \
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $scale]
 
+    set raw build/flow/views_${corner}_raw.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $raw
+    set file [open $raw]
+    set text [read $file]
+    close $file
+    set capacitances {}
+    foreach {match pin capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{[^\{\}]*?capacitance : ([0-9.]+);} $text] {
+        dict set capacitances $pin $capacitance
+    }
+
+    # ARC VALUES
+    # write_timing_model sets the derates aside while it measures, leaves the clock uncertainty out
+    # and writes only the late clock-to-output delay. The arcs are set again from the block's own
+    # paths under the hand-off SDC, derates and uncertainty included, so that a chip that times the
+    # model as it stands reads the block's own port slacks. A chip that derates the model again or
+    # applies its own uncertainty at the model's checks counts them twice.
+    set file [open $::env(FUNC_SDC)]
+    set constraints [split [read $file] \n]
+    close $file
+    foreach line $constraints {
+        if {[string match "set_driving_cell *" $line]} {
+            eval $line
+        }
+    }
+    puts [format "model %s: with the SDC's driving cells, setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+    set clocks {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clocks [get_full_name $source] $clock
+        }
+    }
+
+    # Input paths, derated
+    set ends {}
+    set unclocked {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[dict exists $clocks $name]} continue
+        foreach rf {rise fall} {
+            foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 100000 -endpoint_path_count 1] {
+                if {![$end is_check] && ![$end is_path_delay]} {
+                    error "$name reaches [get_full_name [$end pin]] through no setup or hold check"
+                }
+                if {[$end target_clk] eq "NULL"} {
+                    lappend unclocked "$name to [get_full_name [$end pin]]"
+                    continue
+                }
+                # From a port there is no launch clock path, so the skew is the capture clock's
+                # latency and uncertainty alone, the uncertainty negative for setup.
+                set latency [expr {[$end is_path_delay] ? "" : [$end target_clk_delay]}]
+                set uncertainty [expr {[$end is_path_delay] ? 0 : -([$end clk_skew] + [$end target_clk_delay])}]
+                set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                lappend ends [list $name $rf [get_name [$end target_clk]] [$end min_max] $data $latency [$end margin] \
+                    $uncertainty]
+            }
+        }
+    }
+
+    # Output paths, derated
+    set outputs {}
+    foreach port [all_outputs] {
+        foreach clock [all_clocks] {
+            foreach rf {rise fall} {
+                foreach end [find_timing_paths -from $clock -${rf}_to $port -path_delay min_max -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                    dict set outputs [list [get_full_name $port] $rf [get_name $clock] [$end min_max]] \
+                        [expr {[$end data_arrival_time] - [lindex [$clock waveform] 0]}]
+                }
+            }
+        }
+    }
+
+    # Each arc counts from the model pin as a reader sees it, where the SDC's driving cell sees the
+    # pin's capacitance alone. Every input port net is made that lumped load once the paths above
+    # are taken, and the driving cell's derated delay is read there.
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {![dict exists $capacitances $name]} {
+            error "no capacitance for input $name in $raw"
+        }
+        sta::set_pi_model [sta::get_port_pin $port] [dict get $capacitances $name] 0 0
+    }
+    sta::worst_slack_cmd max
+    set drives {}
+    foreach port [all_inputs] {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]
+        if {![llength $loads]} continue
+        foreach side {min max} {
+            foreach rf {rise fall} {
+                set arrival [tcl::mathfunc::$side {*}[lmap pin $loads {get_property $pin arrival_${side}_$rf}]]
+                set start [get_property [sta::get_port_pin $port] arrival_${side}_$rf]
+                if {abs($arrival) < 1e6 && abs($start) < 1e6} {
+                    dict set drives [get_full_name $port] $side $rf [expr {($arrival - $start) * 1e-9}]
+                }
+            }
+        }
+    }
+
+    set checks {}
+    set uncertainties {}
+    foreach end $ends {
+        lassign $end name rf clock side data latency margin uncertainty
+        set data [expr {$data - [dict get $drives $name $side $rf]}]
+        if {$latency ne ""} {
+            set source [get_full_name [get_property [get_clocks $clock] sources]]
+            set latency [expr {$latency - [dict get $drives $source [expr {$side eq "max" ? "min" : "max"}] rise]}]
+            dict set uncertainties "$clock [expr {$side eq "max" ? "setup" : "hold"}]" \
+                [format %.4f [expr {($side eq "max" ? -$uncertainty : $uncertainty) * 1e9}]] 1
+        } else {
+            set latency 0
+        }
+        set key [list $name $rf $clock $side]
+        set value [expr {($side eq "max" ? $data - $latency - $uncertainty : $latency - $data + $uncertainty) + $margin}]
+        if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
+            dict set checks $key $value
+        }
+    }
+    dict for {check values} $uncertainties {
+        if {[dict size $values] != 1} {
+            error "more than one uncertainty for $check: [dict keys $values]"
+        }
+    }
+    dict for {key arrival} $outputs {
+        lassign $key name rf clock side
+        set source [get_full_name [get_property [get_clocks $clock] sources]]
+        dict set outputs $key [expr {$arrival - [dict get $drives $source $side rise]}]
+    }
+    puts "model $corner: [dict size $checks] setup and hold values, [dict size $outputs] clock-to-output delays,\
+        [llength $unclocked] unclocked path ends left out ([join [lsort -unique $unclocked] {, }])"
+    puts "model $corner: uncertainty in the setup and hold values,\
+        [join [lmap {check values} $uncertainties {format "%s %s ns" $check [dict keys $values]}] {, }]"
+
+    # ARCS
+    # Setup and hold values are scalars. A check that the SDC declares false, such as hold between
+    # the two clocks, has no path to take a value from and keeps write_timing_model's. A
+    # clock-to-output table keeps its shape against load and moves to the block's delay at the SDC's
+    # load plus the pin's own capacitance.
+    # OpenSTA gives timing groups with the same pins, type and edges the tables of the first one, so
+    # the early delays go into a group of their own for each output edge.
+    proc table_value {index values at} {
+        set i 1
+        while {$i < [llength $index] - 1 && [lindex $index $i] < $at} {
+            incr i
+        }
+        lassign [lrange $index $i-1 $i] x0 x1
+        lassign [lrange $values $i-1 $i] y0 y1
+        return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+    }
+    set lines [split $text \n]
+    set rewritten {}
+    set untimed {}
+    set pin ""
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        set line [lindex $lines $i]
+        regexp {^\s+pin\("([^"]+)"\) \{$} $line -> pin
+        if {![regexp {^(\s+)timing\(\) \{$} $line -> indent]} {
+            lappend rewritten $line
+            continue
+        }
+        set group {}
+        while {[set line [lindex $lines [incr i]]] ne "$indent\}"} {
+            if {$i >= [llength $lines]} {
+                error "timing group of $pin not closed in $raw"
+            }
+            lappend group $line
+        }
+        if {![regexp {timing_type : (\w+);} [join $group \n] -> type]} {
+            error "timing group without a type on $pin in $raw"
+        }
+        set related ""
+        regexp {related_pin : "([^"]+)";} [join $group \n] -> related
+        switch -- $type {
+            setup_rising - hold_rising {
+                set key [list $pin "" [get_name [dict get $clocks $related]] [expr {$type eq "setup_rising" ? "max" : "min"}]]
+                set values {}
+                foreach line $group {
+                    regexp {^\s+(rise|fall)_constraint\(scalar\) \{$} $line -> rf
+                    if {[regexp {^(\s+)values\("[-0-9.]+"\);$} $line -> inner]} {
+                        lset key 1 $rf
+                        if {[dict exists $checks $key]} {
+                            set line [format {%svalues("%.5f");} $inner [expr {[dict get $checks $key] * 1e9}]]
+                        } else {
+                            lappend untimed "$pin $rf $type"
+                        }
+                    }
+                    lappend values $line
+                }
+                lappend rewritten "${indent}timing() \{" {*}$values "$indent\}"
+            }
+            rising_edge {
+                set load [expr {[sta::port_ext_pin_cap [get_ports $pin] max] * 1e12 + [dict get $capacitances $pin]}]
+                foreach {side edges} {max {rise fall} min rise min fall} {
+                    set values {}
+                    set rf ""
+                    foreach line $group {
+                        if {[regexp {^\s+(cell|rise|fall)_(rise|fall|transition)\(\w+\) \{$} $line -> first second]} {
+                            set table ${first}_$second
+                            set rf [expr {$first eq "cell" ? $second : $first}]
+                        }
+                        if {$rf ne "" && $rf ni $edges} continue
+                        regexp {^\s+index_1\("([^"]+)"\);$} $line -> index
+                        if {[regexp {^(\s+)values\("([^"]+)"\);$} $line -> inner delays] && $table in {cell_rise cell_fall}} {
+                            set key [list $pin $rf [get_name [dict get $clocks $related]] $side]
+                            if {![dict exists $outputs $key]} {
+                                error "no path of the block for the $table arc of $pin in $raw"
+                            }
+                            set index [split [string map {" " ""} $index] ,]
+                            set delays [split $delays ,]
+                            set offset [expr {[dict get $outputs $key] * 1e9 - [table_value $index $delays $load]}]
+                            set line [format {%svalues("%s");} $inner [join [lmap delay $delays {format %.5f [expr {$delay + $offset}]}] ,]]
+                        }
+                        lappend values $line
+                    }
+                    lappend rewritten "${indent}timing() \{" {*}$values "$indent\}"
+                }
+            }
+            min_clock_tree_path - max_clock_tree_path {
+                lappend rewritten "${indent}timing() \{" {*}$group "$indent\}"
+            }
+            default {
+                error "timing type $type on $pin in $raw"
+            }
+        }
+    }
+    set text [join $rewritten \n]
+    puts "model $corner: [llength $untimed] setup and hold arcs that the SDC does not time kept as written\
+        ([join $untimed {, }])"
     set model $folder/${design}_$corner.lib
-    write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
     # SUPPLY PINS
     # write_timing_model takes VDD and VSS as plain input pins. They become pg_pin groups on the
@@ -170,9 +398,6 @@ if {$view eq "model"} {
         error "no nom_voltage in $library"
     }
 
-    set file [open $model]
-    set text [read $file]
-    close $file
     if {![regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text]} {
         error "no nom_voltage in $model"
     }

@@ -39,22 +39,30 @@ if [ "$step" = all ] || [ "$step" = check ]; then
     done
 fi
 
-# PORT BUDGETS
-# The models at the slow and fast corners against the hand-off budgets, beside the block's own
-# timing from the read-back. The tables go into the integration notes.
+# PORT SLACKS
+# Each model in a wrapper under the hand-off SDC of its corner, port by port against the block's own
+# slacks from the read-back, with the model's instance left underated and without uncertainty at its
+# checks. The reading with the SDC applied to the model again is shown for information. The tables
+# go into the integration notes.
 if [ "$step" = all ] || [ "$step" = table ]; then
-    for corner in slow fast; do
+    for corner in $VIEW_CORNERS; do
+        log=$build/views_ports_$corner.log
         rm -f $VIEWS/port_budgets_$corner.rst
-        VIEW_CORNER=$corner $OPENROAD scripts/views_ports.tcl > $build/views_ports_$corner.log 2>&1 \
-            || { tail -5 $build/views_ports_$corner.log; status=1; }
+        VIEW_CORNER=$corner VIEW_MODEL=$VIEWS/${DESIGN}_$corner.lib VIEW_TABLE=$VIEWS/port_budgets_$corner.rst \
+            $OPENROAD scripts/views_ports.tcl > $log 2>&1 || status=1
+        results $log
+        grep -E "^info" $log
         cat $VIEWS/port_budgets_$corner.rst || status=1
     done
 fi
 
 # DAMAGED COPIES
-# Each read-back must fail on a copy with a known fault: a port name that matches nothing in the
-# functional SDC, an unknown pg_type in the slow model, and the abstract as write_abstract_lef left
-# it (obstructions over the pins) with a TopMetal2 obstruction and cfg_ack moved to the east edge.
+# Each check must fail on a copy with a known fault: a port name that matches nothing in the
+# functional SDC, an unknown pg_type in the slow model, the abstract as write_abstract_lef left it
+# (obstructions over the pins) with a TopMetal2 obstruction and cfg_ack moved to the east edge, the
+# slow model as write_timing_model wrote it (no derates or uncertainty, one clock-to-output delay),
+# the slow model with the setup arc of s_axis_tdata[0] made 10 ps shorter, and the slow model with
+# every setup arc less the setup uncertainty of its clock.
 if [ "$step" = all ] || [ "$step" = negative ]; then
     mkdir -p $damaged
     rm -f $damaged/*
@@ -65,9 +73,27 @@ if [ "$step" = all ] || [ "$step" = negative ]; then
     sed -e 's/^  OBS$/&\n    LAYER TopMetal2 ;\n     RECT 0 0 100 100 ;/' \
         -e '/^  PIN cfg_ack$/,/^  END cfg_ack$/s/RECT .*/RECT 3071.76 1219.58 3072.48 1219.78 ;/' \
         $build/views_abstract_raw.lef > $damaged/$DESIGN.lef
-    for file in ${DESIGN}_func_slow.sdc ${DESIGN}_slow.lib; do
-        if cmp -s $VIEWS/$file $damaged/$file; then
-            echo "FAIL  negative/$file: the damage did not apply"
+    awk '/^    pin\("s_axis_tdata\[0\]"\) \{$/ { port = 1 }
+        port && /timing_type : setup_rising;/ { setup = 1 }
+        setup && /values\("/ { match($0, /"[-0-9.]+"/); value = substr($0, RSTART + 1, RLENGTH - 2)
+            sub(/"[-0-9.]+"/, sprintf("\"%.5f\"", value - 0.010)) }
+        setup && /^      }$/ { setup = 0 }
+        port && /^    }$/ { port = 0 }
+        { print }' $VIEWS/${DESIGN}_slow.lib > $damaged/${DESIGN}_slow_shorter.lib
+    uncertainties=$(sed -nE 's/^set_clock_uncertainty -setup ([0-9.]+) \[get_clocks (\S+)\]$/\2=\1/p' $VIEWS/${DESIGN}_func_slow.sdc)
+    awk -v uncertainties="$uncertainties" '
+        BEGIN { count = split(uncertainties, pairs, "\n")
+            for (i = 1; i <= count; i++) { split(pairs[i], pair, "="); setup[pair[1]] = pair[2] } }
+        /related_pin : "/ { match($0, /"[^"]+"/); clock = substr($0, RSTART + 1, RLENGTH - 2) }
+        /timing_type : setup_rising;/ && (clock in setup) { inside = 1 }
+        inside && /values\("/ { match($0, /"[-0-9.]+"/); value = substr($0, RSTART + 1, RLENGTH - 2)
+            sub(/"[-0-9.]+"/, sprintf("\"%.5f\"", value - setup[clock])) }
+        inside && /^      }$/ { inside = 0 }
+        { print }' $VIEWS/${DESIGN}_slow.lib > $damaged/${DESIGN}_slow_uncertainty.lib
+    for pair in ${DESIGN}_func_slow.sdc:${DESIGN}_func_slow.sdc ${DESIGN}_slow.lib:${DESIGN}_slow.lib \
+        ${DESIGN}_slow.lib:${DESIGN}_slow_shorter.lib ${DESIGN}_slow.lib:${DESIGN}_slow_uncertainty.lib; do
+        if cmp -s $VIEWS/${pair%%:*} $damaged/${pair#*:}; then
+            echo "FAIL  negative/${pair#*:}: the damage did not apply"
             status=1
         fi
     done
@@ -76,15 +102,25 @@ if [ "$step" = all ] || [ "$step" = negative ]; then
         $OPENROAD scripts/views_sdc.tcl > $damaged/sdc.log 2>&1
     VIEW_CORNER=slow VIEW_MODEL=$damaged/${DESIGN}_slow.lib $OPENROAD scripts/views_liberty.tcl > $damaged/liberty.log 2>&1
     VIEW_LEF=$damaged/$DESIGN.lef $OPENROAD scripts/views_lef.tcl > $damaged/lef.log 2>&1
+    VIEW_CORNER=slow VIEW_MODEL=$build/views_slow_raw.lib VIEW_TABLE=$damaged/ports_raw.rst $OPENROAD scripts/views_ports.tcl \
+        > $damaged/ports_raw.log 2>&1
+    VIEW_CORNER=slow VIEW_MODEL=$damaged/${DESIGN}_slow_shorter.lib VIEW_TABLE=$damaged/ports_shorter.rst \
+        $OPENROAD scripts/views_ports.tcl > $damaged/ports_shorter.log 2>&1
+    VIEW_CORNER=slow VIEW_MODEL=$damaged/${DESIGN}_slow_uncertainty.lib VIEW_TABLE=$damaged/ports_uncertainty.rst \
+        $OPENROAD scripts/views_ports.tcl > $damaged/ports_uncertainty.log 2>&1
 
-    # A damaged copy counts as caught only where the expected item fails
-    for item in sdc/func/slow/matches liberty/read liberty/pg_pin/VDD lef/obstruction/Metal3 lef/obstruction/TopMetal1 \
-        lef/topmetal2 lef/edge/west lef/pins; do
-        found=$(grep -h -m1 "^FAIL  $item:" $damaged/*.log)
+    # A damaged copy counts as caught only where the expected item fails in its own log
+    for check in sdc:sdc/func/slow/matches liberty:liberty/read liberty:liberty/pg_pin/VDD lef:lef/obstruction/Metal3 \
+        lef:lef/obstruction/TopMetal1 lef:lef/topmetal2 lef:lef/edge/west lef:lef/pins "ports_raw:ports/slow/s_axis_*/setup" \
+        "ports_raw:ports/slow/m_axis_*/hold" "ports_shorter:ports/slow/s_axis_*/setup" \
+        "ports_uncertainty:ports/slow/s_axis_*/setup" "ports_uncertainty:ports/slow/cfg_*/setup"; do
+        log=$damaged/${check%%:*}.log
+        item=${check#*:}
+        found=$(grep -F -m1 "FAIL  $item:" $log)
         if [ -n "$found" ]; then
-            echo "pass  negative/$item: the damaged copy fails with '${found#FAIL  $item: }'"
+            echo "pass  negative/$item: the damaged copy (${check%%:*}) fails with '${found#"FAIL  $item: "}'"
         else
-            echo "FAIL  negative/$item: the damaged copy did not fail here"
+            echo "FAIL  negative/$item: the damaged copy (${check%%:*}) did not fail here"
             status=1
         fi
     done
