@@ -60,6 +60,9 @@ if vias == 0:
     print("ERROR no via cells: the DEF's vias were lost")
     errors += 1
 
-merged.write(output)
+# The stream carries no write time, so that two builds of one database give the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(output, save)
 print(f"{output}: {merged.cells()} cells, {vias} via cells, {errors} errors")
 sys.exit(1 if errors else 0)

@@ -317,3 +317,47 @@ records beside this table give the cause, the fix and the reports.
      - 0 (router), DRC and LVS clean
      - 57.07%
      - full_runs.rst
+   * - rebuild-1.0
+     - commit 701e616, flow 0eadd77, a second clean make signoff of release 1.0 (figures as that run reported them)
+     - whole signoff run, SIGNOFF FAIL on record only (setup +0.369 against +0.113 recorded)
+     - 73,714
+     - +0.369 (signoff)
+     - 0 (signoff)
+     - +0.072 (signoff)
+     - 0
+     - DRC and LVS clean
+     - not kept
+     - full_runs.rst
+   * - r1, r2
+     - flow 0eadd77 with the scan stage in name order, two clean builds side by side
+     - final database and GDS, byte-identical in both
+     - 73,714
+     - not timed
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - full_runs.rst (Repeatability)
+   * - full-9
+     - commit 701e616, flow 9a4025a, make signoff --record from the clock tree on
+     - GDS, views, own checks and whole signoff run, SIGNOFF PASS; wrote runs/signoff.csv
+     - 73,714
+     - +0.280 (signoff); +0.110 at maximum RC (flow)
+     - 0 (signoff)
+     - +0.073 (signoff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 57.05%
+     - full_runs.rst, clock_tree.rst
+   * - c9
+     - flow 76ab628, make gds from an empty folder
+     - final database byte-identical to run 9's, GDS layout equal
+     - 73,714
+     - not timed
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - full_runs.rst (Run 9)

@@ -169,3 +169,147 @@ of its own for slew. The insertion-delay script on the final database read
 2.601 ns slow, 1.846 ns typical and 1.403 ns fast, 0.066 ns later than run 7
 at the slow corner and 1 ps over the aim of 2.6 ns; the limit of 2.7 ns
 holds.
+
+Maximum RC
+----------
+
+The specification's 2.7 ns holds at the slow corner, which signoff times at
+maximum RC: the kit's rules are nominal, and maximum and minimum RC are
+their capacitance times 1.12 and 0.88. The insertion-delay script read
+every corner at nominal RC up to run 8, so its 2.601 ns paired slow cells
+with nominal wires. It now extracts each corner as signed, as the tree
+stage's fitted clock wire RC, the repair after routing and the hold stage
+already did. On run 8's final database at maximum RC the latest register
+reads 2.715 ns, over the limit, and the ten latest run as follows
+(scripts/clock_paths.tcl on that extraction):
+
+=================================================  =======  ==========================================
+register                                           arrival  last stages (wire um)
+=================================================  =======  ==========================================
+u_row_table.base[4][42]                            2.715    137_3 (414), 137_3_0 (1,236), own leaf
+u_row_table.base[4][41]                            2.712    137_3 (414), 137_3_0 (1,236), own leaf
+u_factor_control.reciprocal_y1_held[12]            2.611    89_root (1,615), 89_5 (1,400), own leaf
+u_factor_control.reciprocal_y1_held[27]            2.608    90_root (1,627), 90_5 (1,399), own leaf
+memory_address[38] (three more to 2.578)          2.580    leaf gate _278994_, 72_root, 72_1, 72_1_6
+u_gram_former.variance[64] (more at 2.578)        2.578    leaf gate _279026_, 4 delay buffers, 104_root
+=================================================  =======  ==========================================
+
+The first of them, stage by stage::
+
+  stage                    cell             cell   wire  arrival  slew  fanout  wire um
+  clk port                                  0.000  0.016  0.016  0.036     1      36.9
+  clk_trunk_0              sg13g2_buf_16    0.127  0.078  0.221  0.175     2     794.0
+  clk_trunk_1              sg13g2_buf_16    0.206  0.145  0.572  0.304     5     941.0
+  clk_unit_feed_0          sg13g2_buf_16    0.235  0.006  0.813  0.061     8     137.5
+  u_gate_table.u_cell      sg13g2_slgcp_1   0.345  0.007  1.165  0.289     2      37.1
+  137_root                 sg13g2_buf_16    0.240  0.033  1.437  0.102     1     624.8
+  137_reach_1              sg13g2_buf_16    0.171  0.054  1.662  0.136     2     684.8
+  137_reach_2              sg13g2_buf_16    0.224  0.053  1.940  0.202     8   1,370.5
+  137_3                    sg13g2_buf_16    0.219  0.020  2.179  0.099     8     414.5
+  137_3_0                  sg13g2_buf_16    0.173  0.146  2.499  0.300     8   1,236.1
+  clk_slew_late            sg13g2_buf_8     0.216  0.000  2.715  0.041     1      12.7
+
+Two causes stand out:
+
+* **Leaves across an SRAM.** The leaf buffer 137_3_0 drove six
+  u_row_table registers north of the response and Gram RAMs and two
+  (base[4][41] and [4][42]) 300 um south of them. The median cuts of the
+  tree stage see only the registers' positions, so the estimate gave the
+  leaf net 414 um and 0.11 ns of slew, and the router took it round the
+  macros on Metal4 and Metal5: 1,236 um and 0.30 ns. The repair after
+  routing gave both registers leaf buffers of their own, one stage more.
+  Of the 10,884 registers on the tree stage's output of run 8, four sat
+  across a macro from their leaf buffer, all four in u_row_table.
+* **Leaves that span two clusters.** The 29 registers below the leaf gate
+  ``_279011_`` form a west cluster and an east one, 800 um apart. A median
+  cut put one west register and two east ones into leaf 89_5, whose net
+  then needed own leaf buffers for slew at the tree stage already.
+
+Changes in flow/cts.tcl:
+
+* A register whose leaf buffer lies across a macro (both L-shaped routes
+  between them cross an SRAM) moves to the nearest leaf of the same tree
+  that has fewer than 8 loads and reaches it without crossing one. Every
+  sink of a tree sits at the same depth, so no group gains a stage.
+* A cut between a tree's parts leaves the median where that shrinks the
+  two parts' spans (width plus height) by more than CTS_CUT_SLACK (50 um),
+  as far as each part still fits below its buffer at the same depth. On a
+  spread of even density every cut gives the same spans and the median
+  stays.
+
+On the same placement (two clean builds of the current flow through
+placement, byte-identical), the tree stage read:
+
+==================================================  ==============  ==============  ==============
+tree stage, fitted estimate at maximum RC           0eadd77         macro leaves    both changes
+                                                                    (ba4c661)       (9a4025a)
+==================================================  ==============  ==============  ==============
+registers moved off a leaf across a macro           \-              5               3
+leaf buffers enlarged for slew                      17              17              13
+registers given an own leaf buffer for slew         5               5               3
+latest register after balancing                     2.654 ns        2.654 ns        2.575 ns
+latest register                                     _279011_ group  _279011_ group  memory_address[38]
+delay buffers (rounds)                              124, 60, 14     125, 61, 14     123, 60, 11
+hold cells                                          744             745             714
+==================================================  ==============  ==============  ==============
+
+The deepest groups still have eleven stages from the port: two trunk
+buffers, a feed buffer, the unit gate, a root, a first level, the leaf
+gate, its root and two levels. None of them was padded: the 2.4 ns budget
+is met by every group that has a delay buffer, and the deepest groups are
+left where they are.
+
+Run 9 routed both changes (runs/full_runs.rst, "Run 9"). At maximum RC,
+stage by stage against run 8 and the rebuild of release 1.0:
+
+==================================================  ==================  ==================  ==================
+figure, slow corner at maximum RC                   run 8               rebuild of 0eadd77  run 9
+==================================================  ==================  ==================  ==================
+tree stage: latest register after balancing         2.647 ns            2.642 ns            2.575 ns
+tree stage: delay buffers, hold cells               193, 724            194, 721            194, 714
+tree stage: own leaf buffers for slew               9                   not kept            3
+repair after routing: latest before                 2.745 ns            2.802 ns            2.587 ns
+repair: delay buffers taken out                     6 of 6 chains       not kept            0
+repair: clock pins given an own leaf buffer         3                   not kept            0
+hold stage: latest on its extraction                2.715 ns            not kept            2.599 ns
+insertion-delay script, slow                        2.715 ns            2.683 ns (signoff   2.599 ns
+                                                                        parasitics)
+latest register                                     u_row_table.base    u_row_table.base    response_wdata[6]
+                                                    [4][42]             [2][41]
+==================================================  ==================  ==================  ==================
+
+No clock pin needed a leaf buffer of its own after routing, and the repair
+took no delay buffer out: no group passed its goal of 2.60 ns. The forty
+latest registers of run 9 all lie in groups that the tree stage padded with
+three to five delay buffers to its 2.4 ns target, and they come out at
+2.59 to 2.60 ns routed, 8% past the estimate. The first of them::
+
+  stage                    cell             cell   wire  arrival  slew  fanout  wire um
+  clk port                                  0.000  0.015  0.015  0.036     1      36.9
+  clk_trunk_0              sg13g2_buf_16    0.127  0.088  0.230  0.195     2     794.0
+  clk_trunk_1              sg13g2_buf_16    0.218  0.021  0.469  0.130     5     948.3
+  clk_ungated_tap          sg13g2_buf_16    0.176  0.044  0.690  0.113     1     716.2
+  clk_ungated              sg13g2_buf_16    0.161  0.014  0.864  0.056     2     289.3
+  1_root                   sg13g2_buf_16    0.165  0.037  1.066  0.154     8   1,544.8
+  1_4                      sg13g2_buf_8     0.243  0.063  1.372  0.201     1     836.7
+  _279024_ (leaf gate)     sg13g2_slgcp_1   0.229  0.001  1.602  0.071     1      20.0
+  3 delay buffers          sg13g2_buf_4     0.433  0.002  2.037  0.056     1       7.9
+  102_root                 sg13g2_buf_16    0.174  0.092  2.303  0.232     8   1,279.3
+  102_0                    sg13g2_buf_8     0.277  0.019  2.599  0.141     8     594.0
+
+The insertion-delay script on run 9's final database, as signed:
+
+=========  ===========================  ==================  ===========  =====================
+corner     parasitics                   latest register     mean         SRAM lead
+=========  ===========================  ==================  ===========  =====================
+slow       maximum RC                   2.599 ns            2.358 ns     0.768 to 1.214 ns
+typical    nominal                      1.734 ns            1.572 ns     0.498 to 0.847 ns
+fast       minimum RC                   1.251 ns            1.112 ns     0.346 to 0.621 ns
+=========  ===========================  ==================  ===========  =====================
+
+The specification's 2.7 ns holds with 0.101 ns to spare, and the aim of
+2.60 ns with 1 ps. The balance target of the tree stage, not the deepest
+group, now sets the figure: the delay chains that pad the groups to 2.4 ns
+on the estimate end at 2.60 ns once routed, and the repair after routing
+shortens any that pass 2.60 ns. The clock-pin slew is at most 114 ps at the
+typical corner (165 ps at the slow corner, where no limit applies).

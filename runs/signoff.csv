@@ -4,17 +4,17 @@ jd_solver,bench_full_start_ns,1655
 jd_solver,bench_idle_end_ns,1.79876e+06
 jd_solver,bench_idle_start_ns,1.74776e+06
 jd_solver,bench_timeslot_cycles,57555
-jd_solver,cell_area_um2,1.58805e+06
+jd_solver,cell_area_um2,1.58695e+06
 jd_solver,core_area_um2,5.68494e+06
 jd_solver,die_area_um2,5.8999e+06
 jd_solver,die_aspect,1.60005
 jd_solver,excepted_endpoints,453
 jd_solver,exceptions,12
-jd_solver,hold_slack_ns,0.055335
+jd_solver,hold_slack_ns,0.07283
 jd_solver,max_delays_ns,10
 jd_solver,period_ns,10
-jd_solver,power_mw,71.8113
-jd_solver,setup_slack_ns,0.112588
+jd_solver,power_mw,71.6424
+jd_solver,setup_slack_ns,0.279702
 jd_solver,synth_cells,151054
 jd_solver,timed_endpoints,50660
-jd_solver,wire_length_um,6.79365e+06
+jd_solver,wire_length_um,6.77495e+06

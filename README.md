@@ -1,4 +1,4 @@
-# jd_solver, release 1.0 (not repeatable; 1.0.1 in progress)
+# jd_solver, release 1.0.1 candidate
 
 jd_solver is the joint-detection MMSE solver of our TD-SCDMA HSUPA
 base-station receiver, hardened as one flat IHP SG13G2 block at 100 MHz with
@@ -8,52 +8,46 @@ L D L^H with MAC lanes and a Newton-step reciprocal, solves it for both
 half-bursts and streams soft symbols. The chip carries three instances, one
 per carrier.
 
-![Routed layout of run 8](runs/final_small.png)
+![Routed layout of run 9](runs/final_small.png)
 
-The picture is the routed layout of run 8 (runs/full_runs.rst; a larger copy
+The picture is the routed layout of run 9 (runs/full_runs.rst; a larger copy
 is runs/final.png): three factor banks along the north edge, two banks and
 the vector RAM along the south edge, the response and Gram RAMs as an island
 in the west of the central band, inputs on the west edge and outputs on the
 east edge.
 
-**Status: release 1.0 does not repeat, and is not signed off for a rebuild.
-Release 1.0.1 is in progress.**
+**Status: release 1.0.1 candidate. Run 9 wrote the record and passed; the
+run that compares it, and the release bars, are still to come.**
 
-- Run 8 is one `make signoff` from a clean checkout of commit 356f0b6 with an
-  empty build folder. It ended with
-  `SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, record`,
-  and the release bars (`--release`) on its database with
-  `SIGNOFF PASS jd_solver: 31 passed; not applicable: frozen, rebuilt, levels`.
-- A second clean `make signoff THREADS=8 SIGNOFF_JOBS=8` of the release commit
-  0eadd77 (the same flow as 356f0b6) on a machine of the same kind took
-  4 h 6 min and ended with
-  `SIGNOFF FAIL jd_solver (not signed off): 30 passed; failed: record`: its
-  worst slow setup slack was +0.369 ns against the +0.113 ns that run 8
-  recorded in runs/signoff.csv, beyond the 0.2 ns that the record allows.
-  Every other check passed. Its figures are quoted as that run gave them in
-  runs/full_runs.rst ("Rebuild of release 1.0"); its build folder is not kept
-  here.
-- The builds part at the scan stage. Three clean builds of 0eadd77 on this
-  machine (run 8 and two more begun for this comparison) give the same
-  synthesized netlist and floorplan but three different scan databases,
-  and different layouts from global placement on. The scan stage deleted
-  the released tie nets in the order of their handles, which follows
-  memory addresses, so later stages reused other ids and took nets in
-  another order. With the nets taken in name order, two clean builds give
-  the same scan, grid, global placement and placed databases, byte for
-  byte (runs/full_runs.rst, "Repeatability"). The later stages are being
-  compared the same way. The comment in flow/settings.mk that the thread
-  count changes no result was not shown by any run and is withdrawn.
-- The insertion delay was measured at nominal RC. The figures of
-  scripts/insertion_delay.tcl in release 1.0 (2.601 ns slow, 1.846 typical,
-  1.403 fast for run 8) paired the slow cells with nominal wires. Measured as
-  the block is signed (slow corner at maximum RC, the kit's rules with the
-  capacitance times 1.12), run 8's final database reads **2.715 ns**, over
-  the specification's 2.7 ns (1.846 ns typical at nominal RC, 1.334 ns fast
-  at minimum RC; SRAM lead 0.767 to 1.099 ns slow). The item stands in
-  signoff/pending until a run meets the limit.
-- The Liberty models are optimistic at the ports (below), which a chip team
-  cannot accept as they are.
+- Release 1.0 (run 8, commit 356f0b6) did not repeat. A second clean
+  `make signoff THREADS=8 SIGNOFF_JOBS=8` of the release commit 0eadd77 ended
+  with `SIGNOFF FAIL jd_solver (not signed off): 30 passed; failed: record`
+  (worst slow setup +0.369 ns against the +0.113 ns recorded, beyond the
+  0.2 ns the record allows), and run 8's insertion delay, read at nominal
+  RC, was 2.715 ns at maximum RC, over the specification's 2.7 ns
+  (runs/full_runs.rst, "Rebuild of release 1.0" and "Run 8 at maximum RC").
+- The flow now repeats exactly. The scan stage deleted nets in the order of
+  their Tcl handles, which follows memory addresses, so each build gave its
+  objects other ids from placement on. With the nets taken in name order,
+  two clean builds at `THREADS=8` give the same databases byte for byte at
+  every stage from synthesis to the final database and DEF, and a stream
+  whose layout is equal (the GDS is now written without times, so its
+  bytes repeat too). runs/full_runs.rst, "Repeatability" and "Run 9", has
+  the hashes.
+- Run 9 is `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8` of
+  commit 9a4025a, the flow of this candidate. It rebuilt from the clock
+  tree on (the stages before it were those of a clean build with the same
+  inputs, and a second clean build, c9, matched run 9 byte for byte through
+  the final database), passed every own check, the insertion delay at
+  maximum RC among them, and ended with
+
+      SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+  **Run 9 wrote runs/signoff.csv.** No run has compared it yet.
+- Still to do for release 1.0.1: one `make signoff` from a clean checkout
+  of the final commit with the record compared, not written, then
+  `signoff run signoff/jd_solver.toml --release` on its database. Until then
+  the block is not released, and the figures below are run 9's.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
@@ -62,9 +56,9 @@ RTL change needs a reason from a report, a review or a failing test, and
 
 ## Targets and results
 
-Measured on run 8 (commit 356f0b6, RTL of 701e616) unless another run is
-named; the signoff figures are those of run 8's whole run and of the release
-run on the same database.
+Measured on run 9 (commit 9a4025a, RTL of 701e616) unless another run is
+named; the signoff figures are those of run 9's whole run, and the views
+those that the current flow (commit 76ab628) writes from run 9's database.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -72,44 +66,49 @@ run on the same database.
 | testbench quality | 85% of mutants, 90% of lines and branches | 30 of 30 mutants, 16 of 20 control; 99.3% lines, 98.1% branches | signoff mutants and coverage |
 | cycles of a 16-code timeslot | at most 59,466 at LANES = 3 (45,000 at 4) | 57,555 at LANES = 3 (40,260 at 4, 35,532 at 5) | signoff bench and goals, run `test=workload` |
 | size | about 33,000 cells; at most 99,000 in the synthesized netlist | 73,714 logic cells, 10,884 flops (by unit in runs/unit_count.rst) | signoff size; make unit-count |
-| compute clock | 10 ns, slow corner | +0.113 ns worst slack at the slow corner in func mode (+2.141 typical, +3.070 fast; shift +18.521 slow) | signoff slack |
-| hold, every corner and mode | met | +0.055 ns worst slack (fast corner, both modes; +0.138 slow, +0.130 typical) | signoff slack |
-| insertion delay of clk | at most 2.7 ns, slow (maximum RC) | **not met:** 2.715 ns slow at maximum RC, 1.846 typical at nominal RC, 1.334 fast at minimum RC (run 8's final database measured again; run 8 itself read 2.601 ns slow at nominal RC) | scripts/insertion_delay.tcl |
-| SRAM clock lead | about 0.9 ns | 0.767 to 1.099 ns slow (maximum RC), 0.500 to 0.778 ns typical, 0.348 to 0.577 ns fast (minimum RC), run 8's final database measured again | scripts/insertion_delay.tcl |
-| clock-pin slew | 150 ps, typical | 108.6 ps at most, both modes (109.1 ps on the own script's extraction) | signoff clocks; scripts/clock_slew.tcl |
-| port skew | 0.5 ns on clk, 0.6 ns on clk_cfg, func | 0.306 ns on clk and 0.415 ns on clk_cfg, slow corner | signoff clocks |
+| compute clock | 10 ns, slow corner | +0.280 ns worst slack at the slow corner in func mode (+2.134 typical, +3.077 fast; shift +18.590 slow) | signoff slack |
+| hold, every corner and mode | met | +0.073 ns worst slack (fast corner, both modes; +0.130 slow, +0.121 typical) | signoff slack |
+| insertion delay of clk | at most 2.7 ns, slow (maximum RC) | 2.599 ns slow at maximum RC, 1.734 typical, 1.251 fast at minimum RC (run 8: 2.715 ns at maximum RC, which it had read as 2.601 ns at nominal RC) | scripts/insertion_delay.tcl |
+| SRAM clock lead | about 0.9 ns | 0.768 to 1.214 ns slow, 0.498 to 0.847 ns typical, 0.346 to 0.621 ns fast | scripts/insertion_delay.tcl |
+| clock-pin slew | 150 ps, typical | 112.3 ps at most, both modes (114.0 ps on the own script's extraction) | signoff clocks; scripts/clock_slew.tcl |
+| port skew | 0.5 ns on clk, 0.6 ns on clk_cfg, func | 0.337 ns on clk and 0.411 ns on clk_cfg, slow corner | signoff clocks |
 | electrical limits | Liberty's | met | signoff electrical |
 | outline | at most 5,900,000 um2, 1.58 to 1.62 | 3,072.48 x 1,920.24 um (5,899,898 um2), 1.600 | signoff goals |
-| starting utilization | 53% | 52.90% at the floorplan, 57.07% final | scripts/utilization.tcl |
+| starting utilization | 53% | 52.90% at the floorplan, 57.05% final | scripts/utilization.tcl |
 | pin edges | input, register port, clocks west; output east | met | make check-floorplan; views LEF check |
 | scan | 8 chains within 10% | 8 chains of 1,360 and 1,361 flops, shift simulated through all | scripts/scan_shift.sh |
 | routing layers | signals Metal1 to Metal5 | Metal2 to Metal5; overflow 0, router violations 0 | signoff routing; flow logs |
-| DRC, LVS | clean | DRC clean (862 rules), LVS clean (286,508 instances, 101,888 nets, 201 ports) | signoff drc and lvs |
+| DRC, LVS | clean | DRC clean (862 rules), LVS clean (286,929 instances, 101,835 nets, 201 ports) | signoff drc and lvs |
 | antennas | clean | clean | signoff antenna |
-| static IR drop | 3% per rail | 0.078% on VSS (0.938 mV), 0.070% on VDD (0.843 mV), static, fed at the assumed chip grid | signoff ir |
-| power | no limit in the specification | 71.81 mW on the run `test=workload`, func mode, typical corner | signoff power |
-| idle power | at most 15% of full load | 2.71% (1.588 mW idle over 58.56 mW, standard cells, from the testbench run `test=workload`) | scripts/power_ratio.sh |
-| hand-off views | GDS, LEF, netlist, SDC, SPEF, Liberty at slow and fast | built and read back, 70 checks pass, damaged copies fail; clk to m_axis_tvalid 2.715 ns slow, 1.792 typical, 1.261 fast | make views |
+| static IR drop | 3% per rail | 0.091% on VDD (1.09 mV), 0.074% on VSS (0.882 mV), static, fed at the assumed chip grid | signoff ir |
+| power | no limit in the specification | 71.64 mW on the run `test=workload`, func mode, typical corner | signoff power |
+| idle power | at most 15% of full load | 2.72% (1.588 mW idle over 58.49 mW, standard cells, from the testbench run `test=workload`) | scripts/power_ratio.sh |
+| hand-off views | GDS, LEF, netlist, SDC, SPEF, Liberty at slow and fast | built and read back, 146 checks pass, damaged copies fail; every port reads the same slack through the models as in the block at slow, typical and fast; clk to m_axis_tvalid 2.980 ns slow, 1.937 typical, 1.341 fast (late, derated) | make views |
 
 ## Hand-off views
 
 `make views`, within `make signoff`, writes these into build/flow/views/
 from the final database and reads each back (doc/integration.rst gives
 how they are made and what they leave out). None is committed. Read-back on
-run 8:
+run 9's database with the flow of 76ab628:
 
-| view | files | read-back on run 8 |
+| view | files | read-back on run 9 |
 |---|---|---|
 | layout | `jd_solver.gds` | written with the kit's cell and SRAM views; signoff DRC and LVS on the flow's GDS are clean |
 | abstract | `jd_solver.lef` | BLOCK of 3,072.480 x 1,920.240 um; 199 pins for 199 ports on Metal3, 156 west and 43 east, none off its edge; VDD and VSS USE POWER and GROUND on 30 and 31 TopMetal1 straps; obstructions on Metal1 to Metal5 and TopMetal1 clear of every pin; nothing on TopMetal2 |
 | netlist | `jd_solver.v` | 199 signal ports, every one a model pin |
-| timing models | `jd_solver_slow.lib`, `_typical`, `_fast` | each read alone at its corner with 0 errors and warnings; VDD and VSS as pg_pin with the corner's voltage map (1.08, 1.20, 1.32 V); 199 signal pins related to them; clk to m_axis_tvalid 2.715 / 1.792 / 1.261 ns |
+| timing models | `jd_solver_slow.lib`, `_typical`, `_fast` | each read alone at its corner with 0 errors and warnings; VDD and VSS as pg_pin with the corner's voltage map (1.08, 1.20, 1.32 V); 199 signal pins related to them; every arc set from the block's own paths with the SDC's derates and uncertainty folded in, clock-to-output early and late; clk to m_axis_tvalid 2.980 / 1.937 / 1.341 ns late |
 | parasitics | `jd_solver_slow.spef`, `_typical`, `_fast` | extracted with the kit's rules, capacitance times 1.12 slow and 0.88 fast |
 | constraints | `jd_solver_func_slow.sdc` and five more, by mode and corner | plain SDC only; read in a fresh session with 0 errors and warnings; port slacks within 0.5 ps of the flow's constraints at every mode and corner |
+| port table | `port_budgets_slow.rst`, `_typical`, `_fast` | every port, setup and hold, timed through its model as a chip that adds no derate or uncertainty of its own: the same slack as the block's own at every corner (largest difference +0.000 ns); fails where a model reads a port more than 1 ps better |
 
 Each check is seen to fail on a damaged copy (a misspelt port in an SDC, an
 unknown pg_type, obstructions over the pins, a shape on TopMetal2, a pin
-moved to the wrong edge).
+moved to the wrong edge, the model as write_timing_model wrote it, a setup
+arc 10 ps short, the uncertainty left out of the setup arcs). A chip that
+derates the model instances again or applies its own uncertainty at their
+pins counts both twice, which costs up to 0.6 ns of setup and is never
+optimistic (doc/integration.rst, "How to read the models").
 
 ## Building and testing
 
@@ -142,11 +141,11 @@ fails if any of them fails. The own checks are:
 
 | check | command | judges |
 |---|---|---|
-| insertion delay | `make insertion-delay` | latest clock arrival at the slow, typical and fast corners, SRAM lead |
+| insertion delay | `make insertion-delay` | latest clock arrival at the slow (maximum RC, 2.7 ns), typical and fast (minimum RC) corners, SRAM lead |
 | scan shift | `make scan-shift` | a shift through all 8 chains of the final netlist |
 | utilization | `make utilization` | 53% at the floorplan |
 | idle power ratio | `make power-ratio` | idle against full-load power, at most 15% |
-| clock-pin slew | `make clock-slew` | 150 ps at the typical corner, both modes |
+| clock-pin slew | `make clock-slew` | 150 ps at the typical corner, both modes; slow and fast reported |
 | floorplan | `make check-floorplan` | pins, macros, keep-outs, chains and lockup latches |
 | reset | `make xprop-reset` | four-state simulation of both resets |
 | views | `make views` | every hand-off view read back |
@@ -154,11 +153,13 @@ fails if any of them fails. The own checks are:
 The design is flat, so there is no timing across a hierarchy to check
 apart from the block's own. Each stage writes its checkpoint under
 build/flow/ and reruns when the content of its inputs changes. build/ is
-meant to be a link to a folder outside the checkout. Run 8, `make signoff
-SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8` from a clean checkout, took
-3 h 38 min: 1 h 39 min from the RTL to GDS (route stage 49 minutes, repair
-after routing 25, hold stage 11), 13 minutes of views, 22 of own checks and
-84 minutes of signoff run. The release run is
+meant to be a link to a folder outside the checkout. Every stage repeats
+byte for byte at one thread count (`THREADS`, 8 by default). Run 9, `make
+signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8` from the clock tree
+on, took 4 h 2 min on a machine that also ran two other 8-thread builds
+(route stage 70 minutes, repair after routing 31, hold stage 15, views 17,
+signoff run 85). Run 8, the same from a clean checkout on an idle machine,
+took 3 h 38 min, 1 h 39 min of it from the RTL to GDS. The release run is
 
     signoff run signoff/jd_solver.toml --release -j 6 --out build/release
 
@@ -213,55 +214,82 @@ testbench reads the cases it generated.
 | signoff/ | signoff configuration, locked limits, pending list |
 | runs/ | run table, records, layout picture |
 
+## Changes from release 1.0
+
+- **Repeatable flow.** The scan stage and the repair after routing take nets
+  in name order, not in handle order, and the GDS carries no write time.
+  Two clean builds now give the same bytes at every stage. `THREADS` is 8
+  by default and stays out of the stage hashes, so a build folder keeps one
+  count.
+- **Insertion delay as signed.** scripts/insertion_delay.tcl and
+  scripts/clock_slew.tcl extract the slow corner at maximum RC and the fast
+  corner at minimum RC (scripts/extract_corner.tcl), as the repair after
+  routing, the hold stage and the views already did. Release 1.0's
+  2.601 ns was at nominal RC, and 2.715 ns at maximum RC.
+- **Clock tree.** A register whose leaf buffer lies across an SRAM moves to
+  a leaf of its own tree on its side, and the tree's cuts leave the median
+  where that keeps clusters apart. The latest register at the tree stage
+  moved from 2.654 to 2.575 ns on one placement, no clock pin needed a
+  leaf buffer of its own after routing, and run 9 reads 2.599 ns at
+  maximum RC (runs/clock_tree.rst, "Maximum RC").
+- **Timing models.** Every arc of the Liberty models is set from the
+  block's own paths with the derates and the clock uncertainty folded in,
+  and each clock-to-output arc has an early and a late delay. Release 1.0's
+  models read input setup up to 0.205 ns, input hold 0.156 ns and output
+  hold 0.130 ns better than the block at the slow corner. The port table
+  now fails where a model reads a port more than 1 ps better.
+
 ## Closed and open
 
-Closed with release 1.0 (run 8 and the release run), and still true of
-run 8's database:
+Closed in run 9:
 
+- one `make signoff` of the candidate's flow with SIGNOFF PASS and every
+  own check passing, which wrote runs/signoff.csv;
+- the insertion delay of `clk` within 2.7 ns at maximum RC (2.599 ns) and
+  within the aim of 2.60 ns, with skew, SRAM lead and clock-pin slew
+  reported at all three corners;
+- timing models that read no port better than the block at any corner;
 - the cycle goal at LANES = 3 (57,555 against 59,466) and the frozen outline
   (5,899,898 um2 against 5,900,000);
-- the hand-off views, each read back, and the integration notes at run 8;
 - every finding of the design review named with its test or run and its
-  state at run 8 (doc/design_review.rst).
-
-No longer closed:
-
-- **Repeatability.** One clean `make signoff` passed (run 8), but a second
-  clean build of the release commit failed the record check (setup +0.369 ns
-  against +0.113 ns recorded), since the flow does not repeat from the scan
-  stage on (above).
-- **Insertion delay.** Run 8's 2.601 ns was at nominal RC. At maximum RC,
-  as the block is signed, its final database reads 2.715 ns against the
-  specification's 2.7 ns: not met, and listed in signoff/pending.
+  state at run 9 (doc/design_review.rst).
 
 Open, and written down rather than met:
 
-- **Insertion margin.** The aim is 2.60 ns at maximum RC on a clean
-  rebuild. In run 8 the latest register, u_row_table.base[4][42], got a
-  leaf buffer of its own for slew in the repair after routing, which adds a
-  stage to the latest path.
+- **Release 1.0.1.** The clean `make signoff` of the final commit with the
+  record compared, and the release bars on its database, are not run yet.
+  The hashes of c9 against run 9 show the databases repeat, but no run has
+  yet compared the signoff figures with the record.
+- **Insertion margin.** 2.599 ns is 1 ps inside the aim of 2.60 ns and
+  0.101 ns inside the limit. The figure is set by the groups that the tree
+  stage pads to its 2.4 ns target, which come out at 2.59 to 2.60 ns
+  routed, and by the repair after routing, which shortens any chain past
+  2.60 ns. A lower figure needs a lower balance target and more hold cells.
 - **Insertion budget.** The plan's 2.4 ns holds at the tree stage for every
-  group but the deepest, below a unit gate and a leaf gate, which the tree
-  stage estimates at 2.647 ns in run 8 (runs/clock_tree.rst).
-- **Timing models.** The Liberty models are optimistic at the ports against
-  the block's own timing, by up to 0.205 ns for input setup, 0.156 ns for
-  input hold and 0.130 ns for output hold at the slow corner (doc/integration.rst,
-  run 8); the chip must keep that margin or time the ports flat.
+  padded group. The deepest groups, below a unit gate and a leaf gate, keep
+  eleven stages and read up to 2.575 ns on the tree stage's estimate in
+  run 9.
+- **Timing models.** The models are exact only when a chip adds no derate
+  or uncertainty of its own at the instances; otherwise they are
+  pessimistic by up to 0.6 ns of setup. Their setup and hold arcs are
+  scalars for the SDC's driving cells, and SI, CRPR inside the block and
+  the shift mode are not modelled (doc/integration.rst).
 - **Size.** 73,714 logic cells against the plan's 33,000 (the lanes are
   about 7,800 cells each in this kit, which has no full-adder cell).
-- **Timing correlation.** The repair after routing and the hold stage time
-  the design on their own extraction, which read run 8's worst slow setup
-  at -0.054 ns where signoff found +0.113 ns; the stages' setup margin of
-  0.20 ns covers that difference, and no path was repaired on the
-  signoff command's figures.
+- **Timing correlation.** The views' own extraction reads run 9's worst
+  slow setup at +0.110 ns where signoff found +0.280 ns (run 8: -0.054
+  against +0.113 ns). The stages' setup margin of 0.20 ns covers that
+  difference, and no path was repaired on the signoff command's figures.
 - **Power grid.** Metal5 carries supply straps over the SRAMs only; the core
   is fed from TopMetal1 through stacked vias to the Metal1 rails.
 - **Own checks.** The power-ratio check was seen to fail on a bad input
   (the idle window replaced by the full-load window: 100%), by hand, not by
   a planted fault of the signoff run.
-- **Release DRC.** The release run's DRC ran 590 rules and notes that the
-  kit's extra rules were skipped for a release of over 10,000 cells; run 8's
-  whole run ran the deck with the extra rules on the same GDS (862 rules).
-  Neither ran the kit's density rules, which the signoff command runs only
-  when asked, after metal fill; the block has no metal fill, so density is
-  left to the chip's fill and its own DRC.
+- **DRC coverage.** Run 9's whole run ran the deck's 862 rules with the
+  kit's extra rules. The release run of 1.0 ran 590 rules and skipped the
+  extra rules for a release of over 10,000 cells. No run checked the kit's
+  density rules, which the signoff command runs only when asked, after
+  metal fill; the block has no metal fill, so density is left to the chip's
+  fill and its own DRC. The SRAM masters are black boxes to DRC and LVS.
+- **Control mutants.** Four control mutants survive, within the bar; each is
+  explained in tb/README.rst ("Known survivors").
