@@ -91,7 +91,7 @@ run exists and passes at the commit named in the README.
        budget counts that stage.
      - insertion-delay script at every corner; clock checks of the whole
        signoff run
-     - met in run 9: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl), and no register sits across an SRAM from its leaf buffer; the insertion delay is 2.599 ns at the slow corner at maximum RC, 1.734 ns typical and 1.251 ns fast at minimum RC (scripts/insertion_delay.tcl), and the clock-pin slew at most 114 ps at the typical corner. Run 8's 2.601 ns was read at nominal RC; at maximum RC its database reads 2.715 ns, over the limit. The plan's budget of 2.4 ns holds at the tree stage for every padded group, and the latest register on the tree stage's estimate is 2.575 ns (runs/clock_tree.rst, "Maximum RC")
+     - met in run 9, and again in run 10, the clean rebuild of release 1.0.1 whose databases equal run 9's byte for byte and whose own checks print the same figures: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl), and no register sits across an SRAM from its leaf buffer; the insertion delay is 2.599 ns at the slow corner at maximum RC, 1.734 ns typical and 1.251 ns fast at minimum RC (scripts/insertion_delay.tcl), and the clock-pin slew at most 114 ps at the typical corner. Run 8's 2.601 ns was read at nominal RC; at maximum RC its database reads 2.715 ns, over the limit. The plan's budget of 2.4 ns holds at the tree stage for every padded group, and the latest register on the tree stage's estimate is 2.575 ns (runs/clock_tree.rst, "Maximum RC")
    * - R9
      - The SRAMs' input hold (1.05 ns on A_DIN and A_BM at the slow corner)
        misses by about 0.5 ns on some 1,100 pins with the SRAM clock only
@@ -101,7 +101,7 @@ run exists and passes at the commit named in the README.
        padding budgeted.
      - hold at the slow and fast corners in the whole signoff run; hold-cell
        count in runs/
-     - met in run 9: SRAM clocks lead the registers' mean by 0.768 to 1.214 ns at the slow corner at maximum RC, 0.498 to 0.847 typical and 0.346 to 0.621 fast at minimum RC (scripts/insertion_delay.tcl); hold met in both modes at every corner, +0.073 ns at worst (signoff slack); 714 hold cells at the tree and 111 in the hold stage, besides those of the route stage and the repair after routing, which were not counted for run 9
+     - met in run 9, and again in run 10, the clean rebuild of release 1.0.1 whose databases equal run 9's byte for byte and whose own checks print the same figures: SRAM clocks lead the registers' mean by 0.768 to 1.214 ns at the slow corner at maximum RC, 0.498 to 0.847 typical and 0.346 to 0.621 fast at minimum RC (scripts/insertion_delay.tcl); hold met in both modes at every corner, +0.073 ns at worst (signoff slack); 714 hold cells at the tree and 111 in the hold stage, besides those of the route stage and the repair after routing, which were not counted for run 9
    * - R10
      - 8,000 scan flops leave 7.1 um2 for each other cell, and the fanout
        buffers on ``scan_en`` and the resets were not counted.

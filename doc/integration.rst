@@ -8,18 +8,24 @@ is shared between them inside the block. These notes give what the chip
 needs to place and connect the instances and what the block assumes of the
 chip. The ports and their protocol are specified in the interface document.
 
-Every figure below names the run that made it. Run 9 is the database of
-the release 1.0.1 candidate, from ``make signoff SIGNOFF_ARGS=--record THREADS=8
-SIGNOFF_JOBS=8`` of commit 9a4025a (Full runs, section "Run 9"). The views
-that the chip receives were written from that database by ``make views`` of
-commit 76ab628, whose timing models are described below. Figures marked
-"views, run 9" come from them.
+Every figure below names the run that made it. Release 1.0.1 is the
+database that commit e2aa1d0 builds. Run 9 (``make signoff
+SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8`` of commit 9a4025a, Full
+runs, section "Run 9") built it first and wrote the signoff record; run 10
+(``make signoff THREADS=8 SIGNOFF_JOBS=8`` of commit e2aa1d0 from a clean
+checkout, section "Run 10") built it again, byte for byte, compared the
+record and passed, and the release bars passed on run 10's database
+(section "Release 1.0.1 run"). The views that the chip receives are those
+that ``make views`` of commit 76ab628 and later writes from that database;
+run 10 wrote them again, and its models, abstract, netlist, constraints
+and port tables are byte-identical to those written from run 9's
+database, its parasitics differ only in their date line, and its GDS is
+the stream without write times. Figures marked "views, run 9" come from
+them, and hold for run 10 as well.
 
-Run 9's own signoff run passed (SIGNOFF PASS). Release 1.0.1 also needs a
-clean ``make signoff`` of the final commit that compares the record, which
-has not run yet. Run 8 is the database of release 1.0, one ``make
-signoff`` from a clean checkout of commit 356f0b6 (Full runs, section
-"Run 8: make signoff from a clean checkout").
+Run 8 is the database of release 1.0, one ``make signoff`` from a clean
+checkout of commit 356f0b6 (Full runs, section "Run 8: make signoff from a
+clean checkout"); it is replaced by release 1.0.1.
 
 Views
 -----

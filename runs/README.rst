@@ -361,3 +361,25 @@ records beside this table give the cause, the fix and the reports.
      - 0 (router)
      - \-
      - full_runs.rst (Run 9)
+   * - full-10
+     - commit 701e616, flow 9a4025a (commit e2aa1d0), make signoff from a clean checkout with the record compared
+     - GDS, views, own checks and whole signoff run, SIGNOFF PASS with record 21 of 21; every database equal to run 9's
+     - 73,714
+     - +0.280 (signoff); +0.110 at maximum RC (flow)
+     - 0 (signoff)
+     - +0.073 (signoff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 57.05%
+     - full_runs.rst (Run 10)
+   * - release-1.0.1
+     - run 10's database
+     - signoff run --release, SIGNOFF PASS with record 21 of 21
+     - 73,714
+     - +0.280 (signoff)
+     - 0 (signoff)
+     - +0.073 (signoff)
+     - \-
+     - DRC (590 rules) and LVS clean
+     - \-
+     - full_runs.rst (Release 1.0.1 run)

@@ -1,4 +1,4 @@
-# jd_solver, release 1.0.1 candidate
+# jd_solver, release 1.0.1
 
 jd_solver is the joint-detection MMSE solver of our TD-SCDMA HSUPA
 base-station receiver, hardened as one flat IHP SG13G2 block at 100 MHz with
@@ -10,15 +10,20 @@ per carrier.
 
 ![Routed layout of run 9](runs/final_small.png)
 
-The picture is the routed layout of run 9 (runs/full_runs.rst; a larger copy
-is runs/final.png): three factor banks along the north edge, two banks and
-the vector RAM along the south edge, the response and Gram RAMs as an island
+The picture is the routed layout of run 9, which run 10 rebuilt byte for
+byte (runs/full_runs.rst; a larger copy is runs/final.png): three factor
+banks along the north edge, two banks and the vector RAM along the south
+edge, the response and Gram RAMs as an island
 in the west of the central band, inputs on the west edge and outputs on the
 east edge.
 
-**Status: release 1.0.1 candidate. Run 9 wrote the record and passed; the
-run that compares it, and the release bars, are still to come.**
+**Status: release 1.0.1, signed off. Run 9 wrote the record; run 10, a
+clean `make signoff` of commit e2aa1d0, compared it and passed, and the
+release bars passed on run 10's database.**
 
+- Release 1.0.1 is the layout that commit e2aa1d0 builds (flow of
+  9a4025a, views of 76ab628, RTL of 701e616). The commits after it change
+  only the README, doc/ and runs/.
 - Release 1.0 (run 8, commit 356f0b6) did not repeat. A second clean
   `make signoff THREADS=8 SIGNOFF_JOBS=8` of the release commit 0eadd77 ended
   with `SIGNOFF FAIL jd_solver (not signed off): 30 passed; failed: record`
@@ -30,24 +35,27 @@ run that compares it, and the release bars, are still to come.**
   their Tcl handles, which follows memory addresses, so each build gave its
   objects other ids from placement on. With the nets taken in name order,
   two clean builds at `THREADS=8` give the same databases byte for byte at
-  every stage from synthesis to the final database and DEF, and a stream
-  whose layout is equal (the GDS is now written without times, so its
-  bytes repeat too). runs/full_runs.rst, "Repeatability" and "Run 9", has
-  the hashes.
-- Run 9 is `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8` of
-  commit 9a4025a, the flow of this candidate. It rebuilt from the clock
-  tree on (the stages before it were those of a clean build with the same
-  inputs, and a second clean build, c9, matched run 9 byte for byte through
-  the final database), passed every own check, the insertion delay at
-  maximum RC among them, and ended with
+  every stage from synthesis to the final database, DEF and GDS.
+- **Run 9 wrote the record.** It is `make signoff SIGNOFF_ARGS=--record
+  THREADS=8 SIGNOFF_JOBS=8` of commit 9a4025a, the flow of this release,
+  from the clock tree on (the stages before it came from a clean build with
+  the same inputs). It passed every own check and the signoff run, and
+  wrote runs/signoff.csv.
+- **Run 10 compared it.** It is `make signoff THREADS=8 SIGNOFF_JOBS=8` of
+  commit e2aa1d0 from a fresh clone with an empty build folder, with
+  nothing else on the machine but the release run. Every stage's database, from the synthesized
+  netlist to the final database, DEF and GDS, has the same hash as run 9's
+  (runs/full_runs.rst, "Run 10"). Every own check passed, the insertion
+  delay at maximum RC among them (2.599 ns), make exited 0, and its signoff
+  run ended with
 
-      SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, record
+      SIGNOFF PASS jd_solver: 31 passed; not applicable: frozen, rebuilt, levels
 
-  **Run 9 wrote runs/signoff.csv.** No run has compared it yet.
-- Still to do for release 1.0.1: one `make signoff` from a clean checkout
-  of the final commit with the record compared, not written, then
-  `signoff run signoff/jd_solver.toml --release` on its database. Until then
-  the block is not released, and the figures below are run 9's.
+  with the record check at 21 of 21 items. It took 3 h 29 min.
+- **Release run.** `signoff run signoff/jd_solver.toml --release -j 6 --out
+  build/release` on run 10's database, started once run 10 had written its
+  GDS, took 37 minutes and ended with the same verdict, record 21 of 21.
+  With nothing open, signoff/pending is empty.
 
 **RTL freeze** is declared at commit 701e616 (coverage 99.3% of lines and
 98.1% of branches, mutants 30 of 30 and 16 of 20 control). From then on an
@@ -56,9 +64,11 @@ RTL change needs a reason from a report, a review or a failing test, and
 
 ## Targets and results
 
-Measured on run 9 (commit 9a4025a, RTL of 701e616) unless another run is
-named; the signoff figures are those of run 9's whole run, and the views
-those that the current flow (commit 76ab628) writes from run 9's database.
+Measured on run 10, the clean `make signoff` of commit e2aa1d0 that is
+release 1.0.1 (flow of 9a4025a, views of 76ab628, RTL of 701e616), unless
+another run is named. Run 10's databases, own checks, views and signoff
+figures are those of run 9, which wrote the record, so each figure is both
+runs'.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -89,10 +99,11 @@ those that the current flow (commit 76ab628) writes from run 9's database.
 
 `make views`, within `make signoff`, writes these into build/flow/views/
 from the final database and reads each back (doc/integration.rst gives
-how they are made and what they leave out). None is committed. Read-back on
-run 9's database with the flow of 76ab628:
+how they are made and what they leave out). None is committed. Read-back
+in run 10 (the same files as the flow of 76ab628 writes from run 9's
+database; the parasitics differ only in their date line):
 
-| view | files | read-back on run 9 |
+| view | files | read-back, run 10 |
 |---|---|---|
 | layout | `jd_solver.gds` | written with the kit's cell and SRAM views; signoff DRC and LVS on the flow's GDS are clean |
 | abstract | `jd_solver.lef` | BLOCK of 3,072.480 x 1,920.240 um; 199 pins for 199 ports on Metal3, 156 west and 43 east, none off its edge; VDD and VSS USE POWER and GROUND on 30 and 31 TopMetal1 straps; obstructions on Metal1 to Metal5 and TopMetal1 clear of every pin; nothing on TopMetal2 |
@@ -159,11 +170,16 @@ signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8` from the clock tree
 on, took 4 h 2 min on a machine that also ran two other 8-thread builds
 (route stage 70 minutes, repair after routing 31, hold stage 15, views 17,
 signoff run 85). Run 8, the same from a clean checkout on an idle machine,
-took 3 h 38 min, 1 h 39 min of it from the RTL to GDS. The release run is
+took 3 h 38 min, 1 h 39 min of it from the RTL to GDS. Run 10, the same
+from a clean checkout of e2aa1d0 with only the release run beside it, took
+3 h 29 min, 1 h 32 min of it from the RTL to GDS (global and detailed routing 45 minutes,
+repair after routing 21, hold stage 14, views 13, signoff run 80).
+The release run is
 
     signoff run signoff/jd_solver.toml --release -j 6 --out build/release
 
-on the database that `make signoff` leaves; on run 8 it took 38 minutes.
+on the database that `make signoff` leaves; on run 10 it took 37 minutes,
+started once the GDS was written, beside the rest of run 10.
 
 Where a check of the signoff command cannot judge an item, the item would
 stand in signoff/pending with a reason that starts with 'tool:'; none does
@@ -241,10 +257,13 @@ testbench reads the cases it generated.
 
 ## Closed and open
 
-Closed in run 9:
+Closed in runs 9 and 10:
 
-- one `make signoff` of the candidate's flow with SIGNOFF PASS and every
-  own check passing, which wrote runs/signoff.csv;
+- release 1.0.1: run 9, a `make signoff` of the release's flow with
+  SIGNOFF PASS and every own check passing, wrote runs/signoff.csv; run 10,
+  a clean `make signoff` of commit e2aa1d0, gave the same databases byte
+  for byte, compared the record (21 of 21 items) with SIGNOFF PASS and
+  every own check passing; the release bars passed on its database;
 - the insertion delay of `clk` within 2.7 ns at maximum RC (2.599 ns) and
   within the aim of 2.60 ns, with skew, SRAM lead and clock-pin slew
   reported at all three corners;
@@ -252,14 +271,10 @@ Closed in run 9:
 - the cycle goal at LANES = 3 (57,555 against 59,466) and the frozen outline
   (5,899,898 um2 against 5,900,000);
 - every finding of the design review named with its test or run and its
-  state at run 9 (doc/design_review.rst).
+  state at runs 9 and 10 (doc/design_review.rst).
 
 Open, and written down rather than met:
 
-- **Release 1.0.1.** The clean `make signoff` of the final commit with the
-  record compared, and the release bars on its database, are not run yet.
-  The hashes of c9 against run 9 show the databases repeat, but no run has
-  yet compared the signoff figures with the record.
 - **Insertion margin.** 2.599 ns is 1 ps inside the aim of 2.60 ns and
   0.101 ns inside the limit. The figure is set by the groups that the tree
   stage pads to its 2.4 ns target, which come out at 2.59 to 2.60 ns
@@ -285,9 +300,10 @@ Open, and written down rather than met:
 - **Own checks.** The power-ratio check was seen to fail on a bad input
   (the idle window replaced by the full-load window: 100%), by hand, not by
   a planted fault of the signoff run.
-- **DRC coverage.** Run 9's whole run ran the deck's 862 rules with the
-  kit's extra rules. The release run of 1.0 ran 590 rules and skipped the
-  extra rules for a release of over 10,000 cells. No run checked the kit's
+- **DRC coverage.** The whole runs of runs 9 and 10 ran the deck's 862
+  rules with the kit's extra rules. The release runs of 1.0 and 1.0.1 ran
+  590 rules and skipped the extra rules for a release of over 10,000
+  cells. No run checked the kit's
   density rules, which the signoff command runs only when asked, after
   metal fill; the block has no metal fill, so density is left to the chip's
   fill and its own DRC. The SRAM masters are black boxes to DRC and LVS.
