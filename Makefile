@@ -141,15 +141,22 @@ ci:
 		scripts/clock_periods.sh; do bash $$test; done
 
 # SIGN-OFF
-# From a clean checkout to GDS, the hand-off views, the own checks on the final database and the whole signoff run. Every
-# step runs, and the target fails if any of them failed.
+# From a clean checkout to GDS, the hand-off views, the own checks on the final database and the whole signoff run. The own
+# checks run one after another beside the signoff run, at CHECK_THREADS threads, and their output is printed when both have
+# ended. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_JOBS pins the cores of the signoff run; SIGNOFF_ARGS takes e.g. --record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
+CHECK_THREADS ?= 4
 signoff: gds
 	status=0; \
-	for check in views insertion-delay checks check-floorplan xprop-reset; do $(MAKE) $$check || status=1; done; \
+	( checks=0; \
+	  for check in views insertion-delay checks check-floorplan xprop-reset; do \
+	  	$(MAKE) THREADS=$(CHECK_THREADS) $$check || { echo "own check $$check: FAIL"; checks=1; }; \
+	  done; exit $$checks ) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	echo "own checks (output of $(BUILD)/own_checks.log):"; cat $(BUILD)/own_checks.log; \
 	exit $$status
 
 # Four-state reset simulation of the RTL
