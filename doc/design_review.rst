@@ -28,7 +28,7 @@ run exists and passes at the commit named in the README.
        formation overlaps the matched-filter words.
      - cycle model (model/cycle_model.py) per phase; testbench run
        ``test=workload`` prints ``FIGURE timeslot_cycles``
-     - met: the RTL of 701e616 takes 57,555 cycles at LANES = 3 against the locked goal of 59,466, 40,260 at LANES = 4 (target 42,750) and 35,532 at LANES = 5 (bound 36,320) (signoff bench and goals, run 9; scripts/run_lanes.sh, run test=workload). The cycle model reads 57,286, 39,914 and 35,197, so the RTL takes 269 to 346 cycles more than the model; where that difference arises has not been traced
+     - met: the RTL of 2d262d2 takes 57,555 cycles at LANES = 3 against the locked goal of 59,466 (signoff bench and goals, run 16), 40,260 at LANES = 4 (target 42,750) and 35,532 at LANES = 5 (bound 36,320) (scripts/run_lanes.sh on the RTL of bba5b99, run test=workload). The cycle model reads 57,286, 39,914 and 35,197, so the RTL takes 269 to 346 cycles more than the model; where that difference arises has not been traced
    * - R2
      - Choosing LANES by cell count against a goal fixed for four lanes:
        three lanes miss 45,000, and the schedule and solve map were defined
@@ -75,7 +75,7 @@ run exists and passes at the commit named in the README.
      - Input port registers, synchronizers and the ``clk`` ends of the
        handshakes run on the ungated clock.
      - testbench run ``test=idle_first_word``, on RTL and in gate simulation
-     - met on RTL (run test=idle_first_word) and in the gate simulation of the synthesized and the final netlist of run 9 (signoff gatesim runs test=idle_first_word with the other bench runs, from four initial states)
+     - met on RTL (run test=idle_first_word) and in the gate simulation of the synthesized and the final netlist of run 16 (signoff gatesim runs test=idle_first_word with the other bench runs, from four initial states)
    * - R7
      - With fixed 16-word row slots bank 1 needs 1,136 of its 1,024 words.
      - medium
@@ -92,7 +92,7 @@ run exists and passes at the commit named in the README.
        budget counts that stage.
      - insertion-delay script at every corner; clock checks of the whole
        signoff run
-     - met in run 9, and again in run 10, the clean rebuild of release 1.0.1 whose databases equal run 9's byte for byte and whose own checks print the same figures: every gate drives one buffer beside it and every level has a fanout of at most 8 (flow/cts.tcl), and no register sits across an SRAM from its leaf buffer; the insertion delay is 2.599 ns at the slow corner at maximum RC, 1.734 ns typical and 1.251 ns fast at minimum RC (scripts/insertion_delay.tcl), and the clock-pin slew at most 114 ps at the typical corner. Run 8's 2.601 ns was read at nominal RC; at maximum RC its database reads 2.715 ns, over the limit. The plan's budget of 2.4 ns holds at the tree stage for every padded group, and the latest register on the tree stage's estimate is 2.575 ns (runs/clock_tree.rst, "Maximum RC")
+     - met in run 16: a fanout of at most 8 on every net (signoff electrical), clock-pin slew at most 100.9 ps at the typical corner (signoff clocks; 101.8 ps on the extraction of scripts/clock_slew.tcl), and an insertion delay of 2.611 ns at the slow corner at maximum RC, 1.710 ns typical and 1.193 ns fast at minimum RC (scripts/insertion_delay.tcl). The tree stage balances the groups of registers to the plan's 2.4 ns on its estimate; the deepest group reads 2.647 ns there, over that budget, with 644 hold cells (runs/clock_tree.rst)
    * - R9
      - The SRAMs' input hold (1.05 ns on A_DIN and A_BM at the slow corner)
        misses by about 0.5 ns on some 1,100 pins with the SRAM clock only
@@ -102,7 +102,7 @@ run exists and passes at the commit named in the README.
        padding budgeted.
      - hold at the slow and fast corners in the whole signoff run; hold-cell
        count in runs/
-     - met in run 9, and again in run 10, the clean rebuild of release 1.0.1 whose databases equal run 9's byte for byte and whose own checks print the same figures: SRAM clocks lead the registers' mean by 0.768 to 1.214 ns at the slow corner at maximum RC, 0.498 to 0.847 typical and 0.346 to 0.621 fast at minimum RC (scripts/insertion_delay.tcl); hold met in both modes at every corner, +0.073 ns at worst (signoff slack); 714 hold cells at the tree and 111 in the hold stage, besides those of the route stage and the repair after routing, which were not counted for run 9
+     - met in run 16: SRAM clocks lead the registers' mean by 0.789 to 1.103 ns at the slow corner at maximum RC, 0.527 to 0.745 typical and 0.366 to 0.536 fast at minimum RC (scripts/insertion_delay.tcl); hold met in both modes at every corner, +0.064 ns at worst (signoff slack); 644 hold cells at the tree, 75 in the route stage, 15 in the repair after routing, 104 in the hold stage and none in the closure stage (stage logs of run 16)
    * - R10
      - 8,000 scan flops leave 7.1 um2 for each other cell, and the fanout
        buffers on ``scan_en`` and the resets were not counted.
@@ -155,7 +155,7 @@ ends of each handshake were reset by either reset.
        passes.
      - met: the netlist check passes (make ci); run ``test=reset_config``
        passes in signoff bench and gatesim, and signoff crossings pass
-       (run 9)
+       (run 16)
    * - S2
      - A register access meets ``rst_n``. The case expected an ``APPLY``
        acknowledged and then lost, or never acknowledged, and a status read
@@ -186,7 +186,7 @@ ends of each handshake were reset by either reset.
        it while either end is in reset and starts it again after, and the
        run passes.
      - met: the netlist check passes (make ci); run ``test=reset_compute``
-       passes in signoff bench and gatesim (run 9)
+       passes in signoff bench and gatesim (run 16)
    * - S3
      - Chains stitched by placement cross between the clocks in both
        directions, with a lockup latch only from ``clk_cfg`` to ``clk``, so
@@ -203,5 +203,5 @@ ends of each handshake were reset by either reset.
      - None needed in the design, since no chain crosses from ``clk`` to
        ``clk_cfg``. The check now also requires the latch's clock and tie.
      - met: the chain section of ``make check-floorplan`` passes on run
-       8's placed database, and the scan shift simulation passes through
-       all 8 chains on run 9's final netlist
+       16's placed database, and the scan shift simulation passes through
+       all 8 chains on run 16's final netlist

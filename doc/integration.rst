@@ -8,31 +8,14 @@ is shared between them inside the block. These notes give what the chip
 needs to place and connect the instances and what the block assumes of the
 chip. The ports and their protocol are specified in the interface document.
 
-These notes describe release 1.0.1. Its RTL has the two faults mended in
-commit 2d262d2 (a packet that ends at its first matched-filter word, and
-the status copies after ``rst_cfg_n``; see the README). The layout of the
-mended RTL is run 15 (Full runs, "Runs 13, 14 and 15"), signed off (SIGNOFF PASS); its
-views were written and read back, but the figures below were not measured
-again on them.
-
-Every figure below names the run that made it. Release 1.0.1 is the
-database that commit e2aa1d0 builds. Run 9 (``make signoff
-SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8`` of commit 9a4025a, Full
-runs, section "Run 9") built it first and wrote the signoff record; run 10
-(``make signoff THREADS=8 SIGNOFF_JOBS=8`` of commit e2aa1d0 from a clean
-checkout, section "Run 10") built it again, byte for byte, compared the
-record and passed, and the release bars passed on run 10's database
-(section "Release 1.0.1 run"). The views that the chip receives are those
-that ``make views`` of commit 76ab628 and later writes from that database;
-run 10 wrote them again, and its models, abstract, netlist, constraints
-and port tables are byte-identical to those written from run 9's
-database, its parasitics differ only in their date line, and its GDS is
-the stream without write times. Figures marked "views, run 9" come from
-them, and hold for run 10 as well.
-
-Run 8 is the database of release 1.0, one ``make signoff`` from a clean
-checkout of commit 356f0b6 (Full runs, section "Run 8: make signoff from a
-clean checkout"); it is replaced by release 1.0.1.
+These notes describe the layout that commit bba5b99 builds from the RTL
+of commit 2d262d2. Run 16 built it and signed it off: one ``make signoff
+THREADS=8 SIGNOFF_JOBS=8`` from a clean checkout of that commit with an
+empty build folder, which rebuilt every stage from the RTL to GDS, wrote
+the views, ran the own checks and ended its signoff run with SIGNOFF PASS
+(Full runs, section "Run 16"). Every figure below comes from run 16:
+"views, run 16" marks a figure read from the views that it wrote, and the
+others name the check that read them.
 
 Views
 -----
@@ -97,9 +80,9 @@ The views are made as follows.
 Outline and pins
 ----------------
 
-The die is a rectangle of 3,072.48 x 1,920.24 um (views, run 9), 1.6 times
+The die is a rectangle of 3,072.48 x 1,920.24 um (views, run 16), 1.6 times
 as wide as tall. All 199 signal pins are on Metal3, 0.72 x 0.20 um, at the
-die edge (views, run 9):
+die edge (views, run 16):
 
 =====  ====  ==================================================================  ===================
 edge   pins  ports                                                               y range, um
@@ -124,7 +107,7 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps: 30 VDD and 31 VSS straps
-(views, run 9), each 6 um wide and running the full height of the block.
+(views, run 16), each 6 um wide and running the full height of the block.
 The straps of one net are 100 um apart, and VDD and VSS alternate every
 50 um. Metal1 rails under every row reach them through stacked vias, and
 Metal5 straps over the SRAMs join the macros' supply pins.
@@ -136,10 +119,10 @@ supply entering where they cross the block's straps. A sparser chip grid
 needs the analysis run again.
 
 The specification's limit of 3% per rail covers the chip grid's drop and the
-block's own together, since the two add. The signoff run of run 9 measured
-the block's own static drop at 0.091% on VDD (1.09 mV) and 0.074% on VSS
-(0.882 mV). The chip's grid may therefore drop up to 2.90% of the supply on
-VDD and 2.92% on VSS at each instance's straps (run 9).
+block's own together, since the two add. The signoff run of run 16 measured
+the block's own static drop at 0.079% on VDD (0.943 mV) and 0.088% on VSS
+(1.06 mV). The chip's grid may therefore drop up to 2.92% of the supply on
+VDD and 2.91% on VSS at each instance's straps (run 16).
 
 Clocks
 ------
@@ -154,7 +137,7 @@ the register port's cycle counts over that range.
 The insertion delay of ``clk`` from its port to the latest register, the
 mean arrival at the registers, the lead of the SRAM clock pins over that
 mean and the largest slew at the register and SRAM clock pins are from
-scripts/insertion_delay.tcl on run 9. The script extracts each corner as
+scripts/insertion_delay.tcl on run 16. The script extracts each corner as
 the block is signed: maximum RC at the slow corner (the kit's rules with
 the capacitance times 1.12), nominal at the typical corner and minimum RC
 at the fast corner (times 0.88).
@@ -162,57 +145,57 @@ at the fast corner (times 0.88).
 =======  ===============  ============  ==================  ==============
 corner   insertion delay  mean arrival  SRAM clock lead     clock-pin slew
 =======  ===============  ============  ==================  ==============
-slow     2.599 ns         2.358 ns      0.768 to 1.214 ns   165 ps
-typical  1.734 ns         1.572 ns      0.498 to 0.847 ns   114 ps
-fast     1.251 ns         1.112 ns      0.346 to 0.621 ns   86 ps
+slow     2.611 ns         2.202 ns      0.789 to 1.103 ns   164 ps
+typical  1.710 ns         1.447 ns      0.527 to 0.745 ns   102 ps
+fast     1.193 ns         1.012 ns      0.366 to 0.536 ns   69 ps
 =======  ===============  ============  ==================  ==============
 
 The specification limits the insertion delay to 2.7 ns at the slow corner.
-Run 9 reaches 2.599 ns there, at ``response_wdata[6]``. Release 1.0's
-database (run 8) reads 2.715 ns at maximum RC, over the limit (Full runs,
-section "Run 8 at maximum RC"). The signoff limit of 150 ps on clock-pin
+Run 16 reaches 2.611 ns there, at ``memory_address[15]``, one of the
+registers whose clock the closure stage delays so that the setup paths
+into them meet (Full runs, section "Run 16"). The signoff limit of 150 ps on clock-pin
 slew applies at the typical corner. The SRAM clocks are taken from higher
 up the tree, so that they arrive ahead of the registers by the lead above.
 
 The models carry the earliest and the latest clock pin behind each clock
 port, SRAM clock pins included, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the port (rising edge, views, run 9). A chip
+``max_clock_tree_path`` arcs on the port (rising edge, views, run 16). A chip
 clock tree builder can take them as the pin's insertion delay. They are
 written by ``write_timing_model`` without the SDC's 5% derates and without
 the clock port's driving cell, which the insertion-delay script includes,
-so the latest ``clk`` pin at the slow corner reads 2.444 ns there against
-the script's 2.599 ns.
+so the latest ``clk`` pin at the slow corner reads 2.456 ns there against
+the script's 2.611 ns.
 
 =======  ====================  ====================
 corner   ``clk``, ns           ``clk_cfg``, ns
 =======  ====================  ====================
-slow     1.175 to 2.444        0.233 to 0.899
-typical  0.745 to 1.633        0.153 to 0.586
-fast     0.508 to 1.180        0.109 to 0.407
+slow     1.128 to 2.456        0.240 to 0.852
+typical  0.722 to 1.611        0.156 to 0.556
+fast     0.491 to 1.126        0.110 to 0.387
 =======  ====================  ====================
 
 The port budgets of the specification count from the clock arrival at the
 block's registers. The hand-off SDCs take the register nearest the mean
 arrival, its late arrival for ``-max`` and its early arrival for ``-min``
-(views, run 9):
+(views, run 16):
 
 =======  ======================  ==========================
 corner   ``clk`` late / early    ``clk_cfg`` late / early
 =======  ======================  ==========================
-slow     2.353 / 2.076 ns        0.814 / 0.705 ns
-typical  1.571 / 1.372 ns        0.527 / 0.453 ns
-fast     1.108 / 0.967 ns        0.360 / 0.308 ns
+slow     2.198 / 1.937 ns        0.808 / 0.701 ns
+typical  1.451 / 1.256 ns        0.522 / 0.449 ns
+fast     1.015 / 0.871 ns        0.356 / 0.304 ns
 =======  ======================  ==========================
 
 An input delay in the hand-off SDC is the budget plus that arrival, and an
 output delay the budget less it. At the slow corner the input stream's
-``-max`` of 4.0 ns becomes 6.353 ns, and the output stream's 5.0 ns becomes
-2.647 ns (views, run 9).
+``-max`` of 4.0 ns becomes 6.198 ns, and the output stream's 5.0 ns becomes
+2.802 ns (views, run 16).
 
 The chip must therefore clock the registers that drive and capture an
 instance's stream ports (in the channel estimator and the demapper) at that
-arrival after the edge at the instance's ``clk`` port, 2.076 to 2.353 ns
-later at the slow corner (views, run 9). The same holds for the register
+arrival after the edge at the instance's ``clk`` port, 1.937 to 2.198 ns
+later at the slow corner (views, run 16). The same holds for the register
 port's requester and ``clk_cfg``. A chip tree that clocks them earlier or
 later moves the slack of every port path by the difference. Nothing passes
 between the instances, so they need no balance against each other.
@@ -248,13 +231,13 @@ Scan
 ----
 
 Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,360 and
-1,361 flops each, 10,884 flops in all (run 9). In shift both
+1,361 flops each, 10,885 flops in all (run 16). In shift both
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz from one
 tester source. In functional use the chip holds both at 0. The SRAMs are not
 in the chains and need the chip's own memory test. Their BIST inputs are
 tied inactive inside the block.
 
-Three chains (5, 6 and 7 in run 9) hold ``clk_cfg`` flops. Each of them
+Three chains (5, 6 and 7 in run 16) hold ``clk_cfg`` flops. Each of them
 takes its ``clk_cfg`` flops first and changes clock once. A lockup latch
 (``sg13g2_dllrq_1``, reset tied high) follows the last ``clk_cfg`` flop and
 is open while ``clk_cfg`` is low, so the ``clk`` flop after it can take its
@@ -262,9 +245,9 @@ clock up to half a shift period (20 ns) before or after ``clk_cfg``. The
 chip's two test clock paths may therefore differ by that much in shift. Note
 that this tolerance follows from the latch and was not timed: the shift mode
 is signed off with both clocks in phase at the ports, and hold is met there
-in run 9 (+0.073 ns at worst, fast corner). The shift SDC gives ``scan_in`` and ``scan_out`` 10 ns each from
-the mean clock arrival, and the scan shift simulation
-(scripts/scan_shift.sh) passes through all eight chains in run 9.
+in run 16 (+0.064 ns at worst, fast corner). The shift SDC gives
+``scan_in`` and ``scan_out`` 10 ns each from the mean clock arrival, and the scan shift simulation
+(scripts/scan_shift.sh) passes through all eight chains in run 16.
 
 Between timeslots
 -----------------
@@ -278,11 +261,11 @@ sequencer and the register port keep their clocks. The register port's
 status copies are refreshed by a handshake that keeps running while both
 resets are released.
 
-Standard-cell power between timeslots is 1.588 mW against 58.49 mW at full
-load, 2.72% (run 9, scripts/power_ratio.sh, from the idle window and the
+Standard-cell power between timeslots is 1.550 mW against 58.04 mW at full
+load, 2.67% (run 16, scripts/power_ratio.sh, from the idle window and the
 sustained load of the testbench run ``test=workload``), within the
-specification's 15%. The signoff power check read 71.64 mW for the whole
-block in run 9, on the same run in the functional mode at the typical
+specification's 15%. The signoff power check read 70.88 mW for the whole
+block in run 16, on the same run in the functional mode at the typical
 corner.
 
 How to read the models
@@ -302,19 +285,26 @@ their pins, counts the derates and the uncertainty twice. The result is
 pessimistic and never optimistic, and the last two columns of the tables
 show by how much. Setup at the inputs loses the most, 0.300 ns on ``clk``
 and 0.600 ns on ``clk_cfg``. At the slow corner this takes ``m_axis_tready``
-from 0.292 ns to -0.008 ns (views, run 9), a violation that the block does
-not have.
+from 0.703 ns to 0.403 ns (views, run 16). Read that way, every port still
+meets its budget at every corner, the closest being the hold of the
+register port's inputs and of the input stream at the fast corner
+(0.010 ns).
 
 Port budgets against the models
 -------------------------------
 
 The tables compare the models with the block's own timing under the
-functional hand-off SDC of each corner (views, run 9). "Slack through the
+functional hand-off SDC of each corner (views, run 16). "Slack through the
 model" times the model in a wrapper with the block's ports, read as above.
 "Slack of the block" times the block's netlist with the corner's
 parasitics (the read-back of the hand-off SDC). Both are the worst slack
-over the group's ports. "Largest difference" is the most by which the model
-reads any port of the group better than the block. "SDC applied again" is
+over the group's ports. "Model arc" is the model's arc for the group: its
+largest setup or hold value at an input, its longest (setup) or shortest
+(hold) clock-to-output delay at an output, at the ports' loads. "SDC delay"
+is the input or output delay that the hand-off SDC sets on the group's
+ports. "Largest difference" is the most by which the model reads any port
+of the group better than the block, and "at port" names that port. "SDC
+applied again" is
 the worst slack through the model with the hand-off SDC's derates and
 uncertainty applied to the instance as well. The difference beside it is
 its largest over the group's ports, so every port of the group reads at
@@ -328,93 +318,92 @@ are left out too (see What the views leave out).
 
 Slow corner:
 
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
-ports          check                   slack through the model, ns  slack of the block, ns  largest difference, ns  SDC applied again, ns  difference, ns
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
-s_axis_*       setup                   1.231                        1.231                   0.000                   0.931                  -0.300
-s_axis_*       hold                    0.307                        0.307                   0.000                   0.257                  -0.050
-s_axis_tready  clock to output, setup  4.832                        4.832                   0.000                   4.671                  -0.160
-s_axis_tready  clock to output, hold   0.667                        0.667                   0.000                   0.528                  -0.139
-m_axis_tready  setup                   0.292                        0.292                   0.000                   -0.008                 -0.300
-m_axis_tready  hold                    0.889                        0.889                   0.000                   0.839                  -0.050
-m_axis_*       clock to output, setup  3.853                        3.853                   0.000                   3.694                  -0.145
-m_axis_*       clock to output, hold   0.436                        0.436                   0.000                   0.308                  -0.127
-cfg_*          setup                   5.340                        5.340                   0.000                   4.740                  -0.600
-cfg_*          hold                    0.265                        0.265                   0.000                   0.215                  -0.050
-cfg_ack        clock to output, setup  9.671                        9.671                   0.000                   9.596                  -0.075
-cfg_ack        clock to output, hold   0.598                        0.598                   0.000                   0.532                  -0.066
-cfg_rdata      clock to output, setup  9.621                        9.621                   0.000                   9.543                  -0.072
-cfg_rdata      clock to output, hold   0.533                        0.533                   0.000                   0.470                  -0.063
-scan_in        setup                   2.916                        2.916                   0.000                   2.916                  0.000
-scan_in        hold                    0.405                        0.405                   0.000                   0.355                  -0.050
-scan_out       clock to output, setup  4.673                        4.673                   0.000                   4.505                  -0.151
-scan_out       clock to output, hold   0.491                        0.491                   0.000                   0.361                  -0.130
-rst_*          setup                   9.260                        9.260                   0.000                   9.260                  0.000
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
+ports          check                   model arc, ns  SDC delay, ns  slack through the model, ns  slack of the block, ns  largest difference, ns  at port           SDC applied again, ns  difference, ns
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
+s_axis_*       setup                   1.914          6.198          1.886                        1.886                   +0.000                  s_axis_tdata[30]  1.586                  -0.300
+s_axis_*       hold                    1.579          1.937          0.357                        0.357                   +0.000                  s_axis_tdata[47]  0.307                  -0.050
+s_axis_tready  clock to output, setup  3.691          1.802          4.194                        4.194                   -0.000                  s_axis_tready     4.010                  -0.185
+s_axis_tready  clock to output, hold   3.166          -1.937         1.191                        1.191                   +0.000                  s_axis_tready     1.032                  -0.158
+m_axis_tready  setup                   2.094          7.198          0.703                        0.703                   +0.000                  m_axis_tready     0.403                  -0.300
+m_axis_tready  hold                    1.467          1.937          0.473                        0.473                   +0.000                  m_axis_tready     0.423                  -0.050
+m_axis_*       clock to output, setup  3.092          2.802          3.793                        3.793                   +0.000                  m_axis_tdata[4]   3.639                  -0.137
+m_axis_*       clock to output, hold   2.393          -1.937         0.418                        0.418                   +0.000                  m_axis_tdata[18]  0.298                  -0.120
+cfg_*          setup                   4.486          9.808          5.725                        5.725                   +0.000                  cfg_addr[2]       5.125                  -0.600
+cfg_*          hold                    0.428          0.701          0.252                        0.252                   +0.000                  cfg_wdata[18]     0.202                  -0.050
+cfg_ack        clock to output, setup  1.498          8.192          9.674                        9.674                   +0.000                  cfg_ack           9.599                  -0.075
+cfg_ack        clock to output, hold   1.305          -0.701         0.586                        0.586                   -0.000                  cfg_ack           0.521                  -0.065
+cfg_rdata      clock to output, setup  1.647          8.192          9.526                        9.526                   +0.000                  cfg_rdata[7]      9.443                  -0.073
+cfg_rdata      clock to output, hold   1.271          -0.701         0.552                        0.552                   +0.000                  cfg_rdata[29]     0.489                  -0.064
+scan_in        setup                   0.829          6.198          2.960                        2.960                   +0.000                  scan_in[4]        2.960                  +0.000
+scan_in        hold                    1.374          1.937          0.559                        0.559                   +0.000                  scan_in[1]        0.509                  -0.050
+scan_out       clock to output, setup  3.272          1.802          4.613                        4.613                   +0.000                  scan_out[2]       4.449                  -0.152
+scan_out       clock to output, hold   2.633          -1.937         0.658                        0.658                   +0.000                  scan_out[2]       0.526                  -0.132
+rst_*          setup                   0.629          -              9.357                        9.357                   +0.000                  rst_cfg_n         9.357                  +0.000
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
 
 Typical corner:
 
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
-ports          check                   slack through the model, ns  slack of the block, ns  largest difference, ns  SDC applied again, ns  difference, ns
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
-s_axis_*       setup                   2.992                        2.992                   0.000                   2.692                  -0.300
-s_axis_*       hold                    0.187                        0.187                   0.000                   0.137                  -0.050
-s_axis_tready  clock to output, setup  5.235                        5.235                   0.000                   5.134                  -0.101
-s_axis_tready  clock to output, hold   0.331                        0.331                   0.000                   0.244                  -0.087
-m_axis_tready  setup                   2.014                        2.014                   0.000                   1.714                  -0.300
-m_axis_tready  hold                    0.522                        0.522                   0.000                   0.472                  -0.050
-m_axis_*       clock to output, setup  4.184                        4.184                   0.000                   4.080                  -0.096
-m_axis_*       clock to output, hold   0.259                        0.259                   0.000                   0.176                  -0.084
-cfg_*          setup                   7.383                        7.383                   0.000                   6.783                  -0.600
-cfg_*          hold                    0.140                        0.140                   0.000                   0.090                  -0.050
-cfg_ack        clock to output, setup  9.965                        9.965                   0.000                   9.918                  -0.047
-cfg_ack        clock to output, hold   0.339                        0.339                   0.000                   0.298                  -0.041
-cfg_rdata      clock to output, setup  9.935                        9.935                   0.000                   9.887                  -0.045
-cfg_rdata      clock to output, hold   0.304                        0.304                   0.000                   0.265                  -0.039
-scan_in        setup                   4.003                        4.003                   0.000                   4.003                  0.000
-scan_in        hold                    0.240                        0.240                   0.000                   0.190                  -0.050
-scan_out       clock to output, setup  5.112                        5.112                   0.000                   5.005                  -0.098
-scan_out       clock to output, hold   0.294                        0.294                   0.000                   0.208                  -0.085
-rst_*          setup                   9.566                        9.566                   0.000                   9.566                  0.000
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
+ports          check                   model arc, ns  SDC delay, ns  slack through the model, ns  slack of the block, ns  largest difference, ns  at port           SDC applied again, ns  difference, ns
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
+s_axis_*       setup                   1.122          5.451          3.426                        3.426                   +0.000                  s_axis_tdata[60]  3.126                  -0.300
+s_axis_*       hold                    1.088          1.256          0.166                        0.166                   +0.000                  s_axis_tdata[61]  0.116                  -0.050
+s_axis_tready  clock to output, setup  2.297          2.549          4.846                        4.846                   +0.000                  s_axis_tready     4.731                  -0.115
+s_axis_tready  clock to output, hold   1.948          -1.256         0.650                        0.650                   -0.000                  s_axis_tready     0.552                  -0.097
+m_axis_tready  setup                   1.296          6.451          2.251                        2.251                   +0.000                  m_axis_tready     1.951                  -0.300
+m_axis_tready  hold                    1.004          1.256          0.252                        0.252                   -0.000                  m_axis_tready     0.202                  -0.050
+m_axis_*       clock to output, setup  1.987          3.549          4.156                        4.156                   +0.000                  m_axis_tdata[30]  4.056                  -0.089
+m_axis_*       clock to output, hold   1.541          -1.256         0.243                        0.243                   +0.000                  m_axis_tdata[25]  0.166                  -0.077
+cfg_*          setup                   2.873          9.522          7.618                        7.618                   +0.000                  cfg_wdata[24]     7.018                  -0.600
+cfg_*          hold                    0.303          0.449          0.131                        0.131                   +0.000                  cfg_addr[7]       0.081                  -0.050
+cfg_ack        clock to output, setup  0.935          8.478          9.964                        9.964                   -0.000                  cfg_ack           9.917                  -0.047
+cfg_ack        clock to output, hold   0.813          -0.449         0.335                        0.335                   +0.000                  cfg_ack           0.294                  -0.041
+cfg_rdata      clock to output, setup  1.017          8.478          9.882                        9.882                   +0.000                  cfg_rdata[10]     9.831                  -0.046
+cfg_rdata      clock to output, hold   0.796          -0.449         0.318                        0.318                   +0.000                  cfg_rdata[11]     0.278                  -0.040
+scan_in        setup                   0.476          5.451          4.065                        4.065                   +0.000                  scan_in[1]        4.065                  +0.000
+scan_in        hold                    0.953          1.256          0.300                        0.300                   +0.000                  scan_in[1]        0.250                  -0.050
+scan_out       clock to output, setup  2.096          2.549          5.046                        5.046                   +0.000                  scan_out[3]       4.941                  -0.098
+scan_out       clock to output, hold   1.682          -1.256         0.384                        0.384                   +0.000                  scan_out[4]       0.299                  -0.084
+rst_*          setup                   0.379          -              9.614                        9.614                   +0.000                  rst_n             9.614                  +0.000
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
 
 Fast corner:
 
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
-ports          check                   slack through the model, ns  slack of the block, ns  largest difference, ns  SDC applied again, ns  difference, ns
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
-s_axis_*       setup                   4.002                        4.002                   0.000                   3.702                  -0.300
-s_axis_*       hold                    0.110                        0.110                   0.000                   0.060                  -0.050
-s_axis_tready  clock to output, setup  5.433                        5.433                   0.000                   5.365                  -0.068
-s_axis_tready  clock to output, hold   0.171                        0.171                   0.000                   0.111                  -0.059
-m_axis_tready  setup                   2.988                        2.988                   0.000                   2.688                  -0.300
-m_axis_tready  hold                    0.313                        0.313                   0.000                   0.263                  -0.050
-m_axis_*       clock to output, setup  4.368                        4.368                   0.000                   4.297                  -0.067
-m_axis_*       clock to output, hold   0.150                        0.150                   0.000                   0.092                  -0.058
-cfg_*          setup                   8.549                        8.549                   0.000                   7.949                  -0.600
-cfg_*          hold                    0.066                        0.066                   0.000                   0.016                  -0.050
-cfg_ack        clock to output, setup  10.120                       10.120                  0.000                   10.089                 -0.031
-cfg_ack        clock to output, hold   0.205                        0.205                   0.000                   0.177                  -0.027
-cfg_rdata      clock to output, setup  10.101                       10.101                  0.000                   10.069                 -0.030
-cfg_rdata      clock to output, hold   0.187                        0.187                   0.000                   0.161                  -0.027
-scan_in        setup                   4.622                        4.622                   0.000                   4.613                  0.000
-scan_in        hold                    0.148                        0.148                   0.000                   0.098                  -0.050
-scan_out       clock to output, setup  5.337                        5.337                   0.000                   5.263                  -0.068
-scan_out       clock to output, hold   0.167                        0.167                   0.000                   0.109                  -0.059
-rst_*          setup                   9.723                        9.723                   0.000                   9.723                  0.000
-=============  ======================  ===========================  ======================  ======================  =====================  ==============
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
+ports          check                   model arc, ns  SDC delay, ns  slack through the model, ns  slack of the block, ns  largest difference, ns  at port           SDC applied again, ns  difference, ns
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
+s_axis_*       setup                   0.736          5.015          4.249                        4.249                   +0.000                  s_axis_tdata[54]  3.949                  -0.300
+s_axis_*       hold                    0.810          0.871          0.060                        0.060                   +0.000                  s_axis_tdata[13]  0.010                  -0.050
+s_axis_tready  clock to output, setup  1.516          2.985          5.193                        5.193                   +0.000                  s_axis_tready     5.117                  -0.076
+s_axis_tready  clock to output, hold   1.297          -0.871         0.381                        0.381                   -0.000                  s_axis_tready     0.316                  -0.065
+m_axis_tready  setup                   0.846          6.015          3.139                        3.139                   +0.000                  m_axis_tready     2.839                  -0.300
+m_axis_tready  hold                    0.743          0.871          0.128                        0.128                   -0.000                  m_axis_tready     0.078                  -0.050
+m_axis_*       clock to output, setup  1.351          3.985          4.358                        4.358                   +0.000                  m_axis_tdata[21]  4.291                  -0.061
+m_axis_*       clock to output, hold   1.053          -0.871         0.137                        0.137                   +0.000                  m_axis_tdata[4]   0.084                  -0.053
+cfg_*          setup                   1.987          9.356          8.665                        8.665                   +0.000                  cfg_wdata[2]      8.065                  -0.600
+cfg_*          hold                    0.233          0.304          0.060                        0.060                   +0.000                  cfg_addr[5]       0.010                  -0.050
+cfg_ack        clock to output, setup  0.624          8.644          10.117                       10.117                  +0.000                  cfg_ack           10.086                 -0.031
+cfg_ack        clock to output, hold   0.545          -0.304         0.205                        0.205                   -0.000                  cfg_ack           0.178                  -0.027
+cfg_rdata      clock to output, setup  0.671          8.644          10.070                       10.070                  +0.000                  cfg_rdata[25]     10.036                 -0.031
+cfg_rdata      clock to output, hold   0.537          -0.304         0.197                        0.197                   +0.000                  cfg_rdata[26]     0.170                  -0.027
+scan_in        setup                   0.295          5.015          4.685                        4.685                   +0.000                  scan_in[7]        4.685                  +0.000
+scan_in        hold                    0.709          0.871          0.159                        0.159                   +0.000                  scan_in[4]        0.109                  -0.050
+scan_out       clock to output, setup  1.416          2.985          5.293                        5.293                   +0.000                  scan_out[0]       5.222                  -0.066
+scan_out       clock to output, hold   1.141          -0.871         0.225                        0.225                   +0.000                  scan_out[3]       0.168                  -0.057
+rst_*          setup                   0.242          -              9.753                        9.753                   +0.000                  rst_cfg_n         9.753                  +0.000
+=============  ======================  =============  =============  ===========================  ======================  ======================  ================  =====================  ==============
 
 Every slack is positive at all three corners, through the model and in the
 block, and no port reads better through the model than in the block
-(views, run 9). With the SDC applied again, every slack stays positive
-except the setup of ``m_axis_tready`` at the slow corner.
+(views, run 16). With the SDC applied again, every slack stays positive.
 
 Checks of the views
 -------------------
 
 ``make views`` fails unless every check below passes, and each check is
 shown to fail on a damaged copy (``make views-negative``, which ``make
-views`` runs). For the views of run 9 all 146 checks passed, the 13 on
+views`` runs). For the views of run 16 all 146 checks passed, the 13 on
 damaged copies among them.
 
 * Every view exists and is not empty, every netlist port is a model pin,
@@ -453,7 +442,7 @@ obstruction on TopMetal2 and ``cfg_ack`` moved to the east edge. The port
 tables are run on three more copies of the slow model:
 
 * The model as ``write_timing_model`` wrote it reads the input stream's
-  setup 0.504 ns and the output stream's hold 0.294 ns better than the
+  setup 0.558 ns and the output stream's hold 0.290 ns better than the
   block.
 * With the setup arc of ``s_axis_tdata[0]`` 10 ps short, the model reads
   that port 0.010 ns better.
@@ -461,7 +450,7 @@ tables are run on three more copies of the slow model:
   the setup of the input stream 0.300 ns and of the register port 0.600 ns
   better.
 
-These figures are from the views of run 9.
+These figures are from the views of run 16.
 
 What the views leave out
 ------------------------
@@ -484,7 +473,7 @@ What the views leave out
   ``set_max_delay`` (``rst_n`` and ``rst_cfg_n``, each edge), are not arcs.
 * Outputs driven by tie cells and inputs that nothing reads have no arcs:
   ``cfg_rdata`` bits 19, 23 and 31, and ``cfg_wdata`` bits 7, 15, 19, 23,
-  27 and 31 (views, run 9).
+  27 and 31 (views, run 16).
 * Clock uncertainty between ``clk`` and ``clk_cfg`` (the SDC sets none),
   the slack of the paths between registers inside the block, clock
   reconvergence pessimism inside the block and crosstalk are not
@@ -496,10 +485,12 @@ What the views leave out
   figures above.
 * The slow and fast parasitics are the kit's nominal rules with the
   capacitance scaled, an estimate of maximum and minimum RC. On them the
-  views of run 9 read a slow setup WNS of 0.110 ns and a fast hold WNS of
-  0.039 ns, where run 9's signoff run read +0.280 ns and +0.073 ns. The
-  views' extraction is thus pessimistic at the slow corner (in run 8,
-  -0.054 ns against +0.113 ns).
-* The hand-off SDC figures hold for run 9's database at their corner. A new
-  database needs the views written again.
+  views of run 16 read a slow setup WNS of -0.152 ns and a fast hold WNS
+  of 0.033 ns, where run 16's signoff run read +0.019 ns and +0.064 ns.
+  The views' extraction is thus pessimistic at the slow corner on the
+  paths inside the block; the models' port arcs are set on it too.
+* The hand-off SDC figures hold for run 16's database at their corner. A new
+  database needs the views written again, and a rebuild of the same commit
+  may give another database, since the closure stage does not repeat (see
+  the README, "Closed and open").
 * The abstract carries no antenna values (see Outline and pins).

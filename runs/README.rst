@@ -460,3 +460,14 @@ records beside this table give the cause, the fix and the reports.
      - 0 (signoff, 3 of 3 items)
      - 57%
      - full_runs.rst (Runs 13, 14 and 15), run15_signoff.txt
+   * - full-16
+     - 2d262d2; clean ``make signoff`` of commit bba5b99 from an empty build folder
+     - GDS, views, own checks (all pass), whole signoff run SIGNOFF PASS (record compared, 25 of 25), release run SIGNOFF PASS; insertion delay 2.611 ns at maximum RC
+     - 73,544
+     - +0.019 (signoff)
+     - 0
+     - +0.064 (signoff)
+     - 0
+     - 0 (signoff, 862 rules)
+     - 57%
+     - full_runs.rst (Run 16), run16_signoff.txt
